@@ -573,8 +573,13 @@ Lookup against an insertion in flight
    A lookup sees the rows of its half as they stand when it reads them in
    cycle 2. A row write in the same cycle or later is not seen. From the ports
    the order of a lookup and an insertion of the same block is free until the
-   insertion is settled: every candidate is written, found to be a duplicate,
-   or dropped and counted, within 1,024 cycles after its line was accepted.
+   insertion is settled, that is, written, found to be a duplicate, or dropped
+   and counted. How long that takes depends on the lookups, which always win a
+   half. Once the fill port is idle, every candidate has settled when
+   ``CANDIDATES_DISPATCHED`` equals the sum of the banks' ``INSERTIONS``,
+   ``DUPLICATES``, ``AGE_DROPS``, ``VICTIM_REJECTS`` and ``PROTECTED_DROPS``
+   (with every bank enabled). With no lookups, a bank settles each candidate
+   within 3 x ``QUEUE_DEPTH`` + 8 cycles of taking it from its inputs.
 
 Back-to-back insertions to one set
    Each insertion reads its set after the previous insertion's write to that

@@ -1,0 +1,89 @@
+{
+  "top": "eresma_btb",
+  "files": [
+    "rtl/common/eresma_pkg.sv",
+    "rtl/rev/final/eresma_revision_pkg.sv",
+    "rtl/common/eresma_sync.sv",
+    "rtl/common/eresma_clock_gate.sv",
+    "rtl/macros/eresma_ring_ram.sv",
+    "rtl/macros/eresma_tag_ram.sv",
+    "rtl/macros/eresma_target_ram.sv",
+    "rtl/bank/eresma_bank_counter.sv",
+    "rtl/bank/eresma_bank_half.sv",
+    "rtl/bank/eresma_bank_lookup.sv",
+    "rtl/bank/eresma_bank_marks.sv",
+    "rtl/bank/eresma_bank_plru.sv",
+    "rtl/bank/eresma_bank_queue.sv",
+    "rtl/bank/eresma_bank_regs.sv",
+    "rtl/bank/eresma_bank_victims.sv",
+    "rtl/bank/eresma_bank.sv",
+    "rtl/top/eresma_event_counter.sv",
+    "rtl/top/eresma_clocking.sv",
+    "rtl/top/eresma_fill_port.sv",
+    "rtl/top/eresma_line_filter.sv",
+    "rtl/top/eresma_predecode_lane.sv",
+    "rtl/top/eresma_predecode.sv",
+    "rtl/top/eresma_compactor.sv",
+    "rtl/top/eresma_staging_ring.sv",
+    "rtl/top/eresma_dispatcher.sv",
+    "rtl/top/eresma_lookup_front.sv",
+    "rtl/top/eresma_axi_slave.sv",
+    "rtl/top/eresma_top_registers.sv",
+    "rtl/top/eresma_top_counters.sv",
+    "rtl/top/eresma_btb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "eresma_btb_tb",
+    "files": [
+      "tb/eresma_btb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/eresma_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/eresma_btb.func.sdc",
+      "constraints/eresma_btb.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
