@@ -55,12 +55,27 @@
   "bench": {
     "top": "eresma_btb_tb",
     "files": [
+      "model/eresma_model_pkg.sv",
+      "tb/eresma_tb_pkg.sv",
+      "tb/eresma_btb_if.sv",
+      "tb/eresma_bench_pkg.sv",
       "tb/eresma_btb_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "seconds": 24,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=hazards",
+      "+test=review",
+      "+test=marks",
+      "+test=axi +seed=5",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/plan.rst",
@@ -68,7 +83,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "eresma_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,2352 @@
+// Stimulus, monitors and tests of the Eresma-BTB testbench
+//
+// Inputs are driven on the falling edge of clk and every output is sampled on
+// the rising edge, where the monitor checks it against eresma_model. The AXI
+// master acts only on rising edges that follow a high clk_axi_phase. Each test
+// is a sequence of busy phases, checked by properties, and quiet phases, in
+// which the model predicts every answer and counter exactly.
+package eresma_bench_pkg;
+
+  import eresma_model_pkg::*;
+  import eresma_tb_pkg::*;
+
+  typedef struct {
+    logic [47:0]  addr;
+    logic [511:0] data;
+  } line_t;
+
+  typedef struct {
+    logic        valid;
+    logic [47:0] addr;
+    int          id;
+  } lookup_item_t;
+
+  typedef struct {
+    longint      cycle;
+    logic [47:0] addr;
+    int          id;
+    int          epoch;
+  } presented_t;
+
+  typedef struct packed {
+    logic        awready;
+    logic        wready;
+    logic        bvalid;
+    logic [1:0]  bresp;
+    logic        arready;
+    logic        rvalid;
+    logic [31:0] rdata;
+    logic [1:0]  rresp;
+  } axi_outputs_t;
+
+  class eresma_bench;
+
+    virtual eresma_btb_if vif;
+
+    // Run settings
+    string test_name;
+    bit trace;
+    longint unsigned seed;
+    longint unsigned random_state;
+
+    eresma_model model;
+    bit final_revision;
+    int queue_depth;
+
+    // Monitor state
+    longint cycle;
+    int error_count;
+    int epoch;
+    bit core_low;
+    longint core_first_low;
+    longint core_last_low;
+    longint core_rise;
+    bit rst_history [64];
+    bit axi_low;
+    longint axi_first_low;
+    longint axi_rise;
+    int axi_generation;
+    longint last_accept_cycle;
+    int max_latency;
+    longint latency_fifo [$];
+    presented_t presented [$];
+    answer_t results [int];
+    int next_id;
+
+    // Drivers
+    line_t fill_queue [$];
+    bit fill_from_queue;
+    bit fill_ready_at_drive;
+    bit fill_junk;
+    lookup_item_t lookup_queue [$];
+    int lookup_id_now;
+    bit lookup_junk;
+
+    // Background traffic
+    bit workload_fill_on;
+    bit workload_lookup_on;
+    bit random_fill_on;
+    bit random_lookup_on;
+    bit axi_traffic_on;
+    int fill_gap_percent;
+    logic [47:0] stream_addr;
+    logic [47:0] workload_page;
+    int workload_line;
+    int burst_count;
+    logic [47:0] random_regions [$];
+    line_t recent_lines [$];
+    logic [47:0] known_blocks [$];
+
+    // AXI master
+    bit last_edge_axi;
+    axi_outputs_t axi_seen;
+    axi_outputs_t axi_previous;
+    bit read_busy;
+    bit write_busy;
+    int read_ready_delay;
+    int write_ready_delay;
+    int aw_count;
+    int w_count;
+    int b_count;
+    int ar_count;
+    int r_count;
+    bit b_waiting;
+    bit r_waiting;
+    axi_outputs_t axi_waiting;
+
+    logic [47:0] next_region_base;
+
+    // Random numbers
+    function logic [31:0] rand32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[31:0];
+    endfunction
+
+    function int below(int limit);
+      if (limit <= 1)
+        return 0;
+      return int'(rand32() % limit);
+    endfunction
+
+    function logic [47:0] rand48();
+      return {rand32(), rand32()};
+    endfunction
+
+    function logic [511:0] rand512();
+      logic [511:0] value;
+      for (int i = 0; i < 16; i++)
+        value[32*i +: 32] = rand32();
+      return value;
+    endfunction
+
+    function void fail(string message);
+      $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+      error_count++;
+      if (error_count >= 25) begin
+        $display("BENCH FAIL: stopping after %0d errors", error_count);
+        $finish;
+      end
+    endfunction
+
+    // Monitor, on every rising edge of clk
+    function void monitor();
+      cycle++;
+      rst_history[cycle % 64] = !vif.rst_n;
+      track_resets();
+      monitor_fill();
+      monitor_lookup();
+      monitor_axi();
+      while (model.errors.size() > 0)
+        fail(model.errors.pop_front());
+    endfunction
+
+    function void track_resets();
+      if (!vif.rst_n) begin
+        if (!core_low) begin
+          core_low = 1'b1;
+          core_first_low = cycle;
+          epoch++;
+          model.reset_core(cycle);
+          latency_fifo.delete();
+        end
+        core_last_low = cycle;
+      end else if (core_low) begin
+        core_low = 1'b0;
+        core_rise = cycle;
+        model.release_core(cycle);
+      end
+
+      if (!vif.axi_aresetn) begin
+        if (!axi_low) begin
+          axi_low = 1'b1;
+          axi_first_low = cycle;
+          model.reset_axi();
+          aw_count = 0;
+          w_count = 0;
+          b_count = 0;
+          ar_count = 0;
+          r_count = 0;
+          b_waiting = 1'b0;
+          r_waiting = 1'b0;
+        end
+      end else if (axi_low) begin
+        axi_low = 1'b0;
+        axi_rise = cycle;
+      end
+    endfunction
+
+    function bit reset_near(longint from, longint to);
+      for (longint c = from; c <= to; c++)
+        if (c >= 0 && c > cycle - 64 && c <= cycle && rst_history[c % 64])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void monitor_fill();
+      if (vif.fill_valid && vif.fill_ready && fill_from_queue) begin
+        line_t line;
+        line = fill_queue.pop_front();
+        if (trace)
+          $display("trace %0d: line 0x%0h accepted", cycle, line.addr);
+        if (vif.rst_n && !model.in_reset) begin
+          model.accept_line(cycle, line.addr, line.data);
+          last_accept_cycle = cycle;
+        end
+      end
+
+      if (cycle >= core_first_low + 4 && (core_low || cycle <= core_rise + 3) && vif.fill_ready)
+        fail($sformatf("fill_ready is high %0d cycles after rst_n fell and %0d after it rose", cycle - core_first_low,
+                       cycle - core_rise));
+      if (cycle > 8 && vif.fill_ready !== fill_ready_at_drive)
+        fail("fill_ready changed between the falling edge and the sampling edge");
+    endfunction
+
+    function void check_answer_form(logic [47:0] addr, answer_t seen);
+      if (seen.hit && (seen.target[47:32] != addr[47:32] || seen.target[1:0] != 2'b00))
+        fail($sformatf("lookup 0x%0h: target 0x%0h does not take bits 47:32 from the address", addr, seen.target));
+      if (!seen.hit && (seen.branch_type != 2'd0 || seen.target != '0))
+        fail($sformatf("lookup 0x%0h: miss with type %0d target 0x%0h", addr, seen.branch_type, seen.target));
+    endfunction
+
+    function void monitor_lookup();
+      answer_t seen;
+      seen.hit = vif.lookup_hit;
+      seen.branch_type = vif.lookup_type;
+      seen.target = vif.lookup_target;
+
+      while (presented.size() > 0 && presented[0].cycle < cycle - 5)
+        void'(presented.pop_front());
+      if (presented.size() > 0 && presented[0].cycle == cycle - 5) begin
+        presented_t entry;
+        bit required;
+        entry = presented.pop_front();
+        required = cycle > 12 && !reset_near(entry.cycle - 6, entry.cycle + 2);
+        if (trace)
+          $display("trace %0d: lookup 0x%0h from cycle %0d: valid %0b hit %0b type %0d target 0x%0h", cycle,
+                   entry.addr, entry.cycle, vif.lookup_resp_valid, seen.hit, seen.branch_type, seen.target);
+        if (vif.lookup_resp_valid === 1'b1) begin
+          if (entry.epoch == epoch)
+            model.lookup(cycle, entry.addr, seen);
+          else
+            check_answer_form(entry.addr, seen);
+          if (entry.id != 0)
+            results[entry.id] = seen;
+        end else if (required) begin
+          fail($sformatf("lookup 0x%0h presented at cycle %0d got no answer in cycle %0d", entry.addr, entry.cycle, cycle));
+        end
+      end else if (cycle > 8 && vif.lookup_resp_valid !== 1'b0) begin
+        fail("lookup_resp_valid without a lookup five cycles earlier");
+      end
+
+      if (vif.lookup_resp_valid === 1'b1 && latency_fifo.size() > 0) begin
+        int latency;
+        latency = int'(cycle - latency_fifo.pop_front());
+        if (latency > max_latency)
+          max_latency = latency;
+      end
+
+      if (vif.lookup_valid && vif.rst_n) begin
+        presented.push_back('{cycle: cycle, addr: vif.lookup_addr, id: lookup_id_now, epoch: epoch});
+        if (cycle > core_rise + 6)
+          latency_fifo.push_back(cycle);
+      end
+    endfunction
+
+    function bit axi_moved(axi_outputs_t now, axi_outputs_t earlier);
+      if (now.awready != earlier.awready || now.wready != earlier.wready || now.arready != earlier.arready)
+        return 1'b1;
+      if (now.bvalid != earlier.bvalid || now.rvalid != earlier.rvalid)
+        return 1'b1;
+      if (now.bvalid && now.bresp != earlier.bresp)
+        return 1'b1;
+      if (now.rvalid && (now.rdata != earlier.rdata || now.rresp != earlier.rresp))
+        return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void monitor_axi();
+      axi_outputs_t now;
+      bit axi_edge;
+      bit checking;
+      now.awready = vif.axi_awready;
+      now.wready = vif.axi_wready;
+      now.bvalid = vif.axi_bvalid;
+      now.bresp = vif.axi_bresp;
+      now.arready = vif.axi_arready;
+      now.rvalid = vif.axi_rvalid;
+      now.rdata = vif.axi_rdata;
+      now.rresp = vif.axi_rresp;
+      axi_edge = (vif.clk_axi_phase === 1'b1);
+      checking = cycle > 30 && !axi_low && cycle > axi_rise + 24;
+
+      // AXI domain in reset
+      if (cycle >= axi_first_low + 6 && (axi_low || cycle <= axi_rise + 8) && cycle > 6) begin
+        if (now.awready || now.wready || now.arready || now.bvalid || now.rvalid)
+          fail($sformatf("AXI port active %0d cycles after axi_aresetn fell and %0d after it rose: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b",
+                         cycle - axi_first_low, cycle - axi_rise, now.awready, now.wready, now.arready, now.bvalid, now.rvalid));
+      end
+
+      if (checking && axi_edge == last_edge_axi)
+        fail("clk_axi_phase did not alternate");
+      if (checking && axi_edge && !last_edge_axi && axi_moved(now, axi_previous))
+        fail("an AXI output changed on a clk edge that is not a clk_axi edge");
+
+      if (axi_edge) begin
+        if (checking) begin
+          if (b_waiting && (!now.bvalid || now.bresp != axi_waiting.bresp))
+            fail("BVALID or BRESP changed before BREADY");
+          if (r_waiting && (!now.rvalid || now.rdata != axi_waiting.rdata || now.rresp != axi_waiting.rresp))
+            fail("RVALID, RDATA or RRESP changed before RREADY");
+          if (now.bvalid && now.bresp != 2'b00)
+            fail($sformatf("BRESP %0d", now.bresp));
+          if (now.rvalid && now.rresp != 2'b00)
+            fail($sformatf("RRESP %0d", now.rresp));
+          if (now.bvalid && (aw_count <= b_count || w_count <= b_count))
+            fail("BVALID without a write");
+          if (now.rvalid && ar_count <= r_count)
+            fail("RVALID without a read");
+        end
+        if (!axi_low) begin
+          if (vif.axi_awvalid && now.awready)
+            aw_count++;
+          if (vif.axi_wvalid && now.wready)
+            w_count++;
+          if (vif.axi_arvalid && now.arready)
+            ar_count++;
+          if (now.bvalid && vif.axi_bready)
+            b_count++;
+          if (now.rvalid && vif.axi_rready)
+            r_count++;
+        end
+        b_waiting = now.bvalid && !vif.axi_bready;
+        r_waiting = now.rvalid && !vif.axi_rready;
+        axi_waiting = now;
+        axi_seen = now;
+      end
+      last_edge_axi = axi_edge;
+      axi_previous = now;
+    endfunction
+
+    // Fill and lookup drivers, on every falling edge of clk
+    function void drive();
+      fill_ready_at_drive = vif.fill_ready;
+      vif.scan_in = 4'(rand32());
+      if (fill_queue.size() == 0)
+        top_up_fill();
+      if (fill_junk) begin
+        vif.fill_valid = rand32() % 2;
+        vif.fill_addr = rand48();
+        vif.fill_data = rand512();
+        fill_from_queue = 1'b0;
+      end else if (fill_queue.size() > 0 && below(100) >= fill_gap_percent) begin
+        vif.fill_valid = 1'b1;
+        vif.fill_addr = fill_queue[0].addr;
+        vif.fill_data = fill_queue[0].data;
+        fill_from_queue = 1'b1;
+      end else begin
+        vif.fill_valid = 1'b0;
+        vif.fill_addr = rand48();
+        vif.fill_data[31:0] = rand32();
+        fill_from_queue = 1'b0;
+      end
+
+      if (lookup_queue.size() == 0)
+        top_up_lookup();
+      if (lookup_junk) begin
+        vif.lookup_valid = rand32() % 2;
+        vif.lookup_addr = rand48();
+        lookup_id_now = 0;
+      end else if (lookup_queue.size() > 0) begin
+        lookup_item_t item;
+        item = lookup_queue.pop_front();
+        vif.lookup_valid = item.valid;
+        vif.lookup_addr = item.valid ? item.addr : rand48();
+        lookup_id_now = item.id;
+      end else begin
+        vif.lookup_valid = 1'b0;
+        vif.lookup_addr = rand48();
+        lookup_id_now = 0;
+      end
+    endfunction
+
+    function void top_up_fill();
+      if (workload_fill_on)
+        fill_queue.push_back(workload_line_next());
+      else if (random_fill_on)
+        fill_queue.push_back(random_line());
+    endfunction
+
+    function void top_up_lookup();
+      if (workload_lookup_on)
+        lookup_queue.push_back('{valid: 1'b1, addr: workload_lookup_next(), id: 0});
+      else if (random_lookup_on)
+        lookup_queue.push_back(random_lookup());
+    endfunction
+
+    // Address regions of 32 KB; each has its own folded tag below 128 MB
+    function logic [47:0] new_region();
+      logic [47:0] region;
+      region = next_region_base;
+      next_region_base += 48'h8000;
+      return region;
+    endfunction
+
+    function logic [31:0] filler_word();
+      logic [31:0] word;
+      logic [1:0] branch_type;
+      logic [33:0] sum;
+      do
+        word = rand32();
+      while (decode(word, 48'h0, branch_type, sum));
+      return word;
+    endfunction
+
+    // A direct branch at pc whose target stays in its 4 GB region
+    function logic [31:0] branch_word(logic [47:0] pc, int kind, longint span);
+      longint offset;
+      longint reach;
+      longint target;
+      reach = kind_reach(kind);
+      if (span > reach)
+        span = reach;
+      do begin
+        offset = (longint'(below(int'(2 * (span / 4) + 1))) - span / 4) * 4;
+        target = longint'({32'h0, pc[31:0]}) + offset;
+      end while (target < 0 || target > 64'hFFFF_FFFC);
+      return encode_kind(kind, offset, rand32());
+    endfunction
+
+    // Workload: bursts of 4 x QUEUE_DEPTH candidates, each from its own 4 KB page
+    function line_t workload_line_next();
+      line_t line;
+      int kept;
+      if (burst_count >= 4 * queue_depth || workload_line >= 64) begin
+        workload_page += 48'h1000;
+        workload_line = 0;
+        burst_count = 0;
+      end
+      line.addr = workload_page + 48'(64 * workload_line);
+      workload_line++;
+      kept = 0;
+      for (int i = 0; i < 16; i++) begin
+        logic [47:0] pc;
+        pc = line.addr + 48'(4 * i);
+        if (below(4) == 0 && burst_count < 4 * queue_depth) begin
+          line.data[32*i +: 32] = branch_word(pc, below(5), 64'sd8192);
+          if (kept < 6) begin
+            kept++;
+            burst_count++;
+          end
+        end else begin
+          line.data[32*i +: 32] = filler_word();
+        end
+      end
+      return line;
+    endfunction
+
+    // Workload lookups: sequential 16-byte blocks, taken with probability 1/8
+    function logic [47:0] workload_lookup_next();
+      logic [47:0] addr;
+      logic [47:0] region_base;
+      addr = stream_addr;
+      region_base = workload_page - 48'h3000;
+      if (below(8) == 0)
+        stream_addr = region_base + 48'(16 * below(1024));
+      else
+        stream_addr = stream_addr + 48'd16;
+      if (stream_addr < region_base || stream_addr >= workload_page + 48'h1000)
+        stream_addr = region_base;
+      return addr;
+    endfunction
+
+    // Random traffic: lines from a few regions with repeats, lookups over sent blocks
+    function line_t random_line();
+      line_t line;
+      if (recent_lines.size() > 0 && below(100) < 12 && model.filter_known) begin
+        line = recent_lines[below(recent_lines.size())];
+        return line;
+      end
+      line.addr = random_regions[below(random_regions.size())] + 48'(64 * below(64));
+      for (int tries = 0; !model.filter_known && model.seen_line.exists(line.addr[47:6]); tries++) begin
+        if (tries > 40)
+          random_regions.push_back(new_region());
+        line.addr = random_regions[below(random_regions.size())] + 48'(64 * below(64));
+      end
+      line.addr[5:0] = 6'(rand32());
+      for (int i = 0; i < 16; i++) begin
+        logic [47:0] pc;
+        int choice;
+        pc = line.addr + 48'(4 * i);
+        choice = below(100);
+        if (choice < 25)
+          line.data[32*i +: 32] = branch_word(pc, below(5), 64'sd65536);
+        else if (choice < 30)
+          line.data[32*i +: 32] = encode_kind(below(5), longint'(rand32()) - 64'sd2147483648, rand32());
+        else if (choice < 35)
+          line.data[32*i +: 32] = rand32();
+        else
+          line.data[32*i +: 32] = filler_word();
+      end
+      recent_lines.push_back(line);
+      if (recent_lines.size() > 40)
+        void'(recent_lines.pop_front());
+      for (int k = 0; k < 4; k++)
+        known_blocks.push_back(line.addr + 48'(16 * k));
+      if (known_blocks.size() > 400)
+        void'(known_blocks.pop_front());
+      return line;
+    endfunction
+
+    function lookup_item_t random_lookup();
+      lookup_item_t item;
+      item.id = 0;
+      item.valid = below(100) < 80;
+      if (known_blocks.size() > 0 && below(4) != 0)
+        item.addr = known_blocks[below(known_blocks.size())] + 48'(4 * below(4));
+      else
+        item.addr = random_regions[below(random_regions.size())] + 48'(4 * below(1024));
+      item.addr[1:0] = 2'(rand32());
+      return item;
+    endfunction
+
+    // Waiting
+    task cycles(int count);
+      repeat (count) @(negedge vif.clk);
+    endtask
+
+    task wait_fill_empty();
+      int waited;
+      waited = 0;
+      while (fill_queue.size() > 0) begin
+        @(negedge vif.clk);
+        waited++;
+        if (waited > 4000) begin
+          fail("lines were not taken within 4,000 cycles");
+          fill_queue.delete();
+        end
+      end
+    endtask
+
+    task wait_lookups_done();
+      while (lookup_queue.size() > 0)
+        @(negedge vif.clk);
+      cycles(8);
+    endtask
+
+    task stop_traffic();
+      workload_fill_on = 1'b0;
+      workload_lookup_on = 1'b0;
+      random_fill_on = 1'b0;
+      random_lookup_on = 1'b0;
+      wait_fill_empty();
+      wait_lookups_done();
+    endtask
+
+    // Sending
+    function void send_line(logic [47:0] addr, logic [511:0] data);
+      fill_queue.push_back('{addr: addr, data: data});
+    endfunction
+
+    function void send_lookup(logic [47:0] addr);
+      lookup_queue.push_back('{valid: 1'b1, addr: addr, id: 0});
+    endfunction
+
+    function void send_idle(int count);
+      repeat (count)
+        lookup_queue.push_back('{valid: 1'b0, addr: '0, id: 0});
+    endfunction
+
+    function int send_probe(logic [47:0] addr);
+      next_id++;
+      lookup_queue.push_back('{valid: 1'b1, addr: addr, id: next_id});
+      return next_id;
+    endfunction
+
+    // Answer of one lookup, for checks that the model cannot make
+    task lookup_answer(logic [47:0] addr, output answer_t answer);
+      int id;
+      int waited;
+      int limit;
+      limit = 200 + lookup_queue.size();
+      id = send_probe(addr);
+      waited = 0;
+      while (!results.exists(id) && waited < limit) begin
+        @(negedge vif.clk);
+        waited++;
+      end
+      if (!results.exists(id)) begin
+        fail($sformatf("lookup 0x%0h was not answered", addr));
+        answer = '0;
+      end else begin
+        answer = results[id];
+        results.delete(id);
+      end
+    endtask
+
+    // String choice; a conditional of two literals pads the shorter one with spaces
+    function string outcome_word(bit condition, string when_set, string when_clear);
+      return condition ? when_set : when_clear;
+    endfunction
+
+    task expect_hit(logic [47:0] addr, bit hit, string what);
+      answer_t answer;
+      lookup_answer(addr, answer);
+      if (answer.hit != hit)
+        fail($sformatf("%s: lookup 0x%0h %s, expected %s", what, addr, outcome_word(answer.hit, "hit", "missed"),
+                       outcome_word(hit, "a hit", "a miss")));
+    endtask
+
+    // Every word address of a line, one lookup per cycle
+    function void probe_line(logic [47:0] addr);
+      for (int i = 0; i < 16; i++)
+        send_lookup({addr[47:6], 6'b0} + 48'(4 * i));
+    endfunction
+
+    // AXI master
+    task axi_wait_edge();
+      do
+        @(negedge vif.clk);
+      while (!last_edge_axi);
+    endtask
+
+    task axi_read(input logic [11:0] addr, output logic [31:0] data, output bit ok);
+      int generation;
+      int waited;
+      int delay;
+      ok = 1'b0;
+      data = '0;
+      while (read_busy)
+        @(negedge vif.clk);
+      read_busy = 1'b1;
+      while (!vif.axi_aresetn)
+        @(negedge vif.clk);
+      generation = axi_generation;
+      axi_wait_edge();
+      if (generation != axi_generation) begin
+        read_busy = 1'b0;
+        return;
+      end
+      vif.axi_arvalid = 1'b1;
+      vif.axi_araddr = addr;
+      waited = 0;
+      do begin
+        axi_wait_edge();
+        waited++;
+        if (generation != axi_generation || waited > 300) begin
+          if (waited > 300)
+            fail($sformatf("AXI read of 0x%03h not taken", addr));
+          vif.axi_arvalid = 1'b0;
+          read_busy = 1'b0;
+          return;
+        end
+      end while (!axi_seen.arready);
+      vif.axi_arvalid = 1'b0;
+      vif.axi_araddr = rand32();
+      delay = read_ready_delay > 0 ? below(read_ready_delay + 1) : 0;
+      vif.axi_rready = (delay == 0);
+      waited = 0;
+      forever begin
+        axi_wait_edge();
+        waited++;
+        if (generation != axi_generation || waited > 300) begin
+          if (waited > 300)
+            fail($sformatf("AXI read of 0x%03h not answered", addr));
+          vif.axi_rready = 1'b0;
+          read_busy = 1'b0;
+          return;
+        end
+        if (vif.axi_rready && axi_seen.rvalid) begin
+          data = axi_seen.rdata;
+          ok = 1'b1;
+          break;
+        end
+        if (waited >= delay)
+          vif.axi_rready = 1'b1;
+      end
+      vif.axi_rready = 1'b0;
+      read_busy = 1'b0;
+    endtask
+
+    // order: 0 address and data together, 1 address first, 2 data first
+    task axi_write(input logic [11:0] addr, input logic [31:0] data, output bit ok,
+                             input int order = 0, input int response_delay = 0);
+      int generation;
+      int waited;
+      int gap;
+      bit address_done;
+      bit data_done;
+      ok = 1'b0;
+      while (write_busy)
+        @(negedge vif.clk);
+      write_busy = 1'b1;
+      while (!vif.axi_aresetn)
+        @(negedge vif.clk);
+      generation = axi_generation;
+      axi_wait_edge();
+      if (generation != axi_generation) begin
+        write_busy = 1'b0;
+        return;
+      end
+      address_done = 1'b0;
+      data_done = 1'b0;
+      gap = 1 + below(2);
+      vif.axi_awaddr = addr;
+      vif.axi_wdata = data;
+      vif.axi_wstrb = 4'hF;
+      vif.axi_awvalid = (order != 2);
+      vif.axi_wvalid = (order != 1);
+      waited = 0;
+      while (!(address_done && data_done)) begin
+        axi_wait_edge();
+        waited++;
+        if (generation != axi_generation || waited > 300) begin
+          if (waited > 300)
+            fail($sformatf("AXI write of 0x%03h not taken", addr));
+          vif.axi_awvalid = 1'b0;
+          vif.axi_wvalid = 1'b0;
+          write_busy = 1'b0;
+          return;
+        end
+        if (vif.axi_awvalid && axi_seen.awready) begin
+          address_done = 1'b1;
+          vif.axi_awvalid = 1'b0;
+          vif.axi_awaddr = rand32();
+        end
+        if (vif.axi_wvalid && axi_seen.wready) begin
+          data_done = 1'b1;
+          vif.axi_wvalid = 1'b0;
+          vif.axi_wdata = rand32();
+        end
+        if (waited >= gap && !address_done && !vif.axi_awvalid)
+          vif.axi_awvalid = 1'b1;
+        if (waited >= gap && !data_done && !vif.axi_wvalid)
+          vif.axi_wvalid = 1'b1;
+      end
+      vif.axi_bready = (response_delay == 0);
+      waited = 0;
+      forever begin
+        axi_wait_edge();
+        waited++;
+        if (generation != axi_generation || waited > 300 + response_delay) begin
+          if (generation == axi_generation)
+            fail($sformatf("AXI write of 0x%03h got no response", addr));
+          vif.axi_bready = 1'b0;
+          write_busy = 1'b0;
+          return;
+        end
+        if (vif.axi_bready && axi_seen.bvalid) begin
+          ok = 1'b1;
+          break;
+        end
+        if (waited >= response_delay)
+          vif.axi_bready = 1'b1;
+      end
+      vif.axi_bready = 1'b0;
+      write_busy = 1'b0;
+    endtask
+
+    task rd(logic [11:0] addr, output logic [31:0] data);
+      bit ok;
+      axi_read(addr, data, ok);
+      if (!ok)
+        fail($sformatf("AXI read of 0x%03h failed", addr));
+    endtask
+
+    task wr(logic [11:0] addr, logic [31:0] data);
+      bit ok;
+      axi_write(addr, data, ok, below(3), write_ready_delay > 0 ? below(write_ready_delay + 1) : 0);
+      if (!ok)
+        fail($sformatf("AXI write of 0x%03h failed", addr));
+    endtask
+
+    task expect_register(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, string name);
+      logic [31:0] data;
+      rd(addr, data);
+      if ((data & mask) != (value & mask))
+        fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h under mask 0x%08h", name, addr, data, value, mask));
+    endtask
+
+    // Configuration, applied to the model once the write has taken effect
+    task set_control(logic [31:0] value);
+      wr(REG_CONTROL, value);
+      cycles(6);
+      model.write_control(value);
+    endtask
+
+    task set_bank_control(int b, logic [31:0] value);
+      wr(bank_register(b, BANK_CONTROL), value);
+      cycles(6);
+      model.write_bank_control(b, value);
+    endtask
+
+    task clear_top_counters();
+      wr(REG_COUNTER_CLEAR, 32'h1);
+      cycles(6);
+      model.clear_top_counters();
+    endtask
+
+    task clear_bank_counters(int b);
+      wr(bank_register(b, BANK_COUNTER_CLEAR), 32'h1);
+      cycles(6);
+      model.clear_bank_counters(b);
+    endtask
+
+    // Resets, driven on the falling edge
+    task core_reset(int length);
+      vif.rst_n = 1'b0;
+      cycles(length);
+      vif.rst_n = 1'b1;
+    endtask
+
+    function void master_reset();
+      axi_generation++;
+      vif.axi_awvalid = 1'b0;
+      vif.axi_wvalid = 1'b0;
+      vif.axi_bready = 1'b0;
+      vif.axi_arvalid = 1'b0;
+      vif.axi_rready = 1'b0;
+    endfunction
+
+    task axi_reset(int length);
+      vif.axi_aresetn = 1'b0;
+      master_reset();
+      cycles(length);
+      vif.axi_aresetn = 1'b1;
+    endtask
+
+    task both_resets(int length);
+      vif.rst_n = 1'b0;
+      vif.axi_aresetn = 1'b0;
+      master_reset();
+      cycles(length);
+      vif.rst_n = 1'b1;
+      vif.axi_aresetn = 1'b1;
+    endtask
+
+    // The tag sweep ends at most 262 cycles after the release of rst_n
+    task wait_sweep();
+      while (core_low || cycle < core_rise + 264)
+        @(negedge vif.clk);
+    endtask
+
+    task read_bank_counters(int b, output bank_counters_t counters);
+      logic [31:0] data;
+      rd(bank_register(b, BANK_INSERTIONS), data);
+      counters.insertions = data;
+      rd(bank_register(b, BANK_DUPLICATES), data);
+      counters.duplicates = data;
+      rd(bank_register(b, BANK_AGE_DROPS), data);
+      counters.age_drops = data;
+      rd(bank_register(b, BANK_LOOKUPS), data);
+      counters.lookups = data;
+      rd(bank_register(b, BANK_HITS), data);
+      counters.hits = data;
+      rd(bank_register(b, BANK_VICTIM_REJECTS), data);
+      counters.victim_rejects = data;
+      rd(bank_register(b, BANK_PROTECTED_DROPS), data);
+      counters.protected_drops = data;
+      rd(bank_register(b, BANK_MARKS_WRITTEN), data);
+      counters.marks_written = data;
+      rd(bank_register(b, BANK_MARK_FULL_MISSES), data);
+      counters.mark_full_misses = data;
+      rd(bank_register(b, BANK_WRITE_RETRIES), data);
+      counters.write_retries = data;
+    endtask
+
+    task read_top_counters(output top_counters_t counters);
+      logic [31:0] data;
+      rd(REG_LINES_ACCEPTED, data);
+      counters.lines_accepted = data;
+      rd(REG_LINES_FILTERED, data);
+      counters.lines_filtered = data;
+      rd(REG_CANDIDATES_FOUND, data);
+      counters.candidates_found = data;
+      rd(REG_OUT_OF_REGION, data);
+      counters.out_of_region = data;
+      rd(REG_OVER_SIX, data);
+      counters.over_six = data;
+      rd(REG_LINES_STAGED, data);
+      counters.lines_staged = data;
+      rd(REG_DISPATCHED, data);
+      counters.dispatched = data;
+    endtask
+
+    // Wait until every candidate has settled, within the 1,024-cycle rule, then
+    // hand the bank counters to the model
+    task settle();
+      logic [31:0] data;
+      bit done;
+      stop_traffic();
+
+      done = 1'b0;
+      while (!done) begin
+        rd(REG_DISPATCHED, data);
+        if (data == model.top.dispatched[31:0]) begin
+          done = 1'b1;
+        end else if (data > model.top.dispatched[31:0]) begin
+          fail($sformatf("CANDIDATES_DISPATCHED %0d exceeds the %0d sent", data, model.top.dispatched));
+          done = 1'b1;
+        end else if (cycle > last_accept_cycle + 1100) begin
+          fail($sformatf("CANDIDATES_DISPATCHED %0d, expected %0d, 1,024 cycles after the last line", data, model.top.dispatched));
+          done = 1'b1;
+        end
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        longint unsigned expected_sum;
+        longint unsigned sum;
+        logic [31:0] insertions;
+        logic [31:0] duplicates;
+        logic [31:0] age_drops;
+        logic [31:0] victim_rejects;
+        logic [31:0] protected_drops;
+        expected_sum = model.bank[b].insertions + model.bank[b].duplicates + model.bank[b].age_drops
+                       + model.bank[b].victim_rejects + model.bank[b].protected_drops + model.pending_total(b);
+        done = 1'b0;
+        while (!done) begin
+          rd(bank_register(b, BANK_INSERTIONS), insertions);
+          rd(bank_register(b, BANK_DUPLICATES), duplicates);
+          rd(bank_register(b, BANK_AGE_DROPS), age_drops);
+          rd(bank_register(b, BANK_VICTIM_REJECTS), victim_rejects);
+          rd(bank_register(b, BANK_PROTECTED_DROPS), protected_drops);
+          sum = insertions + duplicates + age_drops + victim_rejects + protected_drops;
+          if (sum == expected_sum || cycle > last_accept_cycle + 1100) begin
+            if (sum != expected_sum)
+              fail($sformatf("bank %0d: %0d candidates settled, expected %0d, 1,024 cycles after the last line", b, sum, expected_sum));
+            model.settle(b, insertions, duplicates, age_drops, victim_rejects, protected_drops);
+            done = 1'b1;
+          end else if (sum > expected_sum) begin
+            fail($sformatf("bank %0d: %0d candidates settled, more than the %0d sent", b, sum, expected_sum));
+            model.settle(b, insertions, duplicates, age_drops, victim_rejects, protected_drops);
+            done = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    // Every counter, in a quiet phase after settle()
+    function void check_sweep_bit(int b, bit sweeping, longint start);
+      if (start >= core_rise + 264 && sweeping)
+        fail($sformatf("bank %0d: BANK_STATUS shows the tag sweep %0d cycles after the core reset", b, start - core_rise));
+      if (start >= core_rise + 8 && start <= core_rise + 240 && !sweeping)
+        fail($sformatf("bank %0d: BANK_STATUS shows no tag sweep %0d cycles after the core reset", b, start - core_rise));
+    endfunction
+
+    task check_counters();
+      top_counters_t top;
+      logic [31:0] data;
+      longint start;
+      stop_traffic();
+      read_top_counters(top);
+      model.compare_top(top);
+      for (int b = 0; b < 4; b++) begin
+        bank_counters_t counters;
+        read_bank_counters(b, counters);
+        model.compare_bank(b, counters);
+        start = cycle;
+        rd(bank_register(b, BANK_STATUS), data);
+        if (data[12:8] != 5'd0)
+          fail($sformatf("bank %0d: BANK_STATUS shows %0d queued candidates in a quiet phase", b, data[12:8]));
+        check_sweep_bit(b, data[0], start);
+      end
+    endtask
+
+    task start_up();
+      logic [31:0] data;
+      wait_sweep();
+      while (!vif.axi_aresetn || cycle < axi_rise + 16)
+        @(negedge vif.clk);
+      rd(REG_ID, data);
+      if (data != ID_VALUE)
+        fail($sformatf("ID reads 0x%08h", data));
+      rd(REG_REVISION, data);
+      final_revision = data[0];
+      queue_depth = data[15:8];
+      if (queue_depth < 8 || queue_depth > 24)
+        fail($sformatf("REVISION gives QUEUE_DEPTH %0d", queue_depth));
+      model.final_revision = final_revision;
+      model.queue_depth = queue_depth;
+      $display("revision %s, QUEUE_DEPTH %0d, test %s, seed %0d", outcome_word(final_revision, "final", "base"),
+               queue_depth, test_name, seed);
+    endtask
+
+    // Power-up from a random state of the bench's own inputs
+    task power_up();
+      int core_length;
+      int axi_length;
+      vif.rst_n = 1'b0;
+      vif.axi_aresetn = 1'b0;
+      vif.scan_en = 1'b0;
+      vif.scan_in = 4'h0;
+      master_reset();
+      vif.axi_awaddr = rand32();
+      vif.axi_araddr = rand32();
+      vif.axi_wdata = rand32();
+      vif.axi_wstrb = 4'hF;
+      fill_junk = 1'b1;
+      lookup_junk = 1'b1;
+      core_length = 4 + below(16);
+      axi_length = 4 + below(16);
+      for (int i = 0; i < 24; i++) begin
+        @(negedge vif.clk);
+        if (i == core_length) begin
+          vif.rst_n = 1'b1;
+          fill_junk = 1'b0;
+          lookup_junk = 1'b0;
+        end
+        if (i == axi_length)
+          vif.axi_aresetn = 1'b1;
+      end
+      vif.rst_n = 1'b1;
+      vif.axi_aresetn = 1'b1;
+      fill_junk = 1'b0;
+      lookup_junk = 1'b0;
+      start_up();
+    endtask
+
+    // Branches at the given slots of one bank's block of a line
+    function logic [511:0] add_block(logic [511:0] data, logic [47:0] region, int b, int set,
+                                               logic [3:0] slots);
+      logic [47:0] line;
+      line = line_of(region, set);
+      for (int slot = 0; slot < 4; slot++) begin
+        if (slots[slot]) begin
+          int index;
+          index = slot_index(b, set, slot);
+          data[32*index +: 32] = branch_word(line + 48'(4 * index), below(5), 64'sd65536);
+        end
+      end
+      return data;
+    endfunction
+
+    function logic [511:0] filler_line();
+      logic [511:0] data;
+      for (int i = 0; i < 16; i++)
+        data[32*i +: 32] = filler_word();
+      return data;
+    endfunction
+
+    function logic [511:0] block_line(logic [47:0] region, int b, int set, logic [3:0] slots);
+      return add_block(filler_line(), region, b, set, slots);
+    endfunction
+
+    // The answer that a lookup gets from one slot of a line when that entry is present
+    function answer_t slot_answer(logic [511:0] data, logic [47:0] line, int index, logic [47:0] addr);
+      answer_t answer;
+      logic [1:0] branch_type;
+      logic [33:0] sum;
+      answer = '0;
+      if (decode(data[32*index +: 32], line + 48'(4 * index), branch_type, sum)) begin
+        answer.hit = 1'b1;
+        answer.branch_type = branch_type;
+        answer.target = {addr[47:32], sum[31:2], 2'b00};
+      end
+      return answer;
+    endfunction
+
+    function logic [47:0] line_of(logic [47:0] region, int set);
+      logic [47:0] line;
+      line = block_pc(region, 0, set, 0);
+      line[5:0] = 6'b0;
+      return line;
+    endfunction
+
+    function void send_block(logic [47:0] region, int b, int set, logic [3:0] slots);
+      send_line(line_of(region, set), block_line(region, b, set, slots));
+    endfunction
+
+    function void probe_block(logic [47:0] region, int b, int set);
+      for (int slot = 0; slot < 4; slot++)
+        send_lookup(block_pc(region, b, set, slot));
+    endfunction
+
+    // An address of the given bank and half whose set holds nothing of the test
+    function logic [47:0] hold_address(logic [47:0] region, int b, int half, int index);
+      int set;
+      set = 2 * index;
+      if (half_of(set) != half)
+        set = set + 1;
+      return block_pc(region, b, set, 0);
+    endfunction
+
+    // Smoke
+    task test_smoke();
+      logic [47:0] region;
+      logic [47:0] lines [8];
+      logic [511:0] data [8];
+      expect_register(REG_CONTROL, 32'h3, 32'h3, "CONTROL");
+      for (int b = 0; b < 4; b++)
+        expect_register(bank_register(b, BANK_CONTROL), 32'h1, 32'h1, "BANK_CONTROL");
+      check_counters();
+
+      region = new_region();
+      for (int i = 0; i < 8; i++) begin
+        lines[i] = region + 48'(64 * (3 * i + 1));
+        for (int k = 0; k < 16; k++)
+          data[i][32*k +: 32] = below(3) == 0 ? branch_word(lines[i] + 48'(4 * k), below(5), 64'sd4096) : filler_word();
+        send_line(lines[i], data[i]);
+      end
+      send_line(lines[2], data[2]);
+      settle();
+      for (int i = 0; i < 8; i++)
+        probe_line(lines[i]);
+      check_counters();
+    endtask
+
+    // Workload: the stated lookup stream and a full fill path
+    task test_workload();
+      logic [31:0] first [4];
+      logic [31:0] last [4];
+      longint first_cycle [4];
+      longint last_cycle [4];
+      real rate;
+
+      workload_page = new_region();
+      void'(new_region());
+      void'(new_region());
+      void'(new_region());
+      void'(new_region());
+      void'(new_region());
+      void'(new_region());
+      void'(new_region());
+      workload_line = 0;
+      burst_count = 0;
+      stream_addr = workload_page;
+      workload_fill_on = 1'b1;
+      workload_lookup_on = 1'b1;
+      cycles(500);
+
+      for (int b = 0; b < 4; b++) begin
+        rd(bank_register(b, BANK_INSERTIONS), first[b]);
+        first_cycle[b] = cycle;
+      end
+      cycles(2000);
+      for (int b = 0; b < 4; b++) begin
+        rd(bank_register(b, BANK_INSERTIONS), last[b]);
+        last_cycle[b] = cycle;
+      end
+
+      rate = 0.0;
+      for (int b = 0; b < 4; b++)
+        rate += 1000.0 * real'(last[b] - first[b]) / real'(last_cycle[b] - first_cycle[b]);
+      $display("FIGURE insertions_per_kcycle %0d", longint'(rate));
+      $display("FIGURE lookup_latency_cycles %0d", max_latency);
+      if (max_latency != 5)
+        fail($sformatf("largest lookup latency %0d", max_latency));
+
+      settle();
+      check_counters();
+    endtask
+
+    // Directed hazards, each in its own regions
+    task test_hazards();
+      logic [47:0] regions [12];
+      logic [47:0] hold_region;
+      answer_t answer;
+      int set;
+      for (int i = 0; i < 12; i++)
+        regions[i] = new_region();
+      hold_region = new_region();
+
+      // Back-to-back insertions to one set, six per line
+      set = 9'h055;
+      for (int i = 0; i < 3; i++) begin
+        logic [511:0] data;
+        data = block_line(regions[i], 0, set, 4'b1111);
+        for (int slot = 0; slot < 2; slot++) begin
+          int index;
+          index = slot_index(1, set, slot);
+          data[32*index +: 32] = branch_word(line_of(regions[i], set) + 48'(4 * index), below(5), 64'sd4096);
+        end
+        send_line(line_of(regions[i], set), data);
+      end
+      settle();
+      for (int i = 0; i < 3; i++) begin
+        probe_block(regions[i], 0, set);
+        probe_block(regions[i], 1, set);
+      end
+      check_counters();
+
+      // Duplicates: the same line twice in a row with the filter off, then with new targets
+      set_control(32'h1);
+      begin
+        logic [511:0] data;
+        logic [511:0] changed;
+        data = block_line(regions[3], 2, 9'h0A3, 4'b1011);
+        changed = block_line(regions[3], 2, 9'h0A3, 4'b1011);
+        send_line(line_of(regions[3], 9'h0A3), data);
+        send_line(line_of(regions[3], 9'h0A3), data);
+        settle();
+        send_line(line_of(regions[3], 9'h0A3), changed);
+        settle();
+        probe_block(regions[3], 2, 9'h0A3);
+      end
+      set_control(32'h3);
+      check_counters();
+
+      // Pseudo-LRU victim order, with hits that touch ways 2 and 0
+      set = 9'h111;
+      send_block(regions[4], 2, set, 4'b1111);
+      settle();
+      send_lookup(block_pc(regions[4], 2, set, 2));
+      send_idle(30);
+      send_lookup(block_pc(regions[4], 2, set, 0));
+      send_idle(30);
+      wait_lookups_done();
+      for (int i = 5; i < 8; i++) begin
+        send_block(regions[i], 2, set, 4'b0001);
+        settle();
+      end
+      for (int i = 4; i < 8; i++)
+        probe_block(regions[i], 2, set);
+      wait_lookups_done();
+      for (int i = 8; i < 10; i++)
+        send_block(regions[i], 2, set, 4'b0010);
+      settle();
+      for (int i = 4; i < 10; i++)
+        probe_block(regions[i], 2, set);
+      check_counters();
+
+      // A write delayed by lookups to other sets of its half
+      set = 9'h0C8;
+      send_block(regions[0], 1, set, 4'b1111);
+      settle();
+      for (int k = 0; k < 90; k++)
+        send_lookup(hold_address(hold_region, 1, half_of(set), 40 + k % 2));
+      cycles(4);
+      send_block(regions[1], 1, set, 4'b0011);
+      send_block(regions[2], 1, set, 4'b0100);
+      settle();
+      for (int i = 0; i < 3; i++)
+        probe_block(regions[i], 1, set);
+      check_counters();
+
+      // Lookups of a set whose write is in flight
+      set = 9'h1E3;
+      send_block(regions[5], 3, set, 4'b1011);
+      for (int k = 0; k < 60; k++)
+        send_lookup(block_pc(regions[5], 3, set, k % 4));
+      settle();
+      probe_block(regions[5], 3, set);
+      check_counters();
+
+      // A hit and an insertion on one set's pseudo-LRU state in the same cycle:
+      // exactly one old entry goes, and never one that was hit in the final revision.
+      set = 9'h0F0;
+      begin
+        logic [511:0] data;
+        int kept;
+        data = block_line(regions[6], 0, set, 4'b1111);
+        send_line(line_of(regions[6], set), data);
+        settle();
+        for (int k = 0; k < 80; k++) begin
+          if (below(2) == 0)
+            send_lookup(block_pc(regions[6], 0, set, k % 2));
+          else
+            send_idle(1);
+        end
+        cycles(3);
+        send_block(regions[7], 0, set, 4'b0001);
+        settle();
+        expect_hit(block_pc(regions[7], 0, set, 0), 1'b1, "insertion beside hits");
+        kept = 0;
+        for (int slot = 0; slot < 4; slot++) begin
+          logic [47:0] addr;
+          addr = block_pc(regions[6], 0, set, slot);
+          lookup_answer(addr, answer);
+          if (answer == slot_answer(data, line_of(regions[6], set), slot_index(0, set, slot), addr))
+            kept++;
+          else if (final_revision && slot < 2)
+            fail($sformatf("insertion beside hits: the hit entry in slot %0d was evicted", slot));
+        end
+        if (kept != 3)
+          fail($sformatf("insertion beside hits: %0d of the four old entries remain, expected 3", kept));
+      end
+      check_counters();
+
+      // The 4 GB rule at both ends of a region
+      begin
+        logic [511:0] data;
+        logic [47:0] line;
+        line = 48'h0000_FFFF_FFC0;
+        for (int i = 0; i < 16; i++)
+          data[32*i +: 32] = filler_word();
+        data[32*15 +: 32] = encode_b(4);
+        data[32*14 +: 32] = encode_b(-8);
+        data[32*13 +: 32] = encode_bcond(256, 4'h1);
+        data[32*0 +: 32] = encode_tbz(60, 1'b0, 6'd3, 5'd1);
+        data[32*1 +: 32] = encode_cbz(64, 1'b1, 1'b1, 5'd2);
+        data[32*2 +: 32] = encode_bl(-64'sd134217728);
+        send_line(line, data);
+
+        line = 48'h0001_0000_0000;
+        for (int i = 0; i < 16; i++)
+          data[32*i +: 32] = filler_word();
+        data[32*0 +: 32] = encode_b(-4);
+        data[32*2 +: 32] = encode_b(16);
+        data[32*3 +: 32] = encode_bl(-64'sd134217728);
+        data[32*5 +: 32] = encode_tbz(-32, 1'b1, 6'd40, 5'd3);
+        data[32*9 +: 32] = encode_cbz(-1048576, 1'b0, 1'b0, 5'd4);
+        send_line(line, data);
+
+        line = 48'h0000_0000_0000;
+        for (int i = 0; i < 16; i++)
+          data[32*i +: 32] = filler_word();
+        data[32*0 +: 32] = encode_b(-4);
+        data[32*1 +: 32] = encode_b(64'sd134217724);
+        data[32*6 +: 32] = encode_bcond(-64, 4'h0);
+        send_line(line, data);
+
+        line = 48'h7ABC_1234_5000;
+        for (int i = 0; i < 16; i++)
+          data[32*i +: 32] = filler_word();
+        data[32*3 +: 32] = encode_b(64'sd1048576);
+        data[32*7 +: 32] = encode_bl(-64'sd65536);
+        data[32*12 +: 32] = encode_tbz(8188, 1'b0, 6'd63, 5'd0);
+        send_line(line, data);
+        settle();
+        probe_line(48'h0000_FFFF_FFC0);
+        probe_line(48'h0001_0000_0000);
+        probe_line(48'h0000_0000_0000);
+        probe_line(48'h7ABC_1234_5000);
+        expect_hit(48'h7ABC_1234_500C, 1'b1, "high address");
+        lookup_answer(48'h7ABC_1234_500C, answer);
+        if (answer.target != 48'h7ABC_1244_500C)
+          fail($sformatf("high address: target 0x%0h, expected 0x7abc1244500c", answer.target));
+        check_counters();
+      end
+
+      // Over six: the seventh and later candidates in slot order are dropped
+      begin
+        logic [511:0] data;
+        logic [47:0] line;
+        line = regions[8] + 48'h0400;
+        for (int i = 0; i < 16; i++)
+          data[32*i +: 32] = i < 10 ? branch_word(line + 48'(4 * i), below(5), 64'sd4096) : filler_word();
+        data[32*2 +: 32] = encode_b(-64'sd134217728);
+        send_line(line, data);
+        line = regions[8] + 48'h0800;
+        for (int i = 0; i < 16; i++)
+          data[32*i +: 32] = branch_word(line + 48'(4 * i), below(5), 64'sd4096);
+        send_line(line, data);
+        settle();
+        probe_line(regions[8] + 48'h0400);
+        probe_line(regions[8] + 48'h0800);
+        check_counters();
+      end
+
+      // Recent-line filter, with a copy still in the pipeline
+      begin
+        logic [47:0] line;
+        logic [511:0] data;
+        line = regions[9] + 48'h1000;
+        data = block_line(regions[9], 1, 9'h040, 4'b0101);
+        line = line_of(regions[9], 9'h040);
+        send_line(line, data);
+        send_line(line, data);
+        send_line(regions[9] + 48'h2000, {16{NOP}});
+        send_line(line, data);
+        for (int i = 0; i < 14; i++)
+          send_line(regions[9] + 48'h2040 + 48'(64 * i), {16{NOP}});
+        send_line(line, data);
+        send_line(regions[9] + 48'h3000, {16{NOP}});
+        send_line(line, data);
+        settle();
+        check_counters();
+      end
+
+      // A branch at 0x1008 of a block: found from 0x1000, 0x1004, 0x1008, not 0x100C
+      begin
+        logic [47:0] block;
+        block = block_pc(regions[10], 3, 9'h040, 0);
+        send_block(regions[10], 3, 9'h040, 4'b0100);
+        send_block(regions[11], 3, 9'h041, 4'b1010);
+        settle();
+        expect_hit(block, 1'b1, "slot 2 branch from slot 0");
+        expect_hit(block + 48'd4, 1'b1, "slot 2 branch from slot 1");
+        expect_hit(block + 48'd8, 1'b1, "slot 2 branch from slot 2");
+        expect_hit(block + 48'd12, 1'b0, "slot 2 branch from slot 3");
+        probe_block(regions[11], 3, 9'h041);
+        check_counters();
+      end
+    endtask
+
+    // Findings on the insertion rate and on a half held by lookups
+    task test_review();
+      logic [47:0] line;
+      logic [511:0] data;
+      longint start;
+      logic [31:0] previous [4];
+      logic [31:0] current [4];
+      logic [31:0] value;
+      int held_bank;
+      int held_half;
+      int held_candidates;
+
+      // The cmp/b.eq line pattern from 0x40_2000, without and then with lookups
+      for (int i = 0; i < 16; i++)
+        data[32*i +: 32] = (i % 2 == 1 && i <= 11) ? BEQ_PLUS_60 : CMP_X0;
+      for (int b = 0; b < 4; b++)
+        rd(bank_register(b, BANK_INSERTIONS), previous[b]);
+      start = cycle;
+      for (int i = 0; i < 32; i++)
+        send_line(48'h40_2000 + 48'(64 * i), data);
+      settle();
+      $display("cmp/b.eq pattern: 192 candidates settled in %0d cycles", cycle - start);
+      for (int i = 0; i < 32; i++)
+        probe_line(48'h40_2000 + 48'(64 * i));
+      check_counters();
+
+      for (int i = 0; i < 32; i++)
+        send_line(48'h40_2800 + 48'(64 * i), data);
+      for (int k = 0; k < 300; k++)
+        send_lookup(48'h40_2800 + 48'(16 * ((k * 5) % 128)));
+      settle();
+      check_counters();
+
+      // A one-address loop on b . at 0x40_1F3C while lines fill every bank
+      for (int i = 0; i < 16; i++)
+        data[32*i +: 32] = NOP;
+      data[32*15 +: 32] = BRANCH_SELF;
+      send_line(48'h40_1F00, data);
+      settle();
+      for (int b = 0; b < 4; b++)
+        rd(bank_register(b, BANK_AGE_DROPS), previous[b]);
+      for (int k = 0; k < 400; k++)
+        send_lookup(48'h40_1F3C);
+      begin
+        logic [47:0] region;
+        region = new_region();
+        for (int i = 0; i < 40; i++) begin
+          logic [511:0] fill;
+          for (int k = 0; k < 16; k++)
+            fill[32*k +: 32] = k % 3 == 0 ? branch_word(region + 48'(64 * i + 4 * k), below(5), 64'sd4096) : NOP;
+          send_line(region + 48'(64 * i), fill);
+        end
+        settle();
+        for (int b = 0; b < 4; b++) begin
+          rd(bank_register(b, BANK_AGE_DROPS), current[b]);
+          if (current[b] != previous[b])
+            fail($sformatf("one-address loop: bank %0d dropped %0d candidates by age", b, current[b] - previous[b]));
+        end
+        for (int i = 0; i < 40; i++)
+          probe_line(region + 48'(64 * i));
+      end
+      check_counters();
+
+      // A 64-byte stride of lookups with lines to every half
+      begin
+        logic [47:0] region;
+        region = new_region();
+        for (int k = 0; k < 300; k++)
+          send_lookup(48'h40_0000 + 48'(64 * k));
+        for (int i = 0; i < 40; i++) begin
+          logic [511:0] fill;
+          for (int k = 0; k < 16; k++)
+            fill[32*k +: 32] = k % 4 == 1 ? branch_word(region + 48'(64 * i + 4 * k), below(5), 64'sd4096) : NOP;
+          send_line(region + 48'(64 * i), fill);
+        end
+        settle();
+        check_counters();
+      end
+
+      // A 512-byte stride holds one half of one bank in every cycle: its
+      // candidates are dropped by age and the other halves fill as usual.
+      begin
+        logic [47:0] region;
+        logic [47:0] stride_region;
+        region = new_region();
+        stride_region = new_region();
+        held_bank = bank_of(stride_region);
+        held_half = half_of(set_of(stride_region));
+        for (int b = 0; b < 4; b++)
+          rd(bank_register(b, BANK_AGE_DROPS), previous[b]);
+        for (int k = 0; k < 700; k++)
+          send_lookup(stride_region + 48'(512 * (k % 64)));
+        held_candidates = 0;
+        for (int i = 0; i < 24; i++) begin
+          logic [511:0] fill;
+          int set;
+          set = 8 * i + 1 + (i % 3);
+          for (int k = 0; k < 16; k++)
+            fill[32*k +: 32] = NOP;
+          for (int b = 0; b < 4; b++) begin
+            int index;
+            index = slot_index(b, set, i % 4);
+            fill[32*index +: 32] = branch_word(line_of(region, set) + 48'(4 * index), below(5), 64'sd4096);
+            if (b == held_bank && half_of(set) == held_half)
+              held_candidates++;
+          end
+          send_line(line_of(region, set), fill);
+        end
+        if (held_candidates > queue_depth)
+          fail("bench: too many candidates for the held half");
+        settle();
+        rd(bank_register(held_bank, BANK_AGE_DROPS), value);
+        if (value - previous[held_bank] != held_candidates)
+          fail($sformatf("512-byte stride: bank %0d dropped %0d by age, expected all %0d of the held half",
+                         held_bank, value - previous[held_bank], held_candidates));
+        for (int i = 0; i < 24; i++) begin
+          int set;
+          set = 8 * i + 1 + (i % 3);
+          for (int b = 0; b < 4; b++)
+            expect_hit(block_pc(region, b, set, i % 4), !(b == held_bank && half_of(set) == held_half),
+                       "512-byte stride");
+        end
+        check_counters();
+      end
+
+      // A candidate that waits just under 240 cycles for its half is still
+      // written: lookups hold the half for 236 cycles from the first line.
+      begin
+        logic [47:0] region;
+        logic [47:0] stride_region;
+        region = new_region();
+        stride_region = new_region();
+        held_bank = bank_of(stride_region);
+        held_half = half_of(set_of(stride_region));
+        rd(bank_register(held_bank, BANK_AGE_DROPS), previous[held_bank]);
+        for (int k = 0; k < 236; k++)
+          send_lookup(stride_region + 48'(512 * (k % 64)));
+        for (int i = 0; i < 8; i++)
+          send_block(region, held_bank, 8 * i + 2, 4'(1 << (i % 4)));
+        settle();
+        rd(bank_register(held_bank, BANK_AGE_DROPS), value);
+        if (value != previous[held_bank])
+          fail($sformatf("bank %0d dropped %0d candidates by age after a wait of less than 240 cycles", held_bank,
+                         value - previous[held_bank]));
+        for (int i = 0; i < 8; i++)
+          expect_hit(block_pc(region, held_bank, 8 * i + 2, i % 4), 1'b1, "wait under 240 cycles");
+        check_counters();
+      end
+    endtask
+
+    // Marks and hit protection; the base revision runs the same sequences
+    task test_marks();
+      logic [47:0] regions [8];
+      logic [47:0] hold_region;
+      logic [47:0] pool_region;
+      logic [47:0] new_entries;
+      logic [31:0] value;
+      int set;
+      for (int i = 0; i < 8; i++)
+        regions[i] = new_region();
+      hold_region = new_region();
+      pool_region = new_region();
+      new_entries = new_region();
+
+      // Victim filter: evicted entries come back while among the last eight
+      // evictions of the bank and again after eight more; lookups only at the
+      // end, because a hit would protect the entries in the final revision.
+      begin
+        logic [47:0] filter_regions [4];
+        logic [511:0] first_line;
+        int filter_set;
+        filter_set = 9'h0E5;
+        for (int i = 0; i < 4; i++)
+          filter_regions[i] = new_region();
+        first_line = block_line(filter_regions[0], 2, filter_set, 4'b1111);
+        send_line(line_of(filter_regions[0], filter_set), first_line);
+        settle();
+        send_block(filter_regions[1], 2, filter_set, 4'b1111);
+        settle();
+        for (int round = 0; round < 2; round++) begin
+          for (int i = 0; i < 16; i++)
+            send_line(new_region(), {16{NOP}});
+          send_line(line_of(filter_regions[0], filter_set), first_line);
+          settle();
+          check_counters();
+          if (round == 0) begin
+            send_block(filter_regions[2], 2, filter_set, 4'b1111);
+            send_block(filter_regions[3], 2, filter_set, 4'b1111);
+            settle();
+          end
+        end
+        for (int i = 0; i < 4; i++)
+          probe_block(filter_regions[i], 2, filter_set);
+        wait_lookups_done();
+        check_counters();
+      end
+
+      // A loop on one entry, repeated and then read every second cycle
+      send_block(regions[0], 1, 9'h020, 4'b0001);
+      send_block(regions[0], 2, 9'h021, 4'b0001);
+      settle();
+      for (int k = 0; k < 40; k++)
+        send_lookup(block_pc(regions[0], 1, 9'h020, 0));
+      for (int k = 0; k < 40; k++)
+        send_lookup(block_pc(regions[0], 2, 9'h021, k % 2));
+      wait_lookups_done();
+      cycles(20);
+      check_counters();
+
+      // All four ways hit, then two candidates for the set
+      set = 9'h033;
+      send_block(regions[1], 3, set, 4'b1111);
+      settle();
+      for (int slot = 0; slot < 4; slot++) begin
+        send_lookup(block_pc(regions[1], 3, set, slot));
+        send_idle(24);
+      end
+      wait_lookups_done();
+      send_block(regions[2], 3, set, 4'b0001);
+      send_block(regions[3], 3, set, 4'b0001);
+      settle();
+      probe_block(regions[1], 3, set);
+      probe_block(regions[2], 3, set);
+      probe_block(regions[3], 3, set);
+      check_counters();
+
+      // Mark queue bound: five unprotected entries of one half hit in turn
+      begin
+        int sets [5];
+        int b;
+        b = 0;
+        for (int i = 0; i < 5; i++) begin
+          sets[i] = 16 * i + 4;
+          send_block(regions[4], b, sets[i], 4'b0001);
+        end
+        settle();
+        rd(bank_register(b, BANK_MARK_FULL_MISSES), value);
+        for (int k = 0; k < 40; k++)
+          send_lookup(block_pc(regions[4], b, sets[k % 5], 0));
+        wait_lookups_done();
+        cycles(30);
+        for (int i = 0; i < 5; i++) begin
+          send_lookup(block_pc(regions[4], b, sets[i], 0));
+          send_idle(24);
+        end
+        wait_lookups_done();
+        check_counters();
+        if (final_revision) begin
+          logic [31:0] misses;
+          rd(bank_register(b, BANK_MARK_FULL_MISSES), misses);
+          if (misses == value)
+            fail("mark queue bound: five entries hit in turn gave no MARK_FULL_MISSES");
+        end
+        for (int i = 0; i < 5; i++) begin
+          send_block(regions[5], b, sets[i], 4'b1111);
+          send_block(regions[6], b, sets[i], 4'b0011);
+        end
+        settle();
+        for (int i = 0; i < 5; i++) begin
+          probe_block(regions[4], b, sets[i]);
+          probe_block(regions[5], b, sets[i]);
+          probe_block(regions[6], b, sets[i]);
+        end
+        check_counters();
+      end
+
+      // Hit entry against a write under way: one idle cycle in a held half lets
+      // the insertion read, then the hit is placed a few cycles later.
+      begin
+        int pool_sets [$];
+        int count;
+        count = 0;
+        for (int gap = 0; gap < 24; gap++) begin
+          for (int delay = 0; delay < 3; delay++) begin
+            set = 4 * count + 2;
+            pool_sets.push_back(set);
+            send_block(pool_region, count % 4, set, 4'b1111);
+            count++;
+          end
+        end
+        settle();
+        count = 0;
+        for (int gap = 0; gap < 24; gap++) begin
+          for (int delay = 0; delay < 3; delay++) begin
+            int b;
+            int h;
+            b = count % 4;
+            set = pool_sets[count];
+            h = half_of(set);
+            send_block(new_entries, b, set, 4'b0001);
+            for (int k = 0; k < gap + 14; k++) begin
+              if (k == gap)
+                send_idle(1);
+              else if (k == gap + 1 + delay)
+                send_lookup(block_pc(pool_region, b, set, 0));
+              else
+                send_lookup(hold_address(hold_region, b, h, 100 + k % 2));
+            end
+            wait_lookups_done();
+            cycles(20);
+            count++;
+          end
+        end
+        settle();
+        count = 0;
+        for (int gap = 0; gap < 24; gap++) begin
+          for (int delay = 0; delay < 3; delay++) begin
+            expect_hit(block_pc(new_entries, count % 4, pool_sets[count], 0), 1'b1, "write under way: new entry");
+            if (final_revision)
+              expect_hit(block_pc(pool_region, count % 4, pool_sets[count], 0), 1'b1, "write under way: hit entry");
+            count++;
+          end
+        end
+        check_counters();
+      end
+
+      // Insertion choosing way 2 while a lookup hits way 2
+      begin
+        bit raced [24];
+        logic [47:0] pool;
+        logic [47:0] incoming;
+        pool = new_region();
+        incoming = new_region();
+        for (int k = 0; k < 24; k++)
+          send_block(pool, k % 4, 4 * k + 1, 4'b1111);
+        settle();
+        for (int k = 0; k < 24; k++) begin
+          send_lookup(block_pc(pool, k % 4, 4 * k + 1, 0));
+          send_idle(20);
+        end
+        wait_lookups_done();
+        for (int k = 0; k < 24; k++) begin
+          answer_t answer;
+          send_block(incoming, k % 4, 4 * k + 1, 4'b0001);
+          send_idle(k);
+          lookup_answer(block_pc(pool, k % 4, 4 * k + 1, 2), answer);
+          raced[k] = answer.hit;
+          cycles(24);
+        end
+        settle();
+        for (int k = 0; k < 24; k++) begin
+          expect_hit(block_pc(incoming, k % 4, 4 * k + 1, 0), 1'b1, "way 2 race: new entry");
+          if (final_revision) begin
+            expect_hit(block_pc(pool, k % 4, 4 * k + 1, 0), 1'b1, "way 2 race: way 0 entry");
+            if (raced[k])
+              expect_hit(block_pc(pool, k % 4, 4 * k + 1, 2), 1'b1, "way 2 race: way 2 entry hit in the race");
+          end
+          probe_block(pool, k % 4, 4 * k + 1);
+        end
+        check_counters();
+      end
+
+      // Two insertions to one set while lookups hold the half, the first hitting way 2
+      begin
+        bit raced [24];
+        logic [47:0] pool;
+        logic [47:0] incoming;
+        pool = new_region();
+        incoming = new_region();
+        for (int k = 0; k < 24; k++)
+          send_block(pool, k % 4, 4 * k + 3, 4'b1111);
+        settle();
+        for (int k = 0; k < 24; k++) begin
+          send_lookup(block_pc(pool, k % 4, 4 * k + 3, 0));
+          send_idle(20);
+        end
+        wait_lookups_done();
+        for (int k = 0; k < 24; k++) begin
+          int b;
+          int id;
+          b = k % 4;
+          send_block(incoming, b, 4 * k + 3, 4'b0011);
+          send_idle(k);
+          id = send_probe(block_pc(pool, b, 4 * k + 3, 2));
+          for (int j = 0; j < 16; j++)
+            send_lookup(hold_address(hold_region, b, half_of(4 * k + 3), 120 + j % 2));
+          wait_lookups_done();
+          raced[k] = results.exists(id) && results[id].hit;
+          cycles(24);
+        end
+        settle();
+        for (int k = 0; k < 24; k++) begin
+          expect_hit(block_pc(incoming, k % 4, 4 * k + 3, 0), 1'b1, "held pair: first new entry");
+          expect_hit(block_pc(incoming, k % 4, 4 * k + 3, 1), 1'b1, "held pair: second new entry");
+          if (final_revision) begin
+            expect_hit(block_pc(pool, k % 4, 4 * k + 3, 0), 1'b1, "held pair: way 0 entry");
+            if (raced[k])
+              expect_hit(block_pc(pool, k % 4, 4 * k + 3, 2), 1'b1, "held pair: entry hit by the first lookup");
+          end
+          probe_block(pool, k % 4, 4 * k + 3);
+        end
+        check_counters();
+      end
+    endtask
+
+    // Register map, forwarding to the banks, counter clear and the enables
+    task test_axi();
+      logic [31:0] data;
+      logic [47:0] region;
+      bit ok;
+      read_ready_delay = 3;
+      write_ready_delay = 3;
+
+      expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+      expect_register(REG_REVISION, 32'h0000_FF01, {16'h0, 8'(queue_depth), 7'h0, final_revision}, "REVISION");
+      expect_register(REG_CONTROL, 32'h3, 32'h3, "CONTROL");
+      for (int b = 0; b < 4; b++) begin
+        expect_register(bank_register(b, BANK_CONTROL), 32'h1, 32'h1, "BANK_CONTROL");
+        expect_register(bank_register(b, BANK_STATUS), 32'h0000_1F01, 32'h0, "BANK_STATUS");
+      end
+      check_counters();
+
+      // Read-write registers in every write order
+      for (int value = 0; value < 8; value++) begin
+        axi_write(REG_CONTROL, {rand32()} & 32'hFFFF_FFFC | 32'(value % 4), ok, value % 3, value);
+        if (!ok)
+          fail("CONTROL write failed");
+        expect_register(REG_CONTROL, 32'h3, 32'(value % 4), "CONTROL");
+      end
+      for (int b = 0; b < 4; b++) begin
+        axi_write(bank_register(b, BANK_CONTROL), 32'h0, ok, b % 3, 0);
+        for (int other = 0; other < 4; other++)
+          expect_register(bank_register(other, BANK_CONTROL), 32'h1, other == b ? 32'h0 : 32'h1, "BANK_CONTROL");
+        axi_write(bank_register(b, BANK_CONTROL), 32'h1, ok, 2 - b % 3, 0);
+      end
+      set_control(32'h3);
+
+      // Read-only and unmapped addresses
+      wr(REG_ID, 32'h0);
+      wr(REG_REVISION, 32'hFFFF_FFFF);
+      for (logic [11:0] addr = REG_LINES_ACCEPTED; addr <= REG_DISPATCHED; addr += 4)
+        wr(addr, 32'hFFFF_FFFF);
+      for (int b = 0; b < 4; b++)
+        for (logic [7:0] offset = BANK_STATUS; offset <= BANK_WRITE_RETRIES; offset += 4)
+          if (offset != 8'h0C)
+            wr(bank_register(b, offset), 32'hFFFF_FFFF);
+      expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+      expect_register(REG_REVISION, 32'h0000_FF01, {16'h0, 8'(queue_depth), 7'h0, final_revision}, "REVISION after a write");
+      check_counters();
+      for (logic [11:0] addr = 12'h02C; addr < 12'h100; addr += 4) begin
+        wr(addr, 32'h0);
+        expect_register(addr, 32'hFFFF_FFFF, 32'h0, "unmapped top register");
+      end
+      for (int b = 0; b < 4; b++) begin
+        wr(bank_register(b, 8'h0C), 32'h0);
+        expect_register(bank_register(b, 8'h0C), 32'hFFFF_FFFF, 32'h0, "unmapped bank register");
+        for (logic [8:0] offset = 9'h038; offset < 9'h100; offset += 4) begin
+          wr(bank_register(b, offset[7:0]), 32'h0);
+          expect_register(bank_register(b, offset[7:0]), 32'hFFFF_FFFF, 32'h0, "unmapped bank register");
+        end
+      end
+      for (int i = 0; i < 40; i++) begin
+        logic [11:0] addr;
+        addr = 12'h500 + 12'(4 * below(704));
+        if (i < 4)
+          addr = i == 0 ? 12'h500 : i == 1 ? 12'h504 : i == 2 ? 12'h508 : 12'hFFC;
+        wr(addr, 32'h0);
+        expect_register(addr, 32'hFFFF_FFFF, 32'h0, "address above the banks");
+      end
+      expect_register(REG_CONTROL, 32'h3, 32'h3, "CONTROL after unmapped writes");
+      for (int b = 0; b < 4; b++)
+        expect_register(bank_register(b, BANK_CONTROL), 32'h1, 32'h1, "BANK_CONTROL after unmapped writes");
+
+      // Forwarding: a different count in every bank
+      region = new_region();
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i <= b; i++)
+          send_block(region, b, 16 * b + i, 4'b0011);
+      settle();
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i <= b + 1; i++)
+          probe_block(region, b, 16 * b + i);
+      check_counters();
+
+      // Counter clear: bit 0 clear does nothing, each bank on its own
+      wr(REG_COUNTER_CLEAR, 32'hFFFF_FFFE);
+      cycles(6);
+      check_counters();
+      clear_top_counters();
+      check_counters();
+      for (int b = 0; b < 4; b++) begin
+        wr(bank_register(b, BANK_COUNTER_CLEAR), 32'h0);
+        cycles(6);
+        check_counters();
+        clear_bank_counters(b);
+        check_counters();
+      end
+
+      // A read and a write of one register in progress together
+      begin
+        logic [31:0] seen;
+        fork
+          axi_write(REG_CONTROL, 32'h2, ok, 0, 0);
+          axi_read(REG_CONTROL, seen, ok);
+        join
+        if (seen[1:0] != 2'h3 && seen[1:0] != 2'h2)
+          fail($sformatf("CONTROL read beside a write returned 0x%0h", seen));
+        cycles(6);
+        model.write_control(32'h2);
+        fork
+          axi_write(bank_register(1, BANK_CONTROL), 32'h0, ok, 1, 2);
+          axi_read(bank_register(2, BANK_CONTROL), seen, ok);
+        join
+        if (seen[0] != 1'b1)
+          fail("BANK_CONTROL of bank 2 changed beside a write to bank 1");
+        set_bank_control(1, 32'h1);
+        set_control(32'h3);
+      end
+
+      // bank_enable: bank 2 discards its candidates and still answers lookups
+      set_bank_control(2, 32'h0);
+      region = new_region();
+      for (int i = 0; i < 4; i++)
+        send_line(region + 48'(64 * i), add_block(block_line(region, i, i, 4'b0101), region, (i + 2) % 4, i, 4'b0010));
+      settle();
+      for (int i = 0; i < 4; i++)
+        probe_line(region + 48'(64 * i));
+      set_bank_control(2, 32'h1);
+      check_counters();
+
+      // fill_enable, with a line five cycles after the write response
+      begin
+        logic [511:0] fill;
+        region = new_region();
+        fill = block_line(region, 0, 3, 4'b1111);
+        wr(REG_CONTROL, 32'h2);
+        cycles(5);
+        model.write_control(32'h2);
+        send_line(line_of(region, 3), fill);
+        send_line(line_of(region, 5), block_line(region, 1, 5, 4'b0001));
+        settle();
+        probe_block(region, 0, 3);
+        check_counters();
+        set_control(32'h3);
+        send_line(line_of(region, 3), fill);
+        settle();
+        probe_block(region, 0, 3);
+        check_counters();
+      end
+
+      // filter_enable: a repeated line passes and its candidates are duplicates
+      begin
+        logic [511:0] fill;
+        region = new_region();
+        fill = block_line(region, 3, 7, 4'b0110);
+        set_control(32'h1);
+        send_line(line_of(region, 7), fill);
+        send_line(line_of(region, 7), fill);
+        send_line(line_of(region, 7), fill);
+        settle();
+        check_counters();
+        set_control(32'h3);
+        for (int i = 0; i < 16; i++)
+          send_line(region + 48'h1000 + 48'(64 * i), {16{NOP}});
+        send_line(line_of(region, 7), fill);
+        send_line(line_of(region, 7), fill);
+        settle();
+        check_counters();
+      end
+
+      // Reads and writes overlapping, with slow ready signals
+      begin
+        logic [31:0] seen;
+        fork
+          begin
+            for (int i = 0; i < 12; i++)
+              expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID during writes");
+          end
+          begin
+            for (int i = 0; i < 12; i++) begin
+              axi_write(bank_register(i % 4, BANK_CONTROL), 32'h1, ok, i % 3, i % 4);
+              if (!ok)
+                fail("BANK_CONTROL write during reads");
+            end
+          end
+        join
+      end
+      read_ready_delay = 0;
+      write_ready_delay = 0;
+    endtask
+
+    // Background AXI traffic that must survive a core reset
+    task axi_traffic(int rounds);
+      logic [31:0] data;
+      bit ok;
+      for (int i = 0; i < rounds && axi_traffic_on; i++) begin
+        case (i % 4)
+          0: begin
+            axi_read(REG_ID, data, ok);
+            if (ok && data != ID_VALUE)
+              fail($sformatf("ID reads 0x%08h during resets", data));
+          end
+          1: begin
+            axi_read(REG_CONTROL, data, ok);
+            if (ok && data[1:0] != 2'h3)
+              fail($sformatf("CONTROL reads 0x%0h during resets", data));
+          end
+          2: begin
+            axi_write(bank_register(i % 4, BANK_CONTROL), 32'h1, ok, i % 3, 0);
+          end
+          default: begin
+            axi_read(bank_register((i / 4) % 4, BANK_CONTROL), data, ok);
+            if (ok && data[0] != 1'b1)
+              fail($sformatf("BANK_CONTROL reads 0x%0h during resets", data));
+          end
+        endcase
+      end
+    endtask
+
+    task start_random_traffic(int regions);
+      random_regions.delete();
+      recent_lines.delete();
+      known_blocks.delete();
+      for (int i = 0; i < regions; i++)
+        random_regions.push_back(new_region());
+      random_fill_on = 1'b1;
+      random_lookup_on = 1'b1;
+    endtask
+
+    // Random traffic leaves the filter state unknown to the model after a core
+    // reset, so the lines after it come from regions not used before.
+    task traffic_with_reset(int kind, int length);
+      start_random_traffic(2);
+      axi_traffic_on = 1'b1;
+      fork
+        axi_traffic(1000);
+        begin
+          cycles(40 + below(120));
+          case (kind)
+            0: core_reset(length);
+            1: axi_reset(length);
+            default: both_resets(length);
+          endcase
+          if (kind != 1)
+            start_random_traffic(2);
+          cycles(60 + below(60));
+          axi_traffic_on = 1'b0;
+        end
+      join
+      stop_traffic();
+      wait_sweep();
+      settle();
+      check_counters();
+      for (int i = 0; i < 30 && i < known_blocks.size(); i++)
+        send_lookup(known_blocks[i]);
+      wait_lookups_done();
+    endtask
+
+    task test_resets();
+      logic [31:0] data;
+      logic [31:0] old;
+      bit ok;
+
+      // Each reset alone, both together, and overlapping, in mid traffic
+      traffic_with_reset(0, 4 + below(3));
+      traffic_with_reset(1, 4 + below(3));
+      traffic_with_reset(2, 4);
+      traffic_with_reset(0, 4);
+      traffic_with_reset(1, 4);
+
+      start_random_traffic(2);
+      fork
+        begin
+          cycles(50);
+          core_reset(4 + below(6));
+        end
+        begin
+          cycles(50 + below(8));
+          axi_reset(4 + below(6));
+        end
+      join
+      start_random_traffic(2);
+      cycles(80);
+      stop_traffic();
+      wait_sweep();
+      settle();
+      check_counters();
+
+      // A core reset in each cycle of an AXI transfer, in both clk_axi phases
+      for (int offset = 0; offset < 12; offset++) begin
+        for (int i = 0; i < 3; i++)
+          send_line(new_region(), {16{NOP}});
+        wait_fill_empty();
+        old = model.top.lines_accepted;
+        do
+          rd(REG_LINES_ACCEPTED, data);
+        while (data != old && cycle < last_accept_cycle + 200);
+        fork
+          begin
+            axi_read(REG_LINES_ACCEPTED, data, ok);
+            if (!ok)
+              fail($sformatf("counter read lost to a core reset %0d cycles into it", offset));
+            else if (data != 0 && data != old)
+              fail($sformatf("LINES_ACCEPTED read %0d across a core reset, expected 0 or %0d", data, old));
+          end
+          begin
+            cycles(offset);
+            core_reset(4);
+          end
+        join
+        fork
+          begin
+            axi_write(REG_CONTROL, offset % 2 ? 32'h1 : 32'h3, ok, offset % 3, 0);
+            if (!ok)
+              fail($sformatf("CONTROL write lost to a core reset %0d cycles into it", offset));
+          end
+          begin
+            cycles(offset);
+            core_reset(4);
+          end
+        join
+        expect_register(REG_CONTROL, 32'h3, offset % 2 ? 32'h1 : 32'h3, "CONTROL written across a core reset");
+        model.write_control(offset % 2 ? 32'h1 : 32'h3);
+        fork
+          begin
+            axi_write(REG_COUNTER_CLEAR, 32'h1, ok, 0, 0);
+            if (!ok)
+              fail("COUNTER_CLEAR write lost to a core reset");
+          end
+          begin
+            cycles(offset);
+            core_reset(4);
+          end
+        join
+      end
+      set_control(32'h3);
+      wait_sweep();
+      model.clear_top_counters();
+      check_counters();
+
+      // An AXI reset, and both resets, in each cycle of an AXI transfer
+      for (int offset = 0; offset < 12; offset++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          fork
+            begin
+              axi_write(REG_CONTROL, 32'h0, ok, offset % 3, 0);
+            end
+            begin
+              axi_read(bank_register(offset % 4, BANK_STATUS), data, ok);
+            end
+            begin
+              cycles(offset);
+              if (kind == 0)
+                axi_reset(4);
+              else
+                both_resets(4);
+            end
+          join
+          expect_register(REG_CONTROL, 32'h3, 32'h3, "CONTROL after an AXI reset");
+          expect_register(bank_register(offset % 4, BANK_CONTROL), 32'h1, 32'h1, "BANK_CONTROL after an AXI reset");
+        end
+      end
+      wait_sweep();
+      model.clear_top_counters();
+      check_counters();
+
+      // axi_aresetn for 20 cycles while BVALID is held
+      set_bank_control(1, 32'h0);
+      set_control(32'h1);
+      fork
+        axi_write(REG_CONTROL, 32'h0, ok, 0, 1000);
+        begin
+          int waited;
+          waited = 0;
+          while (!(axi_seen.bvalid && vif.axi_bready == 1'b0) && waited < 200) begin
+            @(negedge vif.clk);
+            waited++;
+          end
+          if (waited >= 200)
+            fail("BVALID never rose for the held write");
+          cycles(2);
+          axi_reset(20);
+        end
+      join
+      expect_register(REG_CONTROL, 32'h3, 32'h3, "CONTROL after an AXI reset with BVALID high");
+      for (int b = 0; b < 4; b++)
+        expect_register(bank_register(b, BANK_CONTROL), 32'h1, 32'h1, "BANK_CONTROL after an AXI reset with BVALID high");
+
+      // Lines and lookups in the first cycle after each reset
+      for (int kind = 0; kind < 3; kind++) begin
+        logic [47:0] region;
+        region = new_region();
+        vif.rst_n = kind == 1;
+        vif.axi_aresetn = kind == 0;
+        if (kind != 0)
+          master_reset();
+        cycles(3);
+        send_block(region, kind, 9'h010, 4'b0111);
+        fork
+          begin
+            cycles(1);
+            vif.rst_n = 1'b1;
+            vif.axi_aresetn = 1'b1;
+            send_lookup(block_pc(region, kind, 9'h010, 0));
+            send_lookup(block_pc(region, kind, 9'h010, 1));
+          end
+          begin
+            cycles(1);
+            rd(REG_ID, data);
+            if (data != ID_VALUE)
+              fail("ID read right after a reset");
+            for (int b = 0; b < 4; b++) begin
+              longint start;
+              start = cycle;
+              rd(bank_register(b, BANK_STATUS), data);
+              check_sweep_bit(b, data[0], start);
+            end
+          end
+        join
+        wait_sweep();
+        settle();
+        probe_block(region, kind, 9'h010);
+        check_counters();
+      end
+    endtask
+
+    // Random busy and quiet phases with configuration changes and resets
+    task test_random();
+      start_random_traffic(6);
+      random_fill_on = 1'b0;
+      random_lookup_on = 1'b0;
+      for (int phase = 0; phase < 14; phase++) begin
+        int choice;
+        choice = below(10);
+        if (choice < 4) begin
+          fill_gap_percent = below(3) == 0 ? 50 : 0;
+          random_fill_on = 1'b1;
+          random_lookup_on = 1'b1;
+          cycles(100 + below(300));
+          stop_traffic();
+          fill_gap_percent = 0;
+          settle();
+        end else if (choice < 6) begin
+          random_fill_on = 1'b1;
+          cycles(50 + below(100));
+          stop_traffic();
+          settle();
+          for (int i = 0; i < 60 && known_blocks.size() > 0; i++)
+            send_lookup(known_blocks[below(known_blocks.size())] + 48'(4 * below(4)));
+          wait_lookups_done();
+        end else if (choice == 6) begin
+          set_control(below(2) == 0 ? 32'h1 : 32'h3);
+          set_bank_control(below(4), 32'(below(2)));
+        end else if (choice == 7) begin
+          if (below(2) == 0)
+            clear_top_counters();
+          else
+            clear_bank_counters(below(4));
+        end else if (choice == 8) begin
+          core_reset(4 + below(8));
+          wait_sweep();
+          start_random_traffic(6);
+          random_fill_on = 1'b0;
+          random_lookup_on = 1'b0;
+        end else begin
+          axi_reset(4 + below(8));
+          cycles(20);
+        end
+        check_counters();
+      end
+    endtask
+
+    // Main sequence
+    task run();
+      cycle = 0;
+      error_count = 0;
+      epoch = 0;
+      core_low = 1'b0;
+      core_first_low = 1000000;
+      core_last_low = 0;
+      core_rise = 0;
+      axi_low = 1'b0;
+      axi_first_low = 1000000;
+      axi_rise = 0;
+      axi_generation = 0;
+      last_accept_cycle = 0;
+      max_latency = 0;
+      next_id = 0;
+      fill_gap_percent = 0;
+      workload_fill_on = 1'b0;
+      workload_lookup_on = 1'b0;
+      random_fill_on = 1'b0;
+      random_lookup_on = 1'b0;
+      axi_traffic_on = 1'b0;
+      read_busy = 1'b0;
+      write_busy = 1'b0;
+      read_ready_delay = 0;
+      write_ready_delay = 0;
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
+      ar_count = 0;
+      r_count = 0;
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+      last_edge_axi = 1'b0;
+      fill_from_queue = 1'b0;
+      fill_ready_at_drive = 1'b0;
+      lookup_id_now = 0;
+      queue_depth = 16;
+      final_revision = 1'b0;
+      next_region_base = 48'h0080_0000;
+      foreach (rst_history[i])
+        rst_history[i] = 1'b1;
+      fill_queue.delete();
+      lookup_queue.delete();
+      presented.delete();
+      latency_fifo.delete();
+
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "smoke";
+      trace = $test$plusargs("trace");
+      model.trace = trace;
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'h2545_F491_4F6C_DD1D);
+      if (random_state == 0)
+        random_state = 1;
+
+      vif.fill_valid = 1'b0;
+      vif.fill_addr = '0;
+      vif.fill_data = '0;
+      vif.lookup_valid = 1'b0;
+      vif.lookup_addr = '0;
+      power_up();
+
+      case (test_name)
+        "smoke": test_smoke();
+        "workload": test_workload();
+        "hazards": test_hazards();
+        "review": test_review();
+        "marks": test_marks();
+        "axi": test_axi();
+        "resets": test_resets();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      stop_traffic();
+      cycles(10);
+      $display("test %s: %0d cycles, largest lookup latency %0d", test_name, cycle, max_latency);
+      $display("lookups judged: %0d exactly, %0d against pending insertions, %0d by properties",
+               model.exact_lookups, model.ordered_lookups, model.property_lookups);
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", error_count);
+    endtask
+
+    function new(virtual eresma_btb_if vif);
+      this.vif = vif;
+      model = new(1'b0, 16);
+    endfunction
+
+  endclass
+
+endpackage
