@@ -1,0 +1,35 @@
+# Eresma-BTB bank partition, scan shift mode (times in ps, loads in fF)
+
+source /opt/signoff/sdc.tcl
+
+# Shift clock
+# With scan_en high every clock gate passes clk, the AXI gate too, so shift has one clock.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The tag and target macros have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# Scan enable is held on for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+# The chains run through the top's registers on both sides of the bank, and the other ports keep
+# their functional drivers, so every port gets half of the shift period.
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 5000 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core -max 5000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

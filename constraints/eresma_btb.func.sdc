@@ -1,0 +1,70 @@
+# Eresma-BTB top level, functional mode (times in ps, loads in fF)
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1111 [get_ports clk]
+
+# clk_axi is clk through the clock gate that opens in every other cycle. The generated clock
+# sits on the gate's output pin so that the tree and the timer see one divided clock there.
+# The master is named because OpenSTA's own search for it from the gate never ends.
+set axi_gate [get_full_name [get_cells -filter "ref_name =~ ICG*" *u_axi_clock_gate*]]
+create_generated_clock -name clk_axi -master_clock clk -source [get_pins $axi_gate/CLK] \
+    -edges {1 2 5} [get_pins $axi_gate/GCLK]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The ring macros have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Scan enable is held off. Its own paths are timed in shift mode, and the shift paths into the
+# scan inputs keep their checks here too, so they still get hold repair.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Line fill
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 555 [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+set_output_delay {*}$core -max 555 [get_ports fill_ready]
+set_output_delay {*}$core -min 0 [get_ports fill_ready]
+
+# Demand lookup
+set_input_delay {*}$core -max 445 [get_ports {lookup_valid lookup_addr[*]}]
+set_input_delay {*}$core -min 0 [get_ports {lookup_valid lookup_addr[*]}]
+set lookup_outputs [get_ports {lookup_resp_valid lookup_hit lookup_type[*] lookup_target[*]}]
+set_output_delay {*}$core -max 500 $lookup_outputs
+set_output_delay {*}$core -min 0 $lookup_outputs
+
+# AXI4-Lite
+set axi [at_mean_arrival clk_axi]
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready
+    axi_arvalid axi_araddr[*] axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
+    axi_rdata[*] axi_rresp[*]}]
+set_input_delay {*}$axi -max 1100 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 1100 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
+
+# Phase, scan and resets
+set_output_delay {*}$core -max 500 [get_ports {clk_axi_phase scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {clk_axi_phase scan_out[*]}]
+set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[*] rst_n axi_aresetn}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*] rst_n axi_aresetn}]
+
+# Both resets are asynchronous and enter two-flop synchronizers on clk, so their first stage
+# may go metastable. One clk period bounds the wire to that stage, and hold has no meaning there.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
+set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

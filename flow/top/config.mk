@@ -1,0 +1,61 @@
+# ORFS configuration of the top level (eresma_btb)
+
+export DESIGN_NAME = eresma_btb
+export DESIGN_NICKNAME = eresma_btb
+export PLATFORM = asap7
+
+export TOP_FLOW = $(PROJECT_ROOT)/flow/top
+
+# Design
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/rev/$(VARIANT)/*.sv) \
+                       $(PROJECT_ROOT)/rtl/macros/eresma_ring_ram.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/eresma_btb.func.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# Hardened bank and ring macros
+RING_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+RING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(BANK_LEF) $(RING_LEF)
+export ADDITIONAL_LIBS = $(BANK_LIB_SLOW) $(RING_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: slow for setup, fast for hold
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW) $(RING_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST) $(RING_LIB)
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+
+# Floorplan: the rectangle of the L, 2H by H with H/2 the bank height and one channel
+export DIE_AREA = 0 0 447.12 223.56
+export CORE_AREA = 0 0 447.12 223.56
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export TOP_PIN_ORDER = $(TOP_FLOW)/pin_order.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_channels.tcl
+
+# Placement
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree; timing is repaired after the SDC is read again with the tree built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
