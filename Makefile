@@ -72,3 +72,11 @@ $(BANK_BUILD)/abstract/eresma_bank.lef: $(BANK_RESULTS)/3_place.odb flow/bank/ab
 
 bank-check: $(BANK_RESULTS)/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py bank $(BANK_RESULTS)/3_place.odb
+
+# Top level
+include flow/top/top.mk
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -12,6 +12,39 @@ synth = "build/bank/$variant/results/1_2_yosys.v"
 odb = "build/bank/$variant/results/6_final.odb"
 gds = "build/bank/$variant/results/6_final.gds"
 
+# Port budgets of the bank, from the specification's timing budgets
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 1.100]
+output_ns = [0.0, 1.100]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lookup_*"
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
