@@ -13,6 +13,15 @@ odb = "build/bank/$variant/results/6_final.odb"
 gds = "build/bank/$variant/results/6_final.gds"
 
 # Port budgets of the bank, from the specification's timing budgets
+# The AXI-domain reset comes from the top's reset register on clk
+[[timing.port]]
+name = "axi_aresetn"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]

@@ -1,0 +1,112 @@
+Runs
+====
+
+Every run that decided something, newest first. Slack is at SS with ideal
+clocks before the clock tree, 5% OCV and 33 ps of setup uncertainty. Hold is
+the placed worst hold slack at FF. Overflow is the global router's; before
+global routing the column is empty. Area is standard-cell area from the
+placement report. The fakeram and fakeregfile macros have typical views only,
+so every slack that crosses a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, revision
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - bank-place-2
+     - bank, final
+     - global and detailed placement
+     - +104.4
+     - 0
+     - +11.2
+     - 
+     - 
+     - 8,017 (66% of the core)
+   * - bank-place-1
+     - bank, final
+     - global and detailed placement
+     - -58.4
+     - -441.8
+     - 
+     - 
+     - 
+     - 8,035 (66% of the core)
+   * - bench
+     - top and bank, both
+     - RTL testbench, ten runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Records
+-------
+
+bank-place-1 and bank-place-2
+   The first placement of the final bank missed setup by 58 ps, all on paths
+   from the lookup input register (``u_lookup.input_key``) to a half's check
+   register (``check_tag``). The bank RTL and its flow settings both changed
+   before the second placement, which met setup with 104 ps to spare; its worst
+   path runs from a half's check register (``check_mark``) into the pseudo-LRU
+   flops of the other half. Vt mix after placement: LVT 30.2%, RVT 48.5%,
+   SLVT 21.3% (limit 28%).
+
+   ::
+
+      synthesized: 25935 cells, 4611 flops, 114 clock gates, 2841 buffers, 4 macros
+      placed: 24666 cells, 4611 flops, 114 clock gates, 1563 buffers, 4 macros, 1290 taps and fill
+      Design area 8017 um^2 66% utilization.
+      wns max 0.00
+      worst slack min 11.20
+
+   Both placements predate the last change to the queue's age limit (expiry
+   moved from the fifteenth to the sixteenth tick), which adds 16 flip-flops.
+   The bank is not routed, so no DRC figure exists.
+
+bench
+   ``signoff run --only lock,design,bench`` at both levels for both revisions
+   passed all thirteen items. The workload run printed
+   ``FIGURE insertions_per_kcycle 2157`` (base) and ``2127`` (final), against
+   the goal of at least 1500, and ``FIGURE lookup_latency_cycles 5`` in both.
+   Before the age-limit change the review run failed in both revisions: with
+   a half held by lookups for 236 cycles, five queued candidates were dropped
+   at 225 to 240 cycles instead of 240 to 256.
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - source
+   * - bank, final
+     - 25,935
+     - the bank flow's synthesis at QUEUE_DEPTH 16 (bank-place-2)
+   * - top, own logic, base
+     - 13,577
+     - Yosys mapped to ASAP7 LVT SS with the banks as black boxes, outside the flow
+   * - total, final
+     - about 117,000
+     - four banks and the top's own logic, from the two rows above
+
+The bank is about 30% over the plan's estimate of 20,000 cells. QUEUE_DEPTH 8
+is the accepted depth nearest that estimate and has not been built yet, so the
+planned size in the specification still stands uncorrected.
+
+Not run
+-------
+
+Coverage, mutants, gate-level simulation, clock trees, routing and every
+check that needs a routed layout. The top's placement and global route are
+still in progress and have no figures here.
