@@ -20,6 +20,15 @@ so every slack that crosses a macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - bank-place-3
+     - bank, final
+     - global and detailed placement
+     - +18.0
+     - 0
+     - +11.7
+     - 
+     - 
+     - 8,163 (67% of the core)
    * - bank-place-2
      - bank, final
      - global and detailed placement
@@ -50,6 +59,18 @@ so every slack that crosses a macro is an estimate.
 
 Records
 -------
+
+bank-place-3
+   The CI build of commit 49d5c72 from a clean clone, the first with the age
+   limit at the sixteenth tick. Synthesis gave 27,859 cells (4,629 flops,
+   114 clock gates), and placement met setup by 18 ps at SS. The worst paths
+   end in the pseudo-LRU flops of half 1 (from ``check_row``), which is the
+   one-cycle read-modify-write that the requirements name as a risk. The
+   floorplan checks passed::
+
+      utilization 56.1% (26541 cells, 3912 um2 over 6979 um2 of rows)
+      SLVT 4662 of 26541 cells (17.6%)
+      check_floorplan bank: PASS
 
 bank-place-1 and bank-place-2
    The first placement of the final bank missed setup by 58 ps, all on paths
@@ -91,16 +112,16 @@ Cell counts
      - cells
      - source
    * - bank, final
-     - 25,935
-     - the bank flow's synthesis at QUEUE_DEPTH 16 (bank-place-2)
+     - 27,859
+     - the bank flow's synthesis at QUEUE_DEPTH 16 (bank-place-3)
    * - top, own logic, base
      - 13,577
-     - Yosys mapped to ASAP7 LVT SS with the banks as black boxes, outside the flow
+     - top-rtl-synth: Yosys mapped to ASAP7 LVT SS with the banks as black boxes, outside the flow
    * - total, final
-     - about 117,000
+     - about 125,000
      - four banks and the top's own logic, from the two rows above
 
-The bank is about 30% over the plan's estimate of 20,000 cells. QUEUE_DEPTH 8
+The bank is about 39% over the plan's estimate of 20,000 cells. QUEUE_DEPTH 8
 is the accepted depth nearest that estimate and has not been built yet, so the
 planned size in the specification still stands uncorrected.
 
