@@ -194,8 +194,9 @@ Each half keeps the address bits 47:2 and the read result of its last lookup.
 A lookup with the same bits 47:2, and no write to that half since, is answered
 from that saved result and does not read the half, which leaves the half free
 for insertions in that cycle. Without this, a one-block loop (``b .``) would
-hold one half for good. Because the compare is made before the input
-register, the register already tells the half whether it will be read. Hit
+hold one half for good. The compare is made in the input-register cycle,
+from registered inputs, ahead of the macro address, so it decides whether the
+half is read at the next edge. Hit
 counting, the pseudo-LRU touch and, in the final revision, the mark rules
 apply to a saved answer as to any other.
 
@@ -226,7 +227,11 @@ queue needs an age limit to keep the dispatcher moving. A tick is made every
 at its sixteenth tick, when it has waited more than 240 and at most 256
 cycles. An expired entry is not issued, and expired entries are dropped and
 counted (``AGE_DROPS``) one per cycle, because ``fill_credit`` returns one
-credit per cycle. The ticks stop during the tag sweep.
+credit per cycle. The ticks stop during the tag sweep. A candidate that has
+left the queue counts again from zero while it sits in a half's check stage,
+pending write or retry register, and is dropped and counted the same way at
+its sixteenth tick there, in both revisions, since the half's lookups can
+also keep its write from ever reaching the macros.
 
 Read-check-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -866,32 +871,34 @@ are placed.
      - delay outside the bank
      - left inside the bank
      - clock
-   * - ``fill_*``, ``rst_n``, ``axi_aresetn``, ``clk_axi_phase`` (inputs)
-     - 700 ps
-     - 378 ps
+   * - ``fill_*``, ``rst_n``, ``axi_aresetn``, ``clk_axi_phase``, ``scan_*`` (inputs)
+     - 555 ps
+     - 523 ps
      - ``clk``
    * - ``lookup_valid``, ``lookup_addr`` (inputs)
-     - 600 ps
-     - 478 ps
-     - ``clk``
-   * - ``fill_credit``, ``lookup_hit``, ``lookup_type``, ``lookup_target``
-       (outputs)
      - 700 ps
      - 378 ps
      - ``clk``
-   * - ``axi_*`` (inputs and outputs)
+   * - ``fill_credit``, ``lookup_hit``, ``lookup_type``, ``lookup_target``,
+       ``scan_out`` (outputs)
+     - 555 ps
+     - 523 ps
+     - ``clk``
+   * - ``axi_*`` but ``axi_aresetn`` (inputs and outputs)
      - 1100 ps
      - 1089 ps
      - the bank's ``clk_axi``
 
-The registered inputs leave the top 700 ps for the longest run, from the
-dispatcher at the west end of the spine to P2, about 370 um with repeaters.
-The lookup inputs leave the top 600 ps for its port register, the bank select
-and the run of about 200 um from the notch to the farthest bank pins, and
-leave the bank 478 ps for the tag fold, the half select and the repeat compare
-before its input register. The bank's outputs come straight from its
-registers, so 378 ps is enough for the clock-to-output and the drive to the
-north edge.
+Every registered input is launched by a top register (about 60 ps of clock to
+output at SS) and crosses up to 370 um of repeated wire along the spine, from
+the dispatcher at its west end to P2 (about 300 ps), so the top takes 555 ps
+and the bank keeps 523 ps to its edge registers. The lookup inputs leave the
+top's port register at the notch through the bank select and fan out to all
+four banks with no further register, so the top takes 700 ps of those and the
+bank keeps 378 ps for the wire to its input register. The tag fold, the half
+select and the repeat compare come after that register. The bank's outputs
+come straight from its registers and go to top registers over the same
+distances, so the top takes 555 ps after the pin.
 
 The critical paths inside the levels are known from the requirements. In the
 top, the 512-bit line fans out into sixteen 34-bit adders and the compaction
