@@ -29,6 +29,15 @@ so every slack that crosses a macro is an estimate.
      - 
      - 
      - 8,163 (67% of the core)
+   * - bank-place-base-1
+     - bank, base
+     - global and detailed placement
+     - +87.1
+     - 0
+     - +11.1
+     - 
+     - 
+     - 45.3% of the core
    * - bank-place-2
      - bank, final
      - global and detailed placement
@@ -71,6 +80,28 @@ bank-place-3
       utilization 56.1% (26541 cells, 3912 um2 over 6979 um2 of rows)
       SLVT 4662 of 26541 cells (17.6%)
       check_floorplan bank: PASS
+
+bank-place-base-1
+   The base revision in the final revision's outline (123.228 x 99.9 um die).
+   The die, core, all 554 pin boxes and the four macro placements of the two
+   placed databases were compared and are equal. Setup is met by 87 ps, but
+   the base starts at 46.0% utilization, not near the 51% that the
+   requirements expect, because the final revision synthesizes to about 19%
+   more cell area than the base rather than about 8%. ``check_floorplan.py``
+   therefore fails on the base with its 48 to 62% window. The window was not
+   widened, and the miss is listed in signoff/pending.
+
+Floorplan checks on bad inputs
+   ``scripts/check_floorplan.py`` was run on two damaged copies of the final
+   bank's placed database, and each exited 1:
+
+   ::
+
+      FAIL half_gen\[1\].u_half.u_target_ram.u_macro (MY) turns its pins away from the logic
+      FAIL signal net lookup_valid has wire on M7
+
+   The first copy had the east target macro flipped to MY, the second an M7
+   wire added to ``lookup_valid``.
 
 bank-place-1 and bank-place-2
    The first placement of the final bank missed setup by 58 ps, all on paths

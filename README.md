@@ -29,6 +29,7 @@ Figures are from commit `49d5c72`, built from a clean clone as CI builds it.
 | insertion rate | at least 1500 per 1000 cycles | 2157 (base), 2127 (final) | bench |
 | lookup latency | at most 5 cycles | 5, both revisions | bench |
 | bank starting utilization, final | 55% | 56.1% of the rows | bank-place-3 |
+| bank starting utilization, base | near 51% | 46.0% at floorplan, in the final outline | bank-place-base-1 (earlier commit) |
 | SLVT share | at most 28% of cells | bank: 17.6% placed | bank-place-3 |
 | channels between partitions | at most 12 um | not measured: the top is not placed | |
 | static IR drop | 2% per rail (0.5% bank, 1.5% top) | not measured | |
