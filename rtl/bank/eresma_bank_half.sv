@@ -104,7 +104,7 @@ module eresma_bank_half
   logic [TARGET_WIDTH-1:0] retry_target;
   logic [1:0]              retry_type;
 
-  logic [3:0]              insert_age;
+  logic [4:0]              insert_age;
   logic                    insert_expired;
 
   assign check_set = set_from(HALF, check_row);
@@ -229,16 +229,28 @@ module eresma_bank_half
   assign duplicate = way_same_tag != 4'd0;
   assign all_locked = way_locked == 4'b1111;
 
-  // The victim is the lowest invalid way, else the pseudo-LRU way. The final revision
-  // skips locked ways (protect bit set, a mark queued or in the result stage for that
-  // {set, way}): lowest invalid way, else the pseudo-LRU way if unlocked, else the
-  // lowest unlocked way, else the candidate is dropped and the bits stay as they are.
+  // Replacement rule:
+  // - Each set keeps three pseudo-LRU bits, zero after reset. Bit 0 points at the
+  //   pair to replace (0: ways 0 and 1, 1: ways 2 and 3), bit 1 at way 0 or 1, bit 2
+  //   at way 2 or 3. The pseudo-LRU way is bit 0 ? (bit 2 ? 3 : 2) : (bit 1 ? 1 : 0).
+  // - Touching way w points bit 0 at the other pair and the bit of w's pair at w's
+  //   partner, and leaves the third bit.
+  // - Victim: the lowest invalid way, else the pseudo-LRU way. In the final revision
+  //   a valid way is locked if its protect bit is set or a mark for its {set, way} is
+  //   queued or being pushed from the result stage. The victim is then the lowest
+  //   invalid way, else the pseudo-LRU way if unlocked, else the lowest unlocked way,
+  //   else there is none and the candidate is dropped.
+  // - A candidate that will be written touches its victim at the end of C, and the
+  //   touch stays if the write is later cancelled or dropped. A duplicate, a filtered
+  //   or a dropped candidate touches nothing. A lookup hit touches its way at the end
+  //   of its result cycle. If both touch one set in one cycle, the hit is applied
+  //   first and the insertion on top of it.
   logic [1:0] lowest_invalid;
   logic [1:0] lowest_unlocked;
   logic [3:0][1:0] victim_for;
 
-  // The victim is worked out for each pseudo-LRU way, so the bits read from the
-  // 256-set array pick it last.
+  // The victim is worked out for each pseudo-LRU way, so that the bits read from
+  // the 256-set array pick it last.
   always_comb begin
     lowest_invalid = 2'd0;
     lowest_unlocked = 2'd0;
@@ -297,7 +309,8 @@ module eresma_bank_half
   assign pending_load = insert_write || mark_write;
   assign pending_insert = pending_valid && !pending_mark;
 
-  // A pending insertion that has waited 15 ticks is dropped.
+  // An insertion held in C, P or the retry register until the sixteenth tick after
+  // it left the queue (240 to 256 cycles) is dropped.
   assign pending_drop = pending_insert && insert_expired;
   assign pending_write = pending_valid && !lookup_read && !sweep_active && !pending_held
                       && !pending_cancel && !pending_drop;
@@ -367,15 +380,15 @@ module eresma_bank_half
   logic holding_insert;
 
   assign holding_insert = check_insert || pending_insert || retry_valid;
-  assign insert_expired = insert_age == 4'd15;
+  assign insert_expired = insert_age == 5'd16;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      insert_age <= 4'd0;
+      insert_age <= 5'd0;
     end else if (issue_valid && !issue_mark && !issue_retry) begin
-      insert_age <= 4'd0;
+      insert_age <= 5'd0;
     end else if (tick && holding_insert && !insert_expired) begin
-      insert_age <= insert_age + 4'd1;
+      insert_age <= insert_age + 5'd1;
     end
   end
 

@@ -276,14 +276,21 @@ module eresma_bank_lookup
 
     assign need_mark = answer.hit && !answer.protect;
 
+    // Each way's mark check uses registers alone, and the way that hit picks one late.
+    logic [3:0] marked_way;
+
     always_comb begin
-      already_marked = push_valid && push_set == compare_set && push_way == answer.way;
-      for (int place = 0; place < MARK_PLACES; place++) begin
-        if (mark_valid[place] && mark_set[place] == compare_set && mark_way[place] == answer.way) begin
-          already_marked = 1'b1;
+      for (int way = 0; way < 4; way++) begin
+        marked_way[way] = push_valid && push_set == compare_set && push_way == 2'(way);
+        for (int place = 0; place < MARK_PLACES; place++) begin
+          if (mark_valid[place] && mark_set[place] == compare_set && mark_way[place] == 2'(way)) begin
+            marked_way[way] = 1'b1;
+          end
         end
       end
     end
+
+    assign already_marked = marked_way[answer.way];
 
     // Room counts the mark that the result stage pushes at this edge and ignores any
     // that issues now, so the push of the next cycle always finds a slot.

@@ -23,9 +23,7 @@ module eresma_bank_plru
   localparam int GROUPS = ROWS / GROUP_SIZE;
 
   // Bit 0 points at the least recently used pair (0: ways 0 and 1, 1: ways 2 and 3),
-  // bit 1 at the older of ways 0 and 1, bit 2 at the older of ways 2 and 3. Touching
-  // a way points its pair bit and bit 0 away from it and leaves the other pair's bit.
-
+  // bit 1 at the older of ways 0 and 1, bit 2 at the older of ways 2 and 3.
   logic [ROWS-1:0][2:0] state;
 
   // Read through one-hot group and member selects, which load the row bits far less
@@ -52,8 +50,8 @@ module eresma_bank_plru
   end
 
   // Row decoders, split into group and member, with the group decoders split by the
-  // pair that the way falls in. Reset selects every set on both ports, touching way 2
-  // and then way 0, which leaves 3'b111 in every set without a reset gate per bit.
+  // pair that the way falls in. Reset selects every set on both ports, touching way 1
+  // and then way 3, which leaves zero in every set without a reset gate per bit.
   logic [1:0]            insert_value;
   logic [1:0]            touch_value;
   logic [GROUPS-1:0]     insert_low;
@@ -63,8 +61,8 @@ module eresma_bank_plru
   logic [GROUP_SIZE-1:0] insert_member;
   logic [GROUP_SIZE-1:0] touch_member;
 
-  assign insert_value = reset ? 2'd0 : insert_way;
-  assign touch_value = reset ? 2'd2 : touch_way;
+  assign insert_value = reset ? 2'd3 : insert_way;
+  assign touch_value = reset ? 2'd1 : touch_way;
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin

@@ -81,8 +81,8 @@ module eresma_bank_queue
 
   // An entry's age counts the bank's 16-cycle ticks from its write, and the ticks stop
   // during the sweep. At 16 ticks, 240 to 256 cycles after the write, the entry has
-  // expired: it is never issued, and the oldest expired entry is dropped in each
-  // cycle ahead of any issue, so every entry has left by 256 + QUEUE_DEPTH - 1 cycles.
+  // expired: it is never issued, and one expired entry is dropped in each cycle
+  // ahead of any issue, so every entry has left by 256 + QUEUE_DEPTH - 1 cycles.
   logic [QUEUE_DEPTH-1:0] expired;
   logic [QUEUE_DEPTH-1:0] in_half_one;
   logic [QUEUE_DEPTH-1:0] write_slot;
