@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, newest first. Slack is at SS with ideal
 clocks before the clock tree, 5% OCV and 33 ps of setup uncertainty. Hold is
-the placed worst hold slack at FF. Overflow is the global router's; before
+the placed worst hold slack, also at SS with ideal clocks; FF has not been
+run at placement. Overflow is the global router's; before
 global routing the column is empty. Area is standard-cell area from the
 placement report. The fakeram and fakeregfile macros have typical views only,
 so every slack that crosses a macro is an estimate.
@@ -20,6 +21,15 @@ so every slack that crosses a macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - bank-place-4
+     - bank, final
+     - global and detailed placement
+     - +30.5
+     - 0
+     - +11.5
+     - 
+     - 
+     - 8,128 (67% of the core)
    * - bank-place-3
      - bank, final
      - global and detailed placement
@@ -68,6 +78,16 @@ so every slack that crosses a macro is an estimate.
 
 Records
 -------
+
+bank-place-4
+   A clean build of commit 71f9888, in which each half's next candidate is
+   chosen a cycle ahead into a register and the victim filter is checked at
+   issue. Synthesis gave 27,680 cells (4,631 flops, 114 clock gates), placement
+   met setup by 30 ps at SS, and the floorplan checks passed::
+
+      utilization 55.6% (26163 cells, 3877 um2 over 6979 um2 of rows)
+      SLVT 4762 of 26163 cells (18.2%)
+      check_floorplan bank: PASS
 
 bank-place-3
    The CI build of commit 49d5c72 from a clean clone, the first with the age

@@ -20,20 +20,20 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 Not signed off. The RTL of both revisions passes the testbench; the bank is
 placed and the top has reached global placement. Nothing has been routed yet.
-Figures are from commit `49d5c72`, built from a clean clone as CI builds it.
+Figures are from commit `71f9888`, built from a clean clone as CI builds it, unless a row names an earlier run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank: +18 ps of setup slack at placement, ideal clocks; top: not placed yet | bank-place-3 |
-| hold at FF, 8 ps | 0 ps | bank: +11.7 ps at placement, ideal clocks | bank-place-3 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank: +30 ps of setup slack at placement, ideal clocks; top: not placed yet | bank-place-4 |
+| hold at FF, 8 ps | 0 ps | bank: +11.5 ps at placement, SS, ideal clocks; FF not run | bank-place-4 |
 | insertion rate | at least 1500 per 1000 cycles | 2157 (base), 2127 (final) | bench |
 | lookup latency | at most 5 cycles | 5, both revisions | bench |
-| bank starting utilization, final | 55% | 56.1% of the rows | bank-place-3 |
+| bank starting utilization, final | 55% | 55.6% of the rows | bank-place-4 |
 | bank starting utilization, base | near 51% | 46.0% at floorplan, in the final outline | bank-place-base-1 (earlier commit) |
-| SLVT share | at most 28% of cells | bank: 17.6% placed | bank-place-3 |
+| SLVT share | at most 28% of cells | bank: 18.2% placed | bank-place-4 |
 | channels between partitions | at most 12 um | not measured: the top is not placed | |
 | static IR drop | 2% per rail (0.5% bank, 1.5% top) | not measured | |
-| bank size | about 20,000 cells | 27,859 synthesized at QUEUE_DEPTH 16 | bank-place-3 |
+| bank size | about 20,000 cells | 27,680 synthesized at QUEUE_DEPTH 16 | bank-place-4 |
 | top's own size | about 17,000 cells | 13,577 (base), mapped by Yosys outside the flow | top-rtl-synth |
 | sign-off | SIGNOFF PASS at both levels | not run whole; lock, design and bench pass | bench |
 
