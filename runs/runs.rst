@@ -182,3 +182,18 @@ Not run
 Coverage, mutants, gate-level simulation, clock trees, routing and every
 check that needs a routed layout. The top's placement and global route are
 still in progress and have no figures here.
+
+top-groute-0 (scratch, flow edits not committed)
+   The top was taken through placement and global routing by scratch runs
+   whose SDC and flow edits are still uncommitted and untested in CI, on a
+   copy of the final bank's views with its clock pin capacitance changed. The
+   real bank sets the outline at 447.12 x 223.56 um (74,967 um2 of L, against
+   the plan's 64,900), with the west column 53.1 um wide. Figures: 15,708
+   synthesized cells, 17,145 placed, placed setup at SS +39.8 ps (ideal
+   clocks), placed hold -12.2 ps, global-route overflow 0 on every layer, and
+   447 nets through the channel under P3 using 324 of its 724 tracks. After an
+   unrepaired clock tree, timing at global route read WNS -205.7 ps with
+   528 ps of skew, because the 38 gated subtrees arrive 300 to 500 ps late and
+   the bank view's clock pin reports 539 fF. The floorplan check failed only
+   its top utilization window (14.4% against 30 to 75%), which does not fit a
+   top whose outline the banks set. Nothing here was run through signoff.
