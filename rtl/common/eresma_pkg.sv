@@ -2,7 +2,7 @@
 package eresma_pkg;
 
   // Insertion queue depth of each bank
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 8;
 
   localparam int ADDR_WIDTH = 48;
   localparam int SET_WIDTH = 9;
