@@ -12,7 +12,8 @@ all: bank-abstract bank-check
 BANK_BUILD = build/bank/$(VARIANT)
 BANK_RESULTS = $(BANK_BUILD)/results
 BANK_RTL = $(wildcard rtl/common/*.sv rtl/rev/$(VARIANT)/*.sv rtl/macros/*.sv rtl/bank/*.sv)
-BANK_HOOKS = $(wildcard flow/bank/*.tcl flow/common/*.tcl)
+BANK_HOOKS = flow/bank/pins.tcl flow/bank/pin_order.tcl flow/bank/macro_place.tcl flow/bank/pdn.tcl \
+	flow/common/scan_swap.tcl
 
 # The platform sets DONT_USE_CELLS after the design's configuration, so DFFHQx4, which has no
 # scan twin, is barred on the command line.
@@ -32,10 +33,15 @@ BANK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 corner_libs = $$($(BANK_ORFS) -s print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check
+.PHONY: bank-cts bank-grt bank-route bank-gds bank-scan-sim bank-signoff
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-place: $(BANK_BUILD)/place_report.txt $(BANK_BUILD)/images/placed_cells.png
 bank-abstract: $(BANK_BUILD)/abstract/eresma_bank.lef
+bank-cts: $(BANK_RESULTS)/4_cts.odb
+bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+bank-route: $(BANK_RESULTS)/5_route.odb
+bank-gds: $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/images/routed.png
 
 # ORFS tracks the RTL and the SDC but not its configuration or our hooks, so a change to
 # either cleans the stages that read it.
@@ -47,7 +53,7 @@ $(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb $(BANK_HOOKS) flow/
 	$(BANK_ORFS) clean_floorplan
 	$(BANK_ORFS) floorplan
 
-$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb flow/common/scan_stitch.tcl
 	$(BANK_ORFS) clean_place
 	$(BANK_ORFS) place
 
@@ -60,12 +66,17 @@ $(BANK_BUILD)/images/placed_cells.png: $(BANK_RESULTS)/3_place.odb flow/bank/pla
 	QT_QPA_PLATFORM=offscreen VARIANT=$(VARIANT) \
 		openroad -gui -no_splash flow/bank/place_images.tcl > $(BANK_BUILD)/logs/place_images.log 2>&1
 
-# Views of the placed bank for the top, each corner in a session of its own
-$(BANK_BUILD)/abstract/eresma_bank.lef: $(BANK_RESULTS)/3_place.odb flow/bank/abstract.tcl
+# Views for the top, each corner in a session of its own. They come from the routed bank unless
+# BANK_ABSTRACT_STAGE = 3_place asks for early views of the placed one.
+BANK_ABSTRACT_STAGE ?= 6_final
+$(BANK_BUILD)/abstract/eresma_bank.lef: $(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb flow/bank/abstract.tcl \
+		constraints/eresma_bank.func.sdc
 	mkdir -p $(BANK_BUILD)/abstract
 	for corner in SLOW TYPICAL FAST; do \
 		name=$$(echo $$corner | tr A-Z a-z); \
-		CORNER_NAME=$$name VARIANT=$(VARIANT) FLOW_HOME=$(FLOW_HOME) CORNER_LIBS="$(call corner_libs,$${corner})" \
+		CORNER_NAME=$$name ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) ABSTRACT_RESULTS=$(BANK_RESULTS) \
+			VARIANT=$(VARIANT) FLOW_HOME=$(FLOW_HOME) \
+			CORNER_LIBS="$(call corner_libs,$${corner})" \
 			openroad -exit -no_splash -threads $(NUM_CORES) flow/bank/abstract.tcl \
 			> $(BANK_BUILD)/abstract/$$name.log 2>&1 || exit 1; \
 	done
@@ -73,8 +84,39 @@ $(BANK_BUILD)/abstract/eresma_bank.lef: $(BANK_RESULTS)/3_place.odb flow/bank/ab
 bank-check: $(BANK_RESULTS)/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py bank $(BANK_RESULTS)/3_place.odb
 
+# Clock tree, routing and GDS. ORFS keeps each stage's database, so every target restarts
+# from the last one that is still current.
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/bank/cts_prepare.tcl flow/bank/cts_repair.tcl
+	$(BANK_ORFS) clean_cts
+	$(BANK_ORFS) cts
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb flow/bank/route_prepare.tcl
+	$(BANK_ORFS) clean_route
+	$(BANK_ORFS) grt
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
+	$(BANK_ORFS) route
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
+	$(BANK_ORFS) finish
+
+$(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_images.tcl
+	QT_QPA_PLATFORM=offscreen VARIANT=$(VARIANT) IMAGE_ODB=$(BANK_RESULTS)/6_final.odb \
+		openroad -gui -no_splash flow/bank/route_images.tcl > $(BANK_BUILD)/logs/route_images.log 2>&1
+
+# Scan shift through the four chains of the routed netlist
+bank-scan-sim: $(BANK_RESULTS)/6_final.gds
+	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(BANK_RESULTS)/6_final.v \
+		$(BANK_BUILD)/reports/scan_chains.txt $(BANK_BUILD)/scan_shift
+
+bank-signoff: $(BANK_RESULTS)/6_final.gds
+	signoff run signoff/eresma_bank.toml -D variant=$(VARIANT) -j $(NUM_CORES) \
+		--out build/signoff/bank-$(VARIANT)
+
 # Top level
 include flow/top/top.mk
+include mk/flat.mk
+include mk/verif.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci

@@ -24,19 +24,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
-# Scan enable is held off in sign-off. The flow leaves it free so that shift paths get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable is held low. The scan inputs keep a timing check of their own, so the chain links
+# still get hold repair here, and only the enable's own buffer tree is not timed, because it is
+# static in both modes.
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-# The block's timing views leave the clock port undriven, since write_timing_model would count
-# its driver into every arc.
-set driven [all_inputs]
-if {[info exists ::timing_views]} {
-    set driven [all_inputs -no_clocks]
+# The block's timing views leave every input undriven, since write_timing_model counts a port's
+# driver into each arc that starts there.
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 5 [all_outputs]
 
 # Port budgets
@@ -76,5 +74,9 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 set control_inputs [get_ports {rst_n axi_aresetn clk_axi_phase scan_en scan_in[*]}]
 set_input_delay {*}$core -max 555 $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
-set_output_delay {*}$core -max 555 [get_ports scan_out[*]]
+
+# Each chain leaves the bank through a lockup latch that opens at the falling edge of clk, so the
+# chain end is about 150 ps after the middle of the cycle and the outside keeps 300 ps. The top's
+# next chain flop sits in a neighbouring bank or beside the pins.
+set_output_delay {*}$core -max 300 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]

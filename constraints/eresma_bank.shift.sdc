@@ -31,5 +31,12 @@ set_load 5 [all_outputs]
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$core -max 5000 [all_outputs]
-set_output_delay {*}$core -min 0 [all_outputs]
+set functional_outputs [get_ports {fill_credit lookup_hit lookup_type[*] lookup_target[*] axi_awready
+    axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_output_delay {*}$core -max 5000 $functional_outputs
+set_output_delay {*}$core -min 0 $functional_outputs
+
+# The chain ends come from lockup latches that open at the falling edge, half a period late, so
+# the outside keeps 4 ns of the second half.
+set_output_delay {*}$core -max 4000 [get_ports scan_out[*]]
+set_output_delay {*}$core -min 0 [get_ports scan_out[*]]

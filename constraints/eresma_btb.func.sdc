@@ -25,9 +25,21 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Scan enable is held off. Its own paths are timed in shift mode, and the shift paths into the
-# scan inputs keep their checks here too, so they still get hold repair.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable is held off in sign-off. The flow leaves it free, so that the shift paths through
+# the scan inputs get hold repair from the same constraints. scan_en itself changes only in
+# shift, where the shift constraints time it at 100 MHz, so the flow checks no setup from it.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# The scan chains run between the banks and out of u_bank3 through the banks' scan pins. A bank's
+# timing view keeps their arcs whatever scan_en holds, while in this mode scan_en keeps every scan
+# mux on its functional input, so nothing launched on a chain is captured. Their setup is timed in
+# shift at 100 MHz, and their hold stays checked here.
+set_false_path -setup -from [get_pins -of_objects [get_cells u_bank*] -filter "name =~ scan_out*"]
+set_false_path -setup -to [get_pins -of_objects [get_cells u_bank*] -filter "name =~ scan_in*"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -61,10 +73,12 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # Phase, scan and resets
 set_output_delay {*}$core -max 500 [get_ports {clk_axi_phase scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {clk_axi_phase scan_out[*]}]
-set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[*] rst_n axi_aresetn}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*] rst_n axi_aresetn}]
+set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 
 # Both resets are asynchronous and enter two-flop synchronizers on clk, so their first stage
-# may go metastable. One clk period bounds the wire to that stage, and hold has no meaning there.
+# may go metastable. One clk period bounds the wire from the pin to that stage, and hold has no
+# meaning there. Their delay counts from the pin, not from the clock tree's mean arrival.
+set_input_delay -clock clk 0 [get_ports {rst_n axi_aresetn}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

@@ -26,14 +26,15 @@ set_load 5 [all_outputs]
 
 # Every port against the shift clock
 set core [at_mean_arrival clk]
-set data_inputs [get_ports -filter "direction == input" {fill_* lookup_* axi_* scan_in[*] rst_n axi_aresetn}]
+set data_inputs [get_ports -filter "direction == input" {fill_* lookup_* axi_* scan_in[*]}]
 set_input_delay {*}$core -max 5000 $data_inputs
 set_input_delay {*}$core -min 0 $data_inputs
 set_output_delay {*}$core -max 5000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
 # Both resets are asynchronous and enter two-flop synchronizers on clk, so their first stage
-# may go metastable. One functional clk period bounds the wire to that stage, and hold has no
-# meaning there.
+# may go metastable. One functional clk period bounds the wire from the pin to that stage, and
+# hold has no meaning there.
+set_input_delay -clock clk 0 [get_ports {rst_n axi_aresetn}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

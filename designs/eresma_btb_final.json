@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 24,
+    "seconds": 34,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke",
@@ -75,7 +75,9 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=replacement",
+      "+test=protection"
     ]
   },
   "spec": "doc/plan.rst",

@@ -215,8 +215,8 @@ review above. The other changes made since are these.
        unprotected entries of one half answers the fifth as a miss.
      - low
      - Both are intended and counted (``AGE_DROPS``, ``MARK_FULL_MISSES``).
-       The workload keeps queue waits near 26 cycles, far below the age
-       limit.
+       The workload keeps queue waits near 13 cycles at the depth of 8 that
+       the first synthesis chose, far below the age limit.
      - ``review`` (age drops), ``final`` (mark queue full), ``workload``
    * - Pseudo-LRU tree encoding and victim rule made precise. No failing
        case. Without an exact rule the model and the RTL could choose
@@ -230,4 +230,13 @@ review above. The other changes made since are these.
      - none
      - The plan gives the lookup stream, the fill stream, the warm-up and the
        window.
+     - ``workload``
+   * - Later change: ``QUEUE_DEPTH`` set to 8 after the first synthesis
+       gave 27,680 cells for the final bank at 16, against the estimate of
+       20,000. The shallower queue absorbs less of a burst's unevenness
+       between banks.
+     - low
+     - Depth 8 still covers the six-cycle credit loop at 0.61 insertions per
+       cycle, and the ring takes the rest of a burst. The bench measures
+       1,875 insertions per 1,000 cycles at depth 8 in both revisions.
      - ``workload``

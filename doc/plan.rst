@@ -456,11 +456,11 @@ The queue depth follows from the credit loop and the bursts. A candidate's
 credit comes back about six cycles after it was sent (dispatch register, bank
 input register, queue, ``fill_credit`` register, top credit register), and at
 0.61 per cycle a bank needs about four credits in flight, which the lowest
-accepted depth of 8 covers. The rest of the depth absorbs the unevenness of a
+accepted depth of 8 covers. The other half of the depth absorbs the unevenness of a
 burst between banks and halves. The ring's 128 lines take the remainder of a
 burst, after which ``fill_ready`` throttles the L2 path as the link allows.
 
-In the workload a candidate waits about 16 / 0.61 = 26 cycles in the queue,
+In the workload a candidate waits about 8 / 0.61 = 13 cycles in the queue,
 far below the age limit, so ``AGE_DROPS`` stays at zero there.
 
 
@@ -527,6 +527,19 @@ each bounded by a maximum delay to its synchronizer.
 In ``shift`` the clock gates are held open by ``scan_en``, so ``clk_axi`` is
 ``clk`` and the mode has one clock at 100 MHz.
 
+The top's ``func`` constraints have two false paths inside ``clk``, for setup
+only: from the banks' ``scan_out`` pins and to their ``scan_in`` pins. The
+proof is structural. Every net from a bank's ``scan_out`` reaches only a
+lockup latch and then the SI pin of a scan flop or the next bank's
+``scan_in``, and every net into a bank's ``scan_in`` starts at such a latch.
+Inside the bank the chain again ends at SI pins. Each SI pin passes to Q only
+while its SE pin is high, and every SE pin is driven from ``scan_en``, which
+``func`` holds at 0, so no value launched along a chain is captured in that
+mode. The chain check of ``scripts/check_floorplan.py`` traces each chain
+from port to port through its buffers, which confirms the first part of this
+on every placed top. The same paths are timed for setup in ``shift``, and
+their hold is checked in both modes.
+
 
 Resets
 ------
@@ -579,9 +592,15 @@ top's share of its flops, then through chain k of ``u_bank0``, ``u_bank1``,
 ``u_bank2`` and ``u_bank3`` in that order, and leaves on ``scan_out[k]``. The
 flops of each level are split evenly over its four chains. Synthesis maps the
 flops to plain flops, and the flow swaps them to scan flops and stitches the
-chains after placement. Both levels run on one clock in ``shift``, so the
-chains need no lockup latches, and hold across the bank boundaries is repaired
-like any other hold path.
+chains after placement. Both levels run on one clock in ``shift``, but the
+``clk_axi`` branch arrives later than the rest of the tree, and the bank's
+chain ends cross a level. A lockup latch (DLLx1, open while the clock is low)
+therefore stands wherever a chain steps from ``clk_axi`` flops to ``clk``
+flops, at the end of each bank chain, and at each chain's way into a bank.
+The top's chains end on ``scan_out`` without a latch, since a latch there
+would launch on the falling edge and miss the output budget. No chain ends on
+a synchronizer's first stage. ``make bank-scan-sim`` shifts a pattern through
+every chain of the bank's routed netlist.
 
 Each group of eight or more registers with a common enable (queue entries,
 filter entries, groups of pseudo-LRU sets, configuration registers, the fill
@@ -632,9 +651,12 @@ registers gives a bank height of 92 um. The width follows from the area:
      - 114 um
 
 The base's 20,000 cells then fill 2,500 of the 4,935 um2 of rows, or 51%.
-These are first sizes. The first synthesis of the final revision gives
-N_final x a_cell as a measured area, and the bank is sized again from it with
-the same formula. The floorplan run records the result.
+These were first sizes. The flow's synthesis of the final revision at
+``QUEUE_DEPTH`` 8 measures 3,649 um2 of cells with the scan flops, which fill
+55% of 6,634 um2 of rows. The height stays at 99.9 um (84 um of macro, halos,
+four rows along the north edge for the pins and two along the south edge),
+and the width becomes 119.718 um. The base fills 43.8% of the same rows,
+not 51%, because the final revision adds 24% to the bank instead of 8%.
 
 Each half's two macros stand side by side at one edge of the bank, half 0 at
 the west edge and half 1 at the east, with the target macro outermost. The
@@ -910,10 +932,35 @@ the final revision adds the protect-bit and mark compares to it.
 Sizes
 -----
 
-The bank is estimated at about 20,000 cells and the top at about 17,000 of its
-own, about 97,000 placed cells in all with 20 macros. Both cell counts are
-estimates until the first synthesis. The final revision adds about 8% to the
-bank's logic.
+The bank was estimated at about 20,000 cells and the top at about 17,000 of
+its own, about 97,000 placed cells in all with 20 macros, with the final
+revision adding about 8% to the bank's logic. The flow's synthesis at
+``QUEUE_DEPTH`` 8 gives the counts below, which replace those estimates as the
+planned size.
+
+.. list-table:: Synthesized size at QUEUE_DEPTH 8
+   :header-rows: 1
+
+   * - level
+     - base
+     - final
+   * - bank
+     - 20,789
+     - 25,779
+   * - top, own logic
+     - 15,383
+     - 15,383
+   * - whole block, four banks and the top
+     - 98,539
+     - 118,499
+
+The base revision is within 4% of the 20,000-cell bank estimate and the
+whole base block within 2% of 97,000. The final revision is the miss. Its
+victim filter, mark queue, retry path and the extra counters add 24% to the
+bank instead of about 8%, mostly in the compares against every queued and
+in-flight mark and the eight filter entries. Nothing was cut to bring it down.
+The bank outline is sized from the final netlist, so the base fills less of
+it (see `Bank size and macros`_).
 
 .. list-table:: Flip-flops of a bank (estimate)
    :header-rows: 1
@@ -924,9 +971,9 @@ bank's logic.
    * - pseudo-LRU, 512 x 3
      - 1,536
      - 1,536
-   * - insertion queue, 16 x 60
-     - 960
-     - 960
+   * - insertion queue, 8 x 60
+     - 480
+     - 480
    * - check and pending write stages, 2 halves
      - about 500
      - about 500
@@ -943,11 +990,12 @@ bank's logic.
      - about 100
      - about 100
 
-``QUEUE_DEPTH`` moves the bank's size most. An entry is 60 flops plus its
-share of the oldest-first selection and the age logic, about 150 cells, so
-the accepted range of 8 to 24 moves the bank by about 1,200 cells either way
-from 16. We start at 16, and the first synthesis sets the final value within
-8 to 24. The package ``eresma_pkg`` holds it, and ``REVISION`` reports it.
+``QUEUE_DEPTH`` moves the bank's size most. The first synthesis at 16 gave
+27,680 cells for the final bank, and 8 gave 25,779, so an entry costs about
+240 cells with its share of the oldest-first selection and the age logic.
+Depth 8 is the accepted value nearest the 20,000-cell estimate, and it still
+covers the credit loop (see `Insertion rate`_). The package ``eresma_pkg``
+holds it, and ``REVISION`` reports it.
 
 
 Verification
@@ -1004,6 +1052,20 @@ is unknown after reset, flat timing across the hierarchy, and the floorplan
 and scan targets of this document that the sign-off command does not measure
 (utilization, channel width, pin sides, macro orientation, chains, routing
 layers and the SLVT share).
+
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both revisions is frozen from the commit that puts coverage and
+mutants into CI. Coverage is then at least 96.8% of lines and branches at
+both levels, and the mutant bars are met everywhere except the final bank
+(23 of 30). The last change before the freeze came from a report: the early
+sign-off run of the top found the lookup front end's ``lookup_target[1:0]``
+registers unconstrained, because the banks drive those bits low and their
+views have no arcs there, so the top no longer registers them. A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 
 Sign-off

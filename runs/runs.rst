@@ -1,13 +1,13 @@
 Runs
 ====
 
-Every run that decided something, newest first. Slack is at SS with ideal
-clocks before the clock tree, 5% OCV and 33 ps of setup uncertainty. Hold is
-the placed worst hold slack, also at SS with ideal clocks; FF has not been
-run at placement. Overflow is the global router's; before
-global routing the column is empty. Area is standard-cell area from the
-placement report. The fakeram and fakeregfile macros have typical views only,
-so every slack that crosses a macro is an estimate.
+Every run that decided something, newest first. Slack is at SS with 5% OCV
+and 33 ps of setup uncertainty, with ideal clocks before the clock tree and
+propagated clocks after it. Hold is the worst hold slack of the same stage.
+Overflow is the global router's, and DRC is the detailed router's violation
+count. Area is standard-cell area from the placement report. The fakeram and
+fakeregfile macros have typical views only, so every slack that crosses a
+macro is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,42 @@ so every slack that crosses a macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - top-base-groute-1
+     - top, base
+     - global route
+     - -413
+     - 
+     - -129.6
+     - 335
+     - 
+     - 
+   * - top-final-place-1
+     - top, final
+     - global and detailed placement
+     - +51.1
+     - 0
+     - -12.1
+     - 
+     - 
+     - 13.8% of the core
+   * - bank-base-route-1
+     - bank, base
+     - routed, GDS, whole sign-off
+     - -4.0
+     - -29.8
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 3,152 (62.9% with macros)
+   * - bank-final-place-q8
+     - bank, final
+     - global and detailed placement
+     - +76
+     - 0
+     - 
+     - 
+     - 
+     - 52.9% of the rows
    * - bank-place-4
      - bank, final
      - global and detailed placement
@@ -78,6 +114,121 @@ so every slack that crosses a macro is an estimate.
 
 Records
 -------
+
+top-base-groute-1
+   The base top on the routed base bank's views, through the clock tree and
+   global route. The tree takes the banks' insertion delay from their views,
+   so their clock pins are tapped early by 309 to 338 ps, and gated groups
+   arrive at 705 to 826 ps at SS. Repair after the tree added 7,704 hold
+   buffers and left one endpoint at -129.6 ps. The worst setup path
+   (-413 ps) ended at ``scan_out[3]``, which the constraints now treat as a
+   shift path only. Global route ended with 335 overflow (M2 106, M4 159,
+   M6 51), all in 230 gcells at x 220 to 240 um, y 100 to 120 um, which is
+   the notch's inner corner where the lookup pins stand at 0.192 um pitch
+   and the lookup fan-out to four banks starts. None is in the plain channel
+   under P3. Detailed routing was stopped, since it would not converge from
+   there, so the top has no GDS and no whole sign-off run. Two fixes follow
+   from the congestion map and are not tried yet: a wider lookup pin pitch
+   and a tree built without the clock rule (the router stripped it net by
+   net). The hold buffers come from inputs with a 0 ps minimum delay, the ring
+   macros' 50 ps hold and the bank boundary. ``signoff run --early`` on the
+   tree database passed lock, placement, sdc and exceptions, and failed
+   constrained on the two unconstrained ``lookup_target[1:0]`` registers of
+   the lookup front end, which the RTL change below removes.
+
+top-final-place-1
+   The final top on the placed depth-8 bank views. The outline is now
+   computed from the bank's LEF (the 99.9 um bank gives the same
+   447.12 x 223.56 um die). 15,383 cells synthesized and 16,886 placed, with
+   13.8% utilization. ``check_floorplan.py top`` passed, with its
+   utilization window now 6 to 24% (half to twice the specification's 12%),
+   and the chains of 840, 840, 840 and 839 top flops. It failed on a copy
+   with one chain link cut (``scan chain 0 does not reach scan_out[0]``) and
+   on a copy with rows left under a bank (300 overlap lines). The picture
+   is ``runs/img/top_final_placed.png``.
+
+bank-base-route-1
+   The base bank from the depth-8 RTL through scan stitching, the clock tree,
+   routing, fill and GDS, then ``signoff run`` whole in both modes (59 minutes
+   at -j 2). Four chains of 822 flops each, with six DLLx1 lockup latches.
+   The clock tree holds the macro clock pins off during the build and hangs
+   them on the nearest leaf afterwards. Latency is 235 to 311 ps at SS with
+   77 ps of skew. Hold repair added 2,632 buffers. Detailed routing took 94
+   minutes to 0 violations. The verdict was SIGNOFF FAIL, with these real
+   misses::
+
+      slack setup/func/SS: -0.004042 ns, check_row to u_plru set_bits, 12 of 7098 endpoints
+      slack hold/shift/FF: -0.020517 ns, axi_awaddr[2] to u_regs.write_to_control, 11 endpoints
+      clocks slew/func/TT: 77.268 ps (at most 60), 21 of 3294 pins over
+      electrical slew/func/SS: 33 pins over, scan enables at 0.3545 ns (at most 0.32)
+      electrical port_buffers: scan_out[0..3] meet logic with no buffer
+
+   Everything else passed its items: DRC 0 violations, LVS, antenna, IR
+   0.45% (VDD) and 0.46% (VSS) against 0.5%, power 22.64 mW at TT on the
+   workload, coverage 99.5% of lines and 96.8% of branches, mutants 28 of 30
+   and 20 of 20 in control, gatesim, equivalence and crossings. A scripted ECO
+   for the setup and hold misses was tried on the routed database. Its
+   incremental detailed route grew to 337,798 violations and was stopped,
+   so it is not in the repository. The fixes went into the flow instead (20 ps
+   setup margin, the shift-mode input minimum delay during hold repair, BUFx8
+   delay buffers in the tree, scan_en repair before global routing, a port
+   buffer at each scan_out) and have not been built. ``make bank-scan-sim``
+   on the routed netlist printed ``SCAN SHIFT PASS`` for four chains of 822,
+   and with one link cut it printed ``SCAN SHIFT FAIL: 1 of 4 chains``. The
+   picture is ``runs/img/bank_base_routed.png``.
+
+bank-final-place-q8
+   The final bank at ``QUEUE_DEPTH`` 8 sized again at 55%. It synthesizes to
+   25,779 cells (4,026 flops, 106 clock gates, 3,356 um2), which with its scan
+   flops fills 55.0% of the 6,634 um2 of rows in a 119.718 x 99.9 um die
+   (was 123.228 wide). Placed utilization is 52.9% and placed setup +76 ps.
+   The base (20,789 cells) fills 43.8% of the same rows, against the
+   expected 51%, and ``check_floorplan.py`` fails it. Its global route
+   overflowed by four tracks in the 4.32 um channel between the west macros
+   until the final revision's routing layers kept 18% in reserve instead of
+   the platform's 25%, and its detailed route was stopped unfinished.
+
+Verification
+   ``signoff run --only coverage,mutants`` at both levels and revisions
+   (-j 3, 62 minutes for the four, before the lookup front-end change):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - configuration
+        - lines, branches (%)
+        - mutants caught, all (bar 26 of 30)
+        - control (bar 14 of 20)
+      * - top, base
+        - 99.74, 98.0
+        - 29
+        - 19
+      * - bank, base
+        - 99.52, 96.8
+        - 28
+        - 20
+      * - top, final
+        - 100, 100
+        - 29
+        - 17
+      * - bank, final
+        - 100, 100
+        - 23 (miss)
+        - 19
+
+   The bench gained the runs ``replacement`` and ``protection`` (twelve
+   runs, the limit). The runs take 26 to 31 s together against the 40 s limit.
+   The final bank's survivors (3, 7, 17, 18, 24, 29, 30 and 92) change the mark
+   queue's issue order, the queue's age order for one slot pair, or a
+   pseudo-LRU touch that the protect bit of the same hit hides. No short test
+   reached them, and two directed attempts did not catch 3, 17 and 18.
+   ``make four-state`` printed ``four-state: PASS (base, final)`` over 900
+   cycles each. It converts the RTL with Yosys for Icarus, which cannot read
+   the queue's constant functions. With the reset of ``request_valid`` removed
+   in a copy it printed ``cycle 11: lookup_resp_valid is unknown``.
+   ``clk_axi_phase`` is unknown for five cycles after the release, because
+   the toggle is reset through ``axi_aresetn``. It is checked from the end
+   of the AXI reset hold.
 
 bank-place-4
    A clean build of commit 71f9888, in which each half's next candidate is
@@ -156,32 +307,35 @@ bench
 Cell counts
 -----------
 
+The flow's synthesis at ``QUEUE_DEPTH`` 8, the accepted depth nearest the
+20,000-cell bank estimate (16 gave 27,680 cells for the final bank):
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells
-     - source
-   * - bank, final
-     - 27,859
-     - the bank flow's synthesis at QUEUE_DEPTH 16 (bank-place-3)
-   * - top, own logic, base
-     - 13,577
-     - top-rtl-synth: Yosys mapped to ASAP7 LVT SS with the banks as black boxes, outside the flow
-   * - total, final
-     - about 125,000
-     - four banks and the top's own logic, from the two rows above
+     - base
+     - final
+   * - bank
+     - 20,789
+     - 25,779
+   * - top, own logic
+     - 15,383
+     - 15,383
+   * - whole block, four banks and the top
+     - 98,539
+     - 118,499
 
-The bank is about 39% over the plan's estimate of 20,000 cells. QUEUE_DEPTH 8
-is the accepted depth nearest that estimate and has not been built yet, so the
-planned size in the specification still stands uncorrected.
+The base meets the estimates (97,000 in all). The final bank is 24% larger
+than the base where about 8% was expected, and the specification now plans
+these counts.
 
 Not run
 -------
 
-Coverage, mutants, gate-level simulation, clock trees, routing and every
-check that needs a routed layout. The top's placement and global route are
-still in progress and have no figures here.
+Flat timing (the top has no routed netlist), the top's clock tree with the
+final revision, the top's detailed routing and GDS, a whole sign-off run of
+the top or of the final bank, and the final bank's GDS.
 
 top-groute-0 (scratch, flow edits not committed)
    The top was taken through placement and global routing by scratch runs

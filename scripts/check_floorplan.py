@@ -7,11 +7,15 @@ import odb
 
 LEVELS = {
     "bank": {"config": "flow/bank/config.mk", "utilization": (48.0, 62.0), "top_layer": "M6"},
-    # The top has no utilization target of its own, so its window only catches a broken floorplan.
-    "top": {"config": "flow/top/config.mk", "utilization": (30.0, 75.0), "top_layer": "M7"},
+    # The banks and the notch set the top's outline, not its logic. The plan puts about 2,125 um2
+    # of cells on about 17,500 um2 of rows (12%), so the window runs from half to twice that: a
+    # floorplan that keeps rows under the banks or in the channels falls below it, and one that
+    # lost the west column's rows lies above it.
+    "top": {"config": "flow/top/config.mk", "utilization": (6.0, 24.0), "top_layer": "M7"},
 }
 SLVT_SHARE = 28.0
 CHANNEL_WIDTH = 12.0
+SCAN_CHAINS = 4
 PARTITION = "eresma_bank"
 TOP_PIN_SIDES = [
     ("fill_", "west"),
@@ -159,6 +163,54 @@ for bterm in block.getBTerms():
             fail("pin %s at (%.2f, %.2f) is not on the %s edge"
                  % (name, x0 / dbu, y0 / dbu, side.replace("_", " ")))
 
+# Scan chains (bank): each runs from scan_in[k] to scan_out[k] through buffers, inverters and
+# lockup latches, every scan flop is on one chain, and the lengths differ by two at most.
+if level == "bank":
+    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    stitched = set()
+    lengths = []
+    for chain in range(SCAN_CHAINS):
+        scan_in = block.findBTerm("scan_in[%d]" % chain)
+        scan_out = block.findBTerm("scan_out[%d]" % chain)
+        net = scan_in.getNet() if scan_in else None
+        length, latches, ends = 0, 0, False
+        while net is not None:
+            found, pending, seen = [], [net], set()
+            while pending:
+                current = pending.pop()
+                if current.getName() in seen:
+                    continue
+                seen.add(current.getName())
+                if scan_out and scan_out.getNet() and current.getName() == scan_out.getNet().getName():
+                    ends = True
+                for iterm in current.getITerms():
+                    if not iterm.isInputSignal():
+                        continue
+                    inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+                    master = inst.getMaster().getName()
+                    if inst.getName() in scan_flops and pin == "SI":
+                        found.append(inst)
+                    elif re.match(r"(BUF|INV|HB)", master) or (master.startswith("DLL") and pin == "D"):
+                        latches += master.startswith("DLL")
+                        pending.extend(out.getNet() for out in inst.getITerms()
+                                       if out.isOutputSignal() and out.getNet() is not None)
+            if len(found) != 1 or found[0].getName() in stitched:
+                break
+            stitched.add(found[0].getName())
+            length += 1
+            net = found[0].findITerm("QN").getNet()
+        lengths.append(length)
+        print("scan chain %d: %d flops, %d lockup latches" % (chain, length, latches))
+        if not ends:
+            fail("scan chain %d does not reach scan_out[%d]" % (chain, chain))
+        if latches == 0:
+            fail("scan chain %d leaves the bank without a lockup latch" % chain)
+    missing = len(scan_flops - stitched)
+    if missing:
+        fail("%d scan flops are on no chain" % missing)
+    if lengths and max(lengths) - min(lengths) > 2:
+        fail("scan chains are unbalanced: %s" % lengths)
+
 # Routing layers
 top_layer = tech.findLayer(settings["top_layer"])
 configured = config_value(settings["config"], "MAX_ROUTING_LAYER")
@@ -189,6 +241,92 @@ for net in block.getNets():
         opcode = decoder.next()
 for name, layer in sorted(above.items()):
     fail("signal net %s has wire on %s" % (name, layer))
+
+
+
+def chain_step(net, chain, depth=0):
+    """The next element of a scan chain on this net, through repair buffers: (kind, instance, net)."""
+    if any(bterm.getName() == "scan_out[%d]" % chain for bterm in net.getBTerms()):
+        return "port", None, net
+    buffers = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if master.startswith("SDFH") and pin == "SI":
+            return "flop", inst, inst.findITerm("QN").getNet()
+        if master.startswith("DLL") and pin == "D":
+            return "latch", inst, inst.findITerm("Q").getNet()
+        if master == PARTITION and pin == "scan_in[%d]" % chain:
+            return "bank", inst, inst.findITerm("scan_out[%d]" % chain).getNet()
+        if master.startswith("BUF") and inst.findITerm("Y").getNet() is not None:
+            buffers.append(inst)
+    if depth < 8:
+        for inst in buffers:
+            found = chain_step(inst.findITerm("Y").getNet(), chain, depth + 1)
+            if found[0] is not None:
+                return found
+    return None, None, None
+
+
+def check_top_chains():
+    flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
+    banks = sorted(inst.getName() for inst in macros if inst.getMaster().getName() == PARTITION)
+    stitched = set()
+    lengths = []
+    for chain in range(4):
+        net = block.findBTerm("scan_in[%d]" % chain).getNet()
+        previous, count, passed = None, 0, []
+        kind = None
+        while net is not None:
+            kind, inst, net = chain_step(net, chain)
+            if kind in (None, "port"):
+                break
+            if kind == "flop":
+                if inst.getName() in stitched:
+                    fail("scan chain %d passes %s twice" % (chain, inst.getName()))
+                    break
+                stitched.add(inst.getName())
+                count += 1
+            if kind == "bank":
+                if previous != "latch":
+                    fail("scan chain %d enters %s without a lockup latch" % (chain, inst.getName()))
+                passed.append(inst.getName())
+            if kind == "flop" and "first_stage" in inst.getName():
+                following = chain_step(net, chain)[1]
+                partner = inst.getName().replace("first_stage", "data_out")
+                if following is None or following.getName() != partner:
+                    fail("scan chain %d goes from synchronizer stage %s to another flop"
+                         % (chain, inst.getName()))
+            previous = kind
+        if kind != "port":
+            fail("scan chain %d does not reach scan_out[%d]" % (chain, chain))
+        if passed != banks:
+            fail("scan chain %d passes %s, not %s" % (chain, ", ".join(passed), ", ".join(banks)))
+        lengths.append(count)
+    print("scan chains: %s top flops of %d" % (" + ".join(map(str, lengths)), len(flops)))
+    if stitched != flops:
+        fail("%d top flops are on no scan chain" % len(flops - stitched))
+    if max(lengths) - min(lengths) > max(2, max(lengths) // 100):
+        fail("scan chains differ in length by %d flops" % (max(lengths) - min(lengths)))
+
+
+def check_top_rows():
+    keepouts = [bounds(inst.getBBox()) for inst in macros]
+    keepouts += [bounds(blockage.getBBox()) for blockage in block.getBlockages()]
+    for row in block.getRows():
+        box = bounds(row.getBBox())
+        hit = next((k for k in keepouts if overlaps(box, k)), None)
+        if hit is not None:
+            fail("row %s overlaps a macro or channel at (%.1f, %.1f)"
+                 % (row.getName(), hit[0] / dbu, hit[1] / dbu))
+
+
+if level == "top":
+    check_top_rows()
+    check_top_chains()
 
 if failures:
     print("check_floorplan %s: %d failures" % (level, len(failures)))

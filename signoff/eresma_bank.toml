@@ -38,11 +38,28 @@ output_ns = [0.0, 0.555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# The chains end on lockup latches that open at the falling edge of clk
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -74,4 +91,28 @@ sdc = ["constraints/eresma_bank.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "the RTL ties scan_out low, and the flow stitches four chains by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, on the launching flop's clock, where a chain changes clock and where it leaves the bank"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp", "lookup_target[0]", "lookup_target[1]"]
+reason = "every AXI4-Lite response is OKAY, and a target is word aligned, so its bits 1:0 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]",
+         "axi_wdata[1]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]",
+         "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]",
+         "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]",
+         "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]",
+         "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]",
+         "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
+         "axi_wdata[31]",
+         "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]",
+         "lookup_addr[0]", "lookup_addr[1]", "lookup_addr[4]", "lookup_addr[5]"]
+reason = "bank registers are word aligned and writable only in bit 0; lookup address bits 1:0 are ignored, and bits 5:4 select the bank in the top"

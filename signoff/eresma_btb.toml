@@ -28,7 +28,7 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "eresma_bank"
 lef = "build/bank/$variant/abstract/eresma_bank.lef"
 gds = "build/bank/$variant/results/6_final.gds"
-lib = { slow = "build/bank/$variant/abstract/eresma_bank_SS.lib", typical = "build/bank/$variant/abstract/eresma_bank_TT.lib", fast = "build/bank/$variant/abstract/eresma_bank_FF.lib" }
+lib = { slow = "build/bank/$variant/abstract/eresma_bank_slow.lib", typical = "build/bank/$variant/abstract/eresma_bank_typical.lib", fast = "build/bank/$variant/abstract/eresma_bank_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -40,6 +40,27 @@ sdc = ["constraints/eresma_btb.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "the top's own flops join the chains after placement"
+reason = "the top's own flops and the lockup latches join the chains after placement, ahead of and between the banks"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock or enters and leaves a bank"
+
+[[allow]]
+what = "constant_output"
+names = ["lookup_target[0]", "lookup_target[1]", "axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "a target is word aligned, so its bits 1:0 are zero, and every AXI4-Lite response is OKAY"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "in shift the synchronizers' scan muxes take the chain, so the reset pins reach no flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_aresetn"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer on clk"

@@ -114,7 +114,7 @@ package eresma_bench_pkg;
     bit r_waiting;
     axi_outputs_t axi_waiting;
 
-    logic [47:0] next_region_base;
+    int region_count;
 
     // Random numbers
     function logic [31:0] rand32();
@@ -405,12 +405,16 @@ package eresma_bench_pkg;
         lookup_queue.push_back(random_lookup());
     endfunction
 
-    // Address regions of 32 KB; each has its own folded tag below 128 MB
+    // Address regions of 32 KB below 128 MB, so that each has its own folded tag
+    // (PC[26:15]). Every second region has tag bits 11:9 inverted, so that the high
+    // tag bits take both values.
     function logic [47:0] new_region();
-      logic [47:0] region;
-      region = next_region_base;
-      next_region_base += 48'h8000;
-      return region;
+      logic [11:0] fold;
+      fold = 12'(region_count + 256);
+      if (region_count % 2 == 1)
+        fold ^= 12'hE00;
+      region_count++;
+      return {21'b0, fold, 15'b0};
     endfunction
 
     function logic [31:0] filler_word();
@@ -1426,20 +1430,23 @@ package eresma_bench_pkg;
       settle();
       check_counters();
 
-      // A one-address loop on b . at 0x40_1F3C while lines fill every bank
+      // A one-address loop on b . in each bank in turn (0x40_1F3C is in bank 3, and each
+      // further line moves it one bank down) while lines fill every bank
       for (int i = 0; i < 16; i++)
         data[32*i +: 32] = NOP;
       data[32*15 +: 32] = BRANCH_SELF;
-      send_line(48'h40_1F00, data);
+      for (int loop = 0; loop < 4; loop++)
+        send_line(48'h40_1F00 + 48'(64 * loop), data);
       settle();
-      for (int b = 0; b < 4; b++)
-        rd(bank_register(b, BANK_AGE_DROPS), previous[b]);
-      for (int k = 0; k < 400; k++)
-        send_lookup(48'h40_1F3C);
-      begin
+      for (int loop = 0; loop < 4; loop++) begin
         logic [47:0] region;
-        region = new_region();
-        for (int i = 0; i < 40; i++) begin
+        wait_lookups_done();
+        for (int b = 0; b < 4; b++)
+          rd(bank_register(b, BANK_AGE_DROPS), previous[b]);
+        for (int k = 0; k < 400; k++)
+          send_lookup(48'h40_1F3C + 48'(64 * loop));
+        region = new_region() + 48'(1024 * loop);
+        for (int i = 0; i < 16; i++) begin
           logic [511:0] fill;
           for (int k = 0; k < 16; k++)
             fill[32*k +: 32] = k % 3 == 0 ? branch_word(region + 48'(64 * i + 4 * k), below(5), 64'sd4096) : NOP;
@@ -1449,9 +1456,10 @@ package eresma_bench_pkg;
         for (int b = 0; b < 4; b++) begin
           rd(bank_register(b, BANK_AGE_DROPS), current[b]);
           if (current[b] != previous[b])
-            fail($sformatf("one-address loop: bank %0d dropped %0d candidates by age", b, current[b] - previous[b]));
+            fail($sformatf("one-address loop in bank %0d: bank %0d dropped %0d candidates by age", 3 - loop, b,
+                           current[b] - previous[b]));
         end
-        for (int i = 0; i < 40; i++)
+        for (int i = 0; i < 16; i++)
           probe_line(region + 48'(64 * i));
       end
       check_counters();
@@ -1473,12 +1481,13 @@ package eresma_bench_pkg;
       end
 
       // A 512-byte stride holds one half of one bank in every cycle: its
-      // candidates are dropped by age and the other halves fill as usual.
-      begin
+      // candidates are dropped by age and the other halves fill as usual. Each bank
+      // is held in turn, by moving the stride 16 bytes.
+      for (int stride_bank = 0; stride_bank < 4; stride_bank++) begin
         logic [47:0] region;
         logic [47:0] stride_region;
         region = new_region();
-        stride_region = new_region();
+        stride_region = new_region() + 48'(16 * stride_bank);
         held_bank = bank_of(stride_region);
         held_half = half_of(set_of(stride_region));
         for (int b = 0; b < 4; b++)
@@ -1512,8 +1521,9 @@ package eresma_bench_pkg;
           int set;
           set = 8 * i + 1 + (i % 3);
           for (int b = 0; b < 4; b++)
-            expect_hit(block_pc(region, b, set, i % 4), !(b == held_bank && half_of(set) == held_half),
-                       "512-byte stride");
+            if (stride_bank == 0 || b == held_bank)
+              expect_hit(block_pc(region, b, set, i % 4), !(b == held_bank && half_of(set) == held_half),
+                         "512-byte stride");
         end
         check_counters();
       end
@@ -1539,6 +1549,36 @@ package eresma_bench_pkg;
                          value - previous[held_bank]));
         for (int i = 0; i < 8; i++)
           expect_hit(block_pc(region, held_bank, 8 * i + 2, i % 4), 1'b1, "wait under 240 cycles");
+        check_counters();
+      end
+
+      // A write held after its read: one idle cycle lets the insertion read its half,
+      // then lookups hold the half past the age limit, so the pending write is dropped
+      // and counted. Each half of each bank in turn.
+      begin
+        logic [47:0] region;
+        logic [47:0] hold_region;
+        region = new_region();
+        hold_region = new_region();
+        for (int b = 0; b < 4; b++) begin
+          for (int h = 0; h < 2; h++) begin
+            int set;
+            set = 9'h040 + 8 * b + h;
+            rd(bank_register(b, BANK_AGE_DROPS), previous[b]);
+            send_block(region, b, set, 4'b0001);
+            for (int k = 0; k < 330; k++) begin
+              if (k == 30)
+                send_idle(1);
+              else
+                send_lookup(hold_address(hold_region, b, h, 60 + k % 2));
+            end
+            settle();
+            rd(bank_register(b, BANK_AGE_DROPS), value);
+            if (value - previous[b] != 1)
+              fail($sformatf("write held in bank %0d half %0d: %0d age drops, expected 1", b, h, value - previous[b]));
+            expect_hit(block_pc(region, b, set, 0), 1'b0, "write held past the age limit");
+          end
+        end
         check_counters();
       end
     endtask
@@ -1587,6 +1627,97 @@ package eresma_bench_pkg;
         for (int i = 0; i < 4; i++)
           probe_block(filter_regions[i], 2, filter_set);
         wait_lookups_done();
+        check_counters();
+      end
+
+      // Victim filter in each half of each bank: eight evictions in one set, then the
+      // eight evicted entries sent again, each found at its own depth in the filter.
+      // The recent-line filter is off, because the lines come again.
+      set_control(32'h1);
+      for (int h = 0; h < 2; h++) begin
+        logic [47:0] depth_regions [3];
+        logic [511:0] depth_lines [4][3];
+        for (int i = 0; i < 3; i++)
+          depth_regions[i] = new_region();
+        for (int i = 0; i < 3; i++) begin
+          for (int b = 0; b < 4; b++) begin
+            depth_lines[b][i] = block_line(depth_regions[i], b, 9'h140 + 8 * b + h, 4'b1111);
+            send_line(line_of(depth_regions[i], 9'h140 + 8 * b + h), depth_lines[b][i]);
+          end
+          settle();
+        end
+        for (int i = 0; i < 2; i++)
+          for (int b = 0; b < 4; b++)
+            send_line(line_of(depth_regions[i], 9'h140 + 8 * b + h), depth_lines[b][i]);
+        settle();
+        check_counters();
+      end
+      set_control(32'h3);
+
+      // Hits on the other three ways of the set while an insertion's write waits for
+      // its half: the marks fill the mark queue beside the write, which goes ahead and
+      // is not retried. In the second round a first hit to another set moves the marks
+      // one entry on, so that each entry of the queue is compared. Each half of each
+      // bank, in sets of their own for each round.
+      begin
+        logic [47:0] pool;
+        logic [47:0] incoming;
+        logic [47:0] hold;
+        logic [31:0] retries_before [4];
+        logic [31:0] retries_after;
+        pool = new_region();
+        incoming = new_region();
+        hold = new_region();
+        for (int round = 0; round < 2; round++) begin
+          for (int b = 0; b < 4; b++) begin
+            for (int h = 0; h < 2; h++) begin
+              send_block(pool, b, 9'h180 + 64 * round + 8 * b + h, 4'b1111);
+              send_block(pool, b, 9'h182 + 64 * round + 8 * b + h, 4'b0001);
+            end
+          end
+        end
+        settle();
+        for (int b = 0; b < 4; b++)
+          rd(bank_register(b, BANK_WRITE_RETRIES), retries_before[b]);
+        for (int round = 0; round < 2; round++) begin
+          for (int b = 0; b < 4; b++) begin
+            for (int h = 0; h < 2; h++) begin
+              int set;
+              set = 9'h180 + 64 * round + 8 * b + h;
+              send_block(incoming, b, set, 4'b0001);
+              for (int k = 0; k < 64; k++) begin
+                if (k == 40)
+                  send_idle(1);
+                else if (k == 42 && round == 1)
+                  send_lookup(block_pc(pool, b, set + 2, 0));
+                else if (k == 44 || k == 46 || k == 48)
+                  send_lookup(block_pc(pool, b, set, (k - 42) / 2));
+                else
+                  send_lookup(hold_address(hold, b, h, 80 + k % 2));
+              end
+              wait_lookups_done();
+              cycles(20);
+            end
+          end
+        end
+        settle();
+        for (int b = 0; b < 4; b++) begin
+          rd(bank_register(b, BANK_WRITE_RETRIES), retries_after);
+          if (retries_after != retries_before[b])
+            fail($sformatf("hits beside a waiting write: bank %0d retried %0d writes", b,
+                           retries_after - retries_before[b]));
+        end
+        for (int round = 0; round < 2; round++) begin
+          for (int b = 0; b < 4; b++) begin
+            for (int h = 0; h < 2; h++) begin
+              int set;
+              set = 9'h180 + 64 * round + 8 * b + h;
+              expect_hit(block_pc(incoming, b, set, 0), 1'b1, "hits beside a waiting write: new entry");
+              for (int slot = 1; slot < 4; slot++)
+                expect_hit(block_pc(pool, b, set, slot), 1'b1, "hits beside a waiting write: hit entry");
+            end
+          end
+        end
         check_counters();
       end
 
@@ -1787,6 +1918,243 @@ package eresma_bench_pkg;
         check_counters();
       end
     endtask
+
+    // Pseudo-LRU replacement in every set of every bank: four entries in each set,
+    // then rounds of hits and new candidates, and lookups of the entries, so that the
+    // model sees each victim. The filter is off because the lines
+    // that fill one set share their address.
+    localparam int HIT_ORDERS [4][3] = '{'{0, 2, -1}, '{2, 0, -1}, '{0, 1, 2}, '{2, 3, 0}};
+
+    task test_replacement();
+      logic [47:0] old_region;
+      logic [47:0] round_zero;
+      logic [47:0] incoming;
+      old_region = new_region();
+      incoming = new_region();
+      set_control(32'h1);
+
+      // Ways 0 to 3 of every set
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        for (int set = 64 * chunk; set < 64 * chunk + 64; set++) begin
+          send_line(line_of(old_region, set),
+                    add_block(block_line(old_region, 0, set, 4'b1111), old_region, 1, set, 4'b0011));
+          send_line(line_of(old_region, set),
+                    add_block(block_line(old_region, 1, set, 4'b1100), old_region, 2, set, 4'b1111));
+          send_line(line_of(old_region, set), block_line(old_region, 3, set, 4'b1111));
+        end
+        wait_fill_empty();
+      end
+      settle();
+
+      // In the final revision a hit also protects its way, which the victim choice
+      // then skips and so hides the pseudo-LRU state. There half the sets of each
+      // bank take three new candidates with no hit before them, and only the other
+      // half take hits.
+      round_zero = new_region();
+      if (final_revision)
+        send_every_set(round_zero, 4'b0111, 1'b1);
+
+      // Round one: hits in one of four orders of ways, chosen so that losing any
+      // touch of ways 0 and 2 moves the victim, then one new candidate for every set.
+      // In the final revision a single hit on way 0 or 1 is what moves the victim.
+      for (int step = 0; step < 3; step++) begin
+        for (int set = 0; set < 512; set++) begin
+          for (int b = 0; b < 4; b++) begin
+            int way;
+            if (final_revision)
+              way = (step == 0 && !insert_only(b, set)) ? (set + b) % 2 : -1;
+            else
+              way = HIT_ORDERS[(set + b) % 4][step];
+            if (way >= 0)
+              send_lookup(block_pc(old_region, b, set, way));
+          end
+        end
+      end
+      wait_lookups_done();
+      send_every_set(incoming, 4'b0001, 1'b0);
+      if (!final_revision) begin
+        for (int set = 0; set < 512; set++)
+          for (int b = 0; b < 4; b++)
+            probe_block(old_region, b, set);
+        wait_lookups_done();
+      end
+
+      // Round two: in the base revision hits on random slots, which after round one
+      // also find the next slot's entry, then two new candidates back to back for
+      // every set, so that the second victim shows the first one's update. The final
+      // revision looks up only at the end, because each hit protects its entry.
+      if (!final_revision) begin
+        for (int set = 0; set < 512; set++)
+          for (int b = 0; b < 4; b++)
+            repeat (below(4))
+              send_lookup(block_pc(old_region, b, set, below(4)));
+        wait_lookups_done();
+      end
+      send_every_set(incoming, 4'b0110, 1'b0);
+      for (int set = 0; set < 512; set++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (insert_only(b, set)) begin
+            for (int slot = 0; slot < 3; slot++)
+              send_lookup(block_pc(round_zero, b, set, slot));
+            send_lookup(block_pc(old_region, b, set, 3));
+          end else begin
+            probe_block(old_region, b, set);
+          end
+          for (int slot = 0; slot < 3; slot++)
+            send_lookup(block_pc(incoming, b, set, slot));
+        end
+      end
+      wait_lookups_done();
+      set_control(32'h3);
+      check_counters();
+    endtask
+
+    // Sets of the final revision's replacement run that take new candidates before
+    // any hit: even sets in banks 0 and 1, odd sets in banks 2 and 3
+    function bit insert_only(int b, int set);
+      return final_revision && set % 2 == b / 2;
+    endfunction
+
+    // Branches at the given slots of all four blocks of every set's line, or only of
+    // the insert-only sets. With more than one slot the blocks go in two lines, to
+    // stay within six candidates.
+    task send_every_set(logic [47:0] region, logic [3:0] slots, bit only_insert_sets);
+      int banks_per_line;
+      banks_per_line = $countones(slots) > 1 ? 2 : 4;
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        for (int set = 128 * chunk; set < 128 * chunk + 128; set++) begin
+          for (int first = 0; first < 4; first += banks_per_line) begin
+            logic [511:0] data;
+            int blocks;
+            data = filler_line();
+            blocks = 0;
+            for (int b = first; b < first + banks_per_line; b++) begin
+              if (!only_insert_sets || insert_only(b, set)) begin
+                data = add_block(data, region, b, set, slots);
+                blocks++;
+              end
+            end
+            if (blocks > 0)
+              send_line(line_of(region, set), data);
+          end
+        end
+        wait_fill_empty();
+      end
+      settle();
+    endtask
+
+    // Directed checks of marks and of the victim filter, on sets left empty by the
+    // reset. The base revision runs the same sequences.
+    task test_protection();
+      logic [47:0] hold_region;
+      hold_region = new_region();
+
+      // Evictions in both halves of a bank in one cycle. A lookup at one of sixteen
+      // offsets holds half 0 for a cycle, which in one of them moves its write onto
+      // the cycle of the half 1 write. Both evicted entries must be in the filter when
+      // their lines come again, which is why the recent-line filter is off.
+      set_control(32'h1);
+      begin
+        logic [47:0] pool;
+        logic [511:0] pool_lines [16][2];
+        pool = new_region();
+        for (int offset = 0; offset < 16; offset++) begin
+          for (int h = 0; h < 2; h++) begin
+            pool_lines[offset][h] = block_line(pool, offset % 4, 8 * offset + h, 4'b1111);
+            send_line(line_of(pool, 8 * offset + h), pool_lines[offset][h]);
+          end
+        end
+        settle();
+        for (int offset = 0; offset < 16; offset++) begin
+          logic [47:0] incoming;
+          incoming = new_region();
+          send_block(incoming, offset % 4, 8 * offset, 4'b0001);
+          send_block(incoming, offset % 4, 8 * offset + 1, 4'b0001);
+          send_idle(offset);
+          send_lookup(hold_address(hold_region, offset % 4, 0, 200));
+          settle();
+          for (int h = 0; h < 2; h++)
+            send_line(line_of(pool, 8 * offset + h), pool_lines[offset][h]);
+          settle();
+        end
+        check_counters();
+      end
+      set_control(32'h3);
+
+      // A full mark queue and a hit on an entry whose mark is still queued: the hit
+      // is reported, not answered as a miss. The lookups hold the half, so no mark
+      // drains before the fifth.
+      for (int b = 0; b < 4; b++) begin
+        logic [47:0] region;
+        int id;
+        region = new_region();
+        send_block(region, b, 9'h100, 4'b1111);
+        settle();
+        for (int slot = 0; slot < 4; slot++)
+          send_lookup(block_pc(region, b, 9'h100, slot));
+        id = send_probe(block_pc(region, b, 9'h100, 0));
+        send_idle(30);
+        wait_lookups_done();
+        if (!results.exists(id) || !results[id].hit)
+          fail($sformatf("bank %0d: a hit on an entry with its mark queued in a full mark queue was answered as a miss", b));
+        results.delete(id);
+      end
+      check_counters();
+
+      // Hits on one way of two full sets, in one half or in both, the second one to
+      // five cycles after the first, so that the first mark is queued, checked or
+      // about to be written when the second hit looks for a mark of its own. Each must
+      // queue its own mark, so the second entry is protected too and survives seven
+      // candidates for its set.
+      begin
+        logic [47:0] regions [4];
+        logic [47:0] incoming [4];
+        logic [47:0] extra [4];
+        for (int b = 0; b < 4; b++) begin
+          regions[b] = new_region();
+          incoming[b] = new_region();
+          extra[b] = new_region();
+        end
+        for (int trial = 0; trial < 24; trial++) begin
+          for (int b = 0; b < 4; b++) begin
+            send_block(regions[b], b, first_marked_set(trial, b), 4'b1111);
+            send_block(regions[b], b, second_marked_set(trial, b), 4'b1111);
+          end
+        end
+        settle();
+        for (int b = 0; b < 4; b++) begin
+          for (int trial = 0; trial < 24; trial++) begin
+            send_lookup(block_pc(regions[b], b, first_marked_set(trial, b), trial % 4));
+            send_idle(trial / 4);
+            send_lookup(block_pc(regions[b], b, second_marked_set(trial, b), trial % 4));
+            send_idle(30);
+          end
+        end
+        wait_lookups_done();
+        for (int trial = 0; trial < 24; trial++) begin
+          for (int b = 0; b < 4; b++) begin
+            send_block(incoming[b], b, second_marked_set(trial, b), 4'b1110);
+            send_block(extra[b], b, second_marked_set(trial, b), 4'b1111);
+          end
+        end
+        settle();
+        for (int b = 0; b < 4; b++)
+          for (int trial = 0; trial < 24; trial++)
+            send_lookup(block_pc(regions[b], b, second_marked_set(trial, b), trial % 4));
+        check_counters();
+      end
+    endtask
+
+    // Sets of the two-hit trials: the way hit is trial % 4 and the gap trial / 4, while
+    // the half of the first set and whether the second lies in the other half vary
+    // with the trial and the bank
+    function int first_marked_set(int trial, int b);
+      return 9'h140 + 8 * trial + (trial + b) % 2;
+    endfunction
+
+    function int second_marked_set(int trial, int b);
+      return first_marked_set(trial, b) + ((trial / 2 + b) % 2 == 1 ? 4 : 2);
+    endfunction
 
     // Register map, forwarding to the banks, counter clear and the enables
     task test_axi();
@@ -2294,7 +2662,7 @@ package eresma_bench_pkg;
       lookup_id_now = 0;
       queue_depth = 16;
       final_revision = 1'b0;
-      next_region_base = 48'h0080_0000;
+      region_count = 0;
       foreach (rst_history[i])
         rst_history[i] = 1'b1;
       fill_queue.delete();
@@ -2325,6 +2693,8 @@ package eresma_bench_pkg;
         "hazards": test_hazards();
         "review": test_review();
         "marks": test_marks();
+        "replacement": test_replacement();
+        "protection": test_protection();
         "axi": test_axi();
         "resets": test_resets();
         "random": test_random();

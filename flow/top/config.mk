@@ -20,6 +20,8 @@ RING_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 RING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(BANK_LEF) $(RING_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB_SLOW) $(RING_LIB)
+export BANK_LIB_SLOW BANK_LIB_FAST
+export ADDITIONAL_GDS = $(BANK_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Corners: slow for setup, fast for hold
@@ -33,9 +35,14 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 
-# Floorplan: the rectangle of the L, 2H by H with H/2 the bank height and one channel
-export DIE_AREA = 0 0 447.12 223.56
-export CORE_AREA = 0 0 447.12 223.56
+# Floorplan
+# The L is a 2H by H rectangle, and H/2 is the bank's height plus one 12 um channel, rounded
+# down to whole rows (0.27 um), so the outline follows the bank's view. The rows stop one row
+# short of the south and north edges, so their rails stay inside the die.
+OUTLINE := $(shell awk '$$1 == "SIZE" { half = int(($$4 + 12) / 0.27 + 1e-6) * 0.27; \
+    printf "%.3f %.3f %.3f", 4 * half, 2 * half, 2 * half - 0.27; exit }' $(BANK_LEF))
+export DIE_AREA = 0 0 $(word 1,$(OUTLINE)) $(word 2,$(OUTLINE))
+export CORE_AREA = 0 0.27 $(word 1,$(OUTLINE)) $(word 3,$(OUTLINE))
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export TOP_PIN_ORDER = $(TOP_FLOW)/pin_order.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
@@ -47,14 +54,21 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_channels.tcl
 
 # Placement
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree; timing is repaired after the SDC is read again with the tree built
+# Clock tree; the builder balances each clock gate's subtree and each routed bank by their
+# insertion delays, and timing is repaired after the SDC is read again with the tree built.
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Reports; our own report scripts follow each stage, and the stock ones take minutes at the top.
+export SKIP_REPORT_METRICS = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2

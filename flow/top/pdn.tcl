@@ -20,11 +20,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 8.0 -offset 2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 8.0 -offset 2.0
 
 # The kit's deck wants V6 cuts 45 nm apart and pdngen packs them at 34, so M6 to M7 takes a
-# cut pitch of its own. The default M8 to M9 array fails the GDS check for the same reason.
+# cut pitch of its own, as in the banks. The default M8 to M9 array fails the GDS check too.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -32,11 +32,13 @@ foreach net [$block getNets] {
 }
 puts "nets routed through the channel: [dict size $nets]"
 
-# Tracks across the channel on each horizontal layer
+# Tracks across the channel on each horizontal signal layer
+set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set tracks_total 0
 set crossing_total 0
 foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getRoutingLevel] == 0 || [$layer getDirection] ne "HORIZONTAL"} continue
+    if {[$layer getRoutingLevel] == 0 || [$layer getRoutingLevel] > $top_level} continue
+    if {[$layer getDirection] ne "HORIZONTAL"} continue
     set grid [$block findTrackGrid $layer]
     if {$grid eq "NULL"} continue
     set tracks 0
@@ -73,3 +75,15 @@ if {[file exists $report]} {
     close $file
 }
 puts "congested global-route cells: $all, in the channel: $inside"
+
+# Slack on the global routes
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew -setup -corner slow
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1

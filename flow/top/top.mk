@@ -4,11 +4,14 @@ VARIANT ?= final
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 TOP_BUILD = $(CURDIR)/build/top/$(VARIANT)
+TOP_RESULTS = $(TOP_BUILD)/results
+TOP_RTL = $(wildcard rtl/common/*.sv rtl/rev/$(VARIANT)/*.sv rtl/macros/eresma_ring_ram.sv rtl/top/*.sv)
 
-# The top sees each bank through the views of the placed bank
+# The top sees each bank through the views of the bank
 BANK_LEF ?= $(CURDIR)/build/bank/$(VARIANT)/abstract/eresma_bank.lef
 BANK_LIB_SLOW ?= $(CURDIR)/build/bank/$(VARIANT)/abstract/eresma_bank_slow.lib
 BANK_LIB_FAST ?= $(CURDIR)/build/bank/$(VARIANT)/abstract/eresma_bank_fast.lib
+BANK_GDS ?= $(CURDIR)/build/bank/$(VARIANT)/results/6_final.gds
 
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 is added here. It has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t*
@@ -19,30 +22,74 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	VARIANT=$(VARIANT) \
 	FLOW_VARIANT=$(VARIANT) \
 	WORK_HOME=$(TOP_BUILD) \
-	RESULTS_DIR=$(TOP_BUILD)/results \
+	RESULTS_DIR=$(TOP_RESULTS) \
 	LOG_DIR=$(TOP_BUILD)/logs \
 	REPORTS_DIR=$(TOP_BUILD)/reports \
 	OBJECTS_DIR=$(TOP_BUILD)/objects \
 	BANK_LEF=$(BANK_LEF) \
 	BANK_LIB_SLOW=$(BANK_LIB_SLOW) \
 	BANK_LIB_FAST=$(BANK_LIB_FAST) \
+	BANK_GDS=$(BANK_GDS) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-groute
+# Our hooks by the stage that reads them. ORFS tracks the RTL, the SDC and the hooks that it
+# names itself, but not these or its configuration, so a change cleans the stage that reads them.
+TOP_FLOORPLAN_HOOKS = flow/top/floorplan.tcl flow/top/outline.tcl flow/top/pin_order.tcl \
+	flow/top/macro_place.tcl flow/top/pdn.tcl flow/top/pdn_channels.tcl flow/common/scan_swap.tcl
+TOP_PLACE_HOOKS = flow/top/scan_stitch.tcl
+TOP_CTS_HOOKS = flow/top/cts_prepare.tcl flow/top/cts_repair.tcl
 
-top-synth: bank-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-gds top-check
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_BUILD)/place_report.txt
+top-cts: $(TOP_BUILD)/cts_report.txt
+top-groute: $(TOP_BUILD)/place_report.txt $(TOP_BUILD)/cts_report.txt $(TOP_BUILD)/groute_report.txt
+top-route: $(TOP_RESULTS)/5_route.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
+
+top-check: $(TOP_RESULTS)/3_place.odb
+	openroad -python -exit -no_splash scripts/check_floorplan.py top $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) constraints/eresma_btb.func.sdc flow/top/config.mk | bank-abstract
+	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
-top-floorplan: top-synth
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS) $(BANK_LEF)
+	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) floorplan
 
-top-place: top-floorplan
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
+	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) place
+
+$(TOP_BUILD)/place_report.txt: $(TOP_RESULTS)/3_place.odb flow/top/place_report.tcl flow/top/images.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 	TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=3_place QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/3_place_images.log 2>&1
+	cp $(TOP_BUILD)/logs/3_place_report.log $@
 
-top-groute: top-place
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS)
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) cts
+
+$(TOP_BUILD)/cts_report.txt: $(TOP_RESULTS)/4_cts.odb flow/top/cts_report.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/cts_report.tcl RUN_LOG_NAME_STEM=4_cts_report
+	cp $(TOP_BUILD)/logs/4_cts_report.log $@
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) grt
+
+$(TOP_BUILD)/groute_report.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_report.tcl flow/top/images.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/route_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report
+	TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=5_1_grt QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/5_1_grt_images.log 2>&1
+	cp $(TOP_BUILD)/logs/5_1_grt_report.log $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/groute_report.txt
+	$(TOP_ORFS) route
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS)
+	$(TOP_ORFS) finish

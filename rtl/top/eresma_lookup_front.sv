@@ -68,9 +68,13 @@ module eresma_lookup_front (
   end
 
   // Response register
+  // Targets are word aligned and the banks drive bits 1:0 low, so those bits take no register.
   always_ff @(posedge clk) begin
     lookup_type <= bank_type[0] | bank_type[1] | bank_type[2] | bank_type[3];
-    lookup_target <= bank_target[0] | bank_target[1] | bank_target[2] | bank_target[3];
+    lookup_target[47:2] <= bank_target[0][47:2] | bank_target[1][47:2] | bank_target[2][47:2]
+        | bank_target[3][47:2];
   end
+
+  assign lookup_target[1:0] = 2'b00;
 
 endmodule

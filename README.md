@@ -8,7 +8,7 @@ fetch block and answers in five cycles. It is built in ASAP7 for 900 MHz at
 the slow corner as a top level (`eresma_btb`) with four hardened, identical
 bank partitions (`eresma_bank`), in two revisions (`base` and `final`).
 
-![Placed bank partition, final revision](runs/img/bank_final_placed.png)
+![Routed base bank partition](runs/img/bank_base_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -18,26 +18,41 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-Not signed off. The RTL of both revisions passes the testbench; the bank is
-placed and the top has reached global placement. Nothing has been routed yet.
-Figures are from commit `71f9888`, built from a clean clone as CI builds it, unless a row names an earlier run.
+Not signed off. The base bank is routed to GDS and has had a whole
+`signoff run`, which ended SIGNOFF FAIL on five misses listed below. The top
+is placed and its base revision reached global routing with 335 overflow at
+the notch's inner corner, so it has no GDS and no whole run. The RTL is
+frozen (see the specification's "RTL freeze"). Figures come from builds of
+the working tree that became commit COMMIT, made before its last flow fixes
+(listed in signoff/pending as not built) and before the lookup front end
+stopped registering `lookup_target[1:0]`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank: +30 ps of setup slack at placement, ideal clocks; top: not placed yet | bank-place-4 |
-| hold at FF, 8 ps | 0 ps | bank: +11.5 ps at placement, SS, ideal clocks; FF not run | bank-place-4 |
-| insertion rate | at least 1500 per 1000 cycles | 2157 (base), 2127 (final) | bench |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base routed: -4.0 ps (12 endpoints); top final placed: +51.1 ps, ideal clocks; top base at global route: -413 ps | bank-base-route-1, top-final-place-1, top-base-groute-1 |
+| hold, 8 ps | 0 ps | bank base: +6.2 ps at FF in func, -20.5 ps in shift; top base: -129.6 ps after repair | bank-base-route-1, top-base-groute-1 |
+| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bench |
 | lookup latency | at most 5 cycles | 5, both revisions | bench |
-| bank starting utilization, final | 55% | 55.6% of the rows | bank-place-4 |
-| bank starting utilization, base | near 51% | 46.0% at floorplan, in the final outline | bank-place-base-1 (earlier commit) |
-| SLVT share | at most 28% of cells | bank: 18.2% placed | bank-place-4 |
-| channels between partitions | at most 12 um | not measured: the top is not placed | |
-| static IR drop | 2% per rail (0.5% bank, 1.5% top) | not measured | |
-| bank size | about 20,000 cells | 27,680 synthesized at QUEUE_DEPTH 16 | bank-place-4 |
-| top's own size | about 17,000 cells | 13,577 (base), mapped by Yosys outside the flow | top-rtl-synth |
-| sign-off | SIGNOFF PASS at both levels | not run whole; lock, design and bench pass | bench |
+| bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | bank-final-place-q8 |
+| bank starting utilization, base | near 51% | 43.8% in the final outline (miss) | bank-final-place-q8 |
+| SLVT share | at most 28% of cells | bank base routed: 18.1% | bank-base-route-1 |
+| channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
+| plain channel under P3 | no overflow | 0 overflow there; 335 elsewhere at the notch corner | top-base-groute-1 |
+| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank: 0.45% VDD, 0.46% VSS; top not routed | bank-base-route-1 |
+| DRC, LVS, antenna | clean | bank base: 0 DRC, LVS and antenna pass; top not routed | bank-base-route-1 |
+| coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
+| mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions, except the final bank: 23 of 30 | Verification |
+| bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts |
+| top's own size | about 17,000 cells | 15,383 | Cell counts |
+| sign-off | SIGNOFF PASS at both levels | bank base: SIGNOFF FAIL; top and final bank: not run whole | bank-base-route-1 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
+Our own checks are `scripts/check_floorplan.py` (utilization, channel,
+SLVT share, pin sides, macro orientation, layers, chains),
+`make bank-scan-sim` (scan shift through the bank's chains),
+`make four-state` (Icarus, no unknown control output after reset) and
+`make flat-timing` (flat timing across the hierarchy, written but not yet
+run because the top has no routed netlist).
 
 ## Tools
 
@@ -51,12 +66,17 @@ Icarus Verilog.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, as CI runs them (`.ci/run`) |
-| `make VARIANT=final bank-place` | the bank from RTL through placement, with its report and pictures |
-| `make VARIANT=final bank-abstract` | the bank's LEF and Liberty (SS, TT, FF), one session a corner |
-| `make VARIANT=final top-groute` | the top through global routing on the bank's views |
+| `make VARIANT=base bank-gds` | the bank from RTL through routing and GDS, each stage restartable |
+| `make VARIANT=base bank-abstract` | the bank's LEF and Liberty (slow, typical, fast), one session a corner |
+| `make VARIANT=base bank-scan-sim` | scan shift simulation through the routed bank's four chains |
+| `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
+| `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
+| `make four-state` | the four-state reset simulation of both revisions |
+| `make VARIANT=base flat-timing` | flat timing of both levels' routed netlists, each corner |
 | `signoff run signoff/eresma_btb.toml -D variant=final` | sign-off of one level and revision |
 
-`make ci` runs `signoff run --only lock,design,bench` at both levels for both
-revisions, the bank through global placement with `signoff run --early` on it,
-the floorplan checks of `scripts/check_floorplan.py`, and `signoff run --early`
-on the top's synthesized netlist. Build results go to `build/`.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels for both revisions, the bank through placement with
+`signoff run --early` on it, the floorplan checks, the four-state simulation,
+and `signoff run --early` on the top's synthesized netlist. It takes about an
+hour. Build results go to `build/`.
