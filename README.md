@@ -23,7 +23,7 @@ Not signed off. The base bank is routed to GDS and has had a whole
 is placed and its base revision reached global routing with 335 overflow at
 the notch's inner corner, so it has no GDS and no whole run. The RTL is
 frozen (see the specification's "RTL freeze"). Figures come from builds of
-the working tree that became commit COMMIT, made before its last flow fixes
+the working tree that became commit `a48b2e3`, made before its last flow fixes
 (listed in signoff/pending as not built) and before the lookup front end
 stopped registering `lookup_target[1:0]`.
 
