@@ -78,5 +78,5 @@ Icarus Verilog.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
-and `signoff run --early` on the top's synthesized netlist. It takes about an
-hour. Build results go to `build/`.
+and `signoff run --early` on the top's synthesized netlist. From a clean clone of `c2b8e14` it passed
+in 23 minutes on 15 cores. Build results go to `build/`.
