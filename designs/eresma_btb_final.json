@@ -61,7 +61,9 @@
       "tb/eresma_bench_pkg.sv",
       "tb/eresma_btb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 34,
     "timescale": "1ns/1ps",

@@ -16,6 +16,7 @@ MACRO_MODELS = [
 ]
 TESTBENCH = [
     "tb/four_state/icgx1_model.v",
+    "tb/eresma_btb_if.sv",
     "tb/four_state/eresma_four_state_tb.sv",
 ]
 
@@ -50,7 +51,7 @@ def simulate(revision, rtl_root, build):
         return False
 
     binary = build / "four_state.vvp"
-    command = ["iverilog", "-g2012", "-o", str(binary), "-s", "eresma_four_state_tb",
+    command = ["iverilog", "-g2012", "-I", str(PROJECT / "tb"), "-o", str(binary), "-s", "eresma_four_state_tb",
                str(plain)] + [str(PROJECT / name) for name in TESTBENCH]
     if run(command, build / "iverilog.log") != 0:
         print(f"four-state {revision}: Icarus compile failed, see {build / 'iverilog.log'}")

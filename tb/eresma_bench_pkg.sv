@@ -1395,6 +1395,51 @@ package eresma_bench_pkg;
         probe_block(regions[11], 3, 9'h041);
         check_counters();
       end
+
+      // Queue order after a slot is reused. The queue fills in slot order during the
+      // tag sweep that follows a core reset, and issues nothing. When the sweep ends,
+      // lookups hold half 0 and only the one half 1 candidate leaves. Its slot then
+      // takes a second copy of the last block with a new target. That copy is younger
+      // than the first, which sits in the highest slot, and must be the duplicate.
+      begin
+        logic [47:0] region;
+        logic [47:0] hold;
+        logic [47:0] pc;
+        logic [511:0] first;
+        logic [511:0] second;
+        answer_t expected;
+        region = new_region();
+        hold = new_region();
+        pc = block_pc(region, 0, 9'h030, 0);
+        first = block_line(region, 0, 9'h030, 4'b0001);
+        expected = slot_answer(first, line_of(region, 9'h030), slot_index(0, 9'h030, 0), pc);
+        do
+          second = block_line(region, 0, 9'h030, 4'b0001);
+        while (slot_answer(second, line_of(region, 9'h030), slot_index(0, 9'h030, 0), pc) == expected);
+
+        set_control(32'h1);
+        core_reset(4);
+        send_block(region, 0, 9'h020, 4'b1111);
+        send_block(region, 0, 9'h028, 4'b0011);
+        send_block(region, 0, 9'h021, 4'b0001);
+        send_line(line_of(region, 9'h030), first);
+        send_line(line_of(region, 9'h030), second);
+        while (core_low || cycle < core_rise + 200)
+          @(negedge vif.clk);
+        for (int k = 0; k < 160; k++)
+          send_lookup(hold_address(hold, 0, 0, 60 + k % 2));
+        settle();
+
+        lookup_answer(pc, answer);
+        if (answer != expected)
+          fail($sformatf("reused queue slot: block 0x%0h answers %s, expected the older copy's %s", pc,
+                         model.answer_text(answer), model.answer_text(expected)));
+        probe_block(region, 0, 9'h020);
+        probe_block(region, 0, 9'h028);
+        probe_block(region, 0, 9'h021);
+        set_control(32'h3);
+        check_counters();
+      end
     endtask
 
     // Findings on the insertion rate and on a half held by lookups
@@ -1583,6 +1628,20 @@ package eresma_bench_pkg;
       end
     endtask
 
+    // WRITE_RETRIES of every bank, for sequences in which no write may be retried
+    task read_retries(output logic [31:0] counts [4]);
+      for (int b = 0; b < 4; b++)
+        rd(bank_register(b, BANK_WRITE_RETRIES), counts[b]);
+    endtask
+
+    task expect_no_retries(logic [31:0] earlier [4], string what);
+      logic [31:0] counts [4];
+      read_retries(counts);
+      for (int b = 0; b < 4; b++)
+        if (counts[b] != earlier[b])
+          fail($sformatf("%s: bank %0d retried %0d writes", what, b, counts[b] - earlier[b]));
+    endtask
+
     // Marks and hit protection; the base revision runs the same sequences
     task test_marks();
       logic [47:0] regions [8];
@@ -1664,7 +1723,6 @@ package eresma_bench_pkg;
         logic [47:0] incoming;
         logic [47:0] hold;
         logic [31:0] retries_before [4];
-        logic [31:0] retries_after;
         pool = new_region();
         incoming = new_region();
         hold = new_region();
@@ -1677,8 +1735,7 @@ package eresma_bench_pkg;
           end
         end
         settle();
-        for (int b = 0; b < 4; b++)
-          rd(bank_register(b, BANK_WRITE_RETRIES), retries_before[b]);
+        read_retries(retries_before);
         for (int round = 0; round < 2; round++) begin
           for (int b = 0; b < 4; b++) begin
             for (int h = 0; h < 2; h++) begin
@@ -1701,12 +1758,7 @@ package eresma_bench_pkg;
           end
         end
         settle();
-        for (int b = 0; b < 4; b++) begin
-          rd(bank_register(b, BANK_WRITE_RETRIES), retries_after);
-          if (retries_after != retries_before[b])
-            fail($sformatf("hits beside a waiting write: bank %0d retried %0d writes", b,
-                           retries_after - retries_before[b]));
-        end
+        expect_no_retries(retries_before, "hits beside a waiting write");
         for (int round = 0; round < 2; round++) begin
           for (int b = 0; b < 4; b++) begin
             for (int h = 0; h < 2; h++) begin
@@ -1750,44 +1802,89 @@ package eresma_bench_pkg;
       probe_block(regions[3], 3, set);
       check_counters();
 
-      // Mark queue bound: five unprotected entries of one half hit in turn
+      // Mark queue bound: five unprotected entries of half 1 hit in turn, with the
+      // lookups holding the half, once for each way. Four marks fill the queue, so
+      // every hit on the fifth entry is answered as a miss until the half is let go.
+      // Meanwhile a candidate for a full set of half 0, whose pseudo-LRU way is the
+      // way that the queued marks name, must still evict that way.
       begin
-        int sets [5];
+        localparam int EXTRA_FILLS [4] = '{0, 2, 1, 3};
+        logic [47:0] victim_regions [4][8];
+        int victim_sets [4];
         int b;
         b = 0;
-        for (int i = 0; i < 5; i++) begin
-          sets[i] = 16 * i + 4;
-          send_block(regions[4], b, sets[i], 4'b0001);
+
+        // Four entries, then as many more as it takes to point the pseudo-LRU state at the way
+        for (int way = 0; way < 4; way++) begin
+          victim_sets[way] = 9'h0C0 + 16 * way;
+          for (int i = 0; i < 5 + EXTRA_FILLS[way]; i++)
+            victim_regions[way][i] = new_region();
+          for (int i = 0; i < 4 + EXTRA_FILLS[way]; i++)
+            send_block(victim_regions[way][i], b, victim_sets[way], 4'b0001);
         end
         settle();
-        rd(bank_register(b, BANK_MARK_FULL_MISSES), value);
-        for (int k = 0; k < 40; k++)
-          send_lookup(block_pc(regions[4], b, sets[k % 5], 0));
-        wait_lookups_done();
-        cycles(30);
-        for (int i = 0; i < 5; i++) begin
-          send_lookup(block_pc(regions[4], b, sets[i], 0));
-          send_idle(24);
-        end
-        wait_lookups_done();
-        check_counters();
-        if (final_revision) begin
+
+        for (int way = 0; way < 4; way++) begin
+          logic [47:0] round_regions [3];
+          int sets [5];
+          int ids [16];
+          int hits;
           logic [31:0] misses;
+          round_regions[0] = way == 0 ? regions[4] : new_region();
+          round_regions[1] = way == 0 ? regions[5] : new_region();
+          round_regions[2] = way == 0 ? regions[6] : new_region();
+          for (int i = 0; i < 5; i++) begin
+            sets[i] = 16 * i + 4 + 128 * way;
+            send_block(round_regions[0], b, sets[i], 4'((2 << way) - 1));
+          end
+          settle();
+
+          rd(bank_register(b, BANK_MARK_FULL_MISSES), value);
+          for (int k = 0; k < 80; k++) begin
+            if (k % 5 == 4)
+              ids[k / 5] = send_probe(block_pc(round_regions[0], b, sets[4], way));
+            else
+              send_lookup(block_pc(round_regions[0], b, sets[k % 5], way));
+          end
+          cycles(16);
+          send_block(victim_regions[way][4 + EXTRA_FILLS[way]], b, victim_sets[way], 4'b0001);
+          wait_lookups_done();
+          hits = 0;
+          for (int i = 0; i < 16; i++) begin
+            if (results.exists(ids[i]) && results[ids[i]].hit)
+              hits++;
+            results.delete(ids[i]);
+          end
+          if (final_revision && hits != 0)
+            fail($sformatf("mark queue bound, way %0d: %0d of 16 lookups of the fifth entry hit beside four queued marks",
+                           way, hits));
+          if (!final_revision && hits != 16)
+            fail($sformatf("mark queue bound, way %0d: %0d of 16 lookups of the fifth entry hit", way, hits));
+
+          cycles(30);
+          for (int i = 0; i < 5; i++) begin
+            send_lookup(block_pc(round_regions[0], b, sets[i], way));
+            send_idle(24);
+          end
+          settle();
+          check_counters();
           rd(bank_register(b, BANK_MARK_FULL_MISSES), misses);
-          if (misses == value)
-            fail("mark queue bound: five entries hit in turn gave no MARK_FULL_MISSES");
+          if (final_revision && misses - value != 16)
+            fail($sformatf("mark queue bound, way %0d: MARK_FULL_MISSES went up by %0d, expected 16", way,
+                           misses - value));
+
+          for (int i = 0; i < 5; i++) begin
+            send_block(round_regions[1], b, sets[i], 4'b1111);
+            send_block(round_regions[2], b, sets[i], 4'b0011);
+          end
+          settle();
+          for (int i = 0; i < 5; i++)
+            for (int r = 0; r < 3; r++)
+              probe_block(round_regions[r], b, sets[i]);
+          for (int i = 0; i < 5 + EXTRA_FILLS[way]; i++)
+            probe_block(victim_regions[way][i], b, victim_sets[way]);
+          check_counters();
         end
-        for (int i = 0; i < 5; i++) begin
-          send_block(regions[5], b, sets[i], 4'b1111);
-          send_block(regions[6], b, sets[i], 4'b0011);
-        end
-        settle();
-        for (int i = 0; i < 5; i++) begin
-          probe_block(regions[4], b, sets[i]);
-          probe_block(regions[5], b, sets[i]);
-          probe_block(regions[6], b, sets[i]);
-        end
-        check_counters();
       end
 
       // Hit entry against a write under way: one idle cycle in a held half lets
@@ -1928,6 +2025,7 @@ package eresma_bench_pkg;
     task test_replacement();
       logic [47:0] old_region;
       logic [47:0] round_zero;
+      logic [47:0] round_three;
       logic [47:0] incoming;
       old_region = new_region();
       incoming = new_region();
@@ -1991,12 +2089,32 @@ package eresma_bench_pkg;
         wait_lookups_done();
       end
       send_every_set(incoming, 4'b0110, 1'b0);
+
+      // Round three, final revision only, in the sets that took no hit so far. The
+      // four entries that should be left there (rounds one and two, and the third of
+      // round zero) come again with new targets and must all be duplicates, which
+      // touch nothing. Then hits on way 1 and way 2, and one more new candidate: only
+      // the touch of way 2 turns its victim from way 3 to way 0.
+      if (final_revision) begin
+        round_three = new_region();
+        send_every_set(incoming, 4'b0111, 1'b1);
+        send_every_set(round_zero, 4'b0100, 1'b1);
+        for (int slot = 0; slot < 2; slot++)
+          for (int set = 0; set < 512; set++)
+            for (int b = 0; b < 4; b++)
+              if (insert_only(b, set))
+                send_lookup(block_pc(slot == 0 ? round_zero : incoming, b, set, 2));
+        wait_lookups_done();
+        send_every_set(round_three, 4'b0001, 1'b1);
+      end
+
       for (int set = 0; set < 512; set++) begin
         for (int b = 0; b < 4; b++) begin
           if (insert_only(b, set)) begin
             for (int slot = 0; slot < 3; slot++)
               send_lookup(block_pc(round_zero, b, set, slot));
             send_lookup(block_pc(old_region, b, set, 3));
+            send_lookup(block_pc(round_three, b, set, 0));
           end else begin
             probe_block(old_region, b, set);
           end
@@ -2143,7 +2261,91 @@ package eresma_bench_pkg;
             send_lookup(block_pc(regions[b], b, second_marked_set(trial, b), trial % 4));
         check_counters();
       end
+
+      // A mark queued just before an insertion to its set reads the row. Ways 0 and 2
+      // are protected and the hit on way 1 points the pseudo-LRU state at way 2, so
+      // the marked way 1 is the lowest way left, yet only way 3 may be chosen. The
+      // write then needs no retry. An earlier hit on another set of the half puts the
+      // mark one place further back in the queue, and the idle cycle that lets the
+      // insertion read comes zero to two cycles after the hit.
+      begin
+        logic [47:0] pool;
+        logic [47:0] moved;
+        logic [47:0] kept;
+        logic [47:0] incoming;
+        logic [31:0] retries_before [4];
+        int scenarios;
+        pool = new_region();
+        moved = new_region();
+        kept = new_region();
+        incoming = new_region();
+        scenarios = 12;
+
+        for (int s = 0; s < scenarios; s++) begin
+          send_block(pool, s % 4, marked_row_set(s), 4'b1111);
+          send_block(pool, s % 4, marked_row_set(s) + 5, 4'b0001);
+        end
+        settle();
+        for (int s = 0; s < scenarios; s++) begin
+          send_lookup(block_pc(pool, s % 4, marked_row_set(s), 0));
+          send_idle(24);
+          send_lookup(block_pc(pool, s % 4, marked_row_set(s), 2));
+          send_idle(24);
+        end
+        wait_lookups_done();
+        for (int s = 0; s < scenarios; s++) begin
+          send_block(moved, s % 4, marked_row_set(s), 4'b0001);
+          send_block(kept, s % 4, marked_row_set(s), 4'b0001);
+        end
+        settle();
+
+        read_retries(retries_before);
+        for (int s = 0; s < scenarios; s++) begin
+          int b;
+          int h;
+          int earlier;
+          int delay;
+          b = s % 4;
+          h = (s / 2) % 2;
+          earlier = s % 2;
+          delay = s / 4;
+          send_block(incoming, b, marked_row_set(s), 4'b0001);
+          for (int k = 0; k < 40; k++)
+            send_lookup(hold_address(hold_region, b, h, 220 + k % 2));
+          if (earlier == 1)
+            send_lookup(block_pc(pool, b, marked_row_set(s) + 5, 0));
+          send_lookup(block_pc(moved, b, marked_row_set(s), 0));
+          for (int k = 0; k < delay; k++)
+            send_lookup(hold_address(hold_region, b, h, 220 + k % 2));
+          send_idle(1);
+          for (int k = 0; k < 20; k++)
+            send_lookup(hold_address(hold_region, b, h, 221 - k % 2));
+          wait_lookups_done();
+          cycles(20);
+        end
+        settle();
+
+        expect_no_retries(retries_before, "mark queued before the read");
+        for (int s = 0; s < scenarios; s++) begin
+          int b;
+          b = s % 4;
+          expect_hit(block_pc(incoming, b, marked_row_set(s), 0), 1'b1, "mark queued before the read: new entry");
+          expect_hit(block_pc(moved, b, marked_row_set(s), 0), 1'b1, "mark queued before the read: hit entry");
+          if (final_revision) begin
+            expect_hit(block_pc(pool, b, marked_row_set(s), 0), 1'b1, "mark queued before the read: way 0 entry");
+            expect_hit(block_pc(kept, b, marked_row_set(s), 0), 1'b0, "mark queued before the read: way 3 entry");
+            expect_hit(block_pc(pool, b, marked_row_set(s), 2), 1'b1, "mark queued before the read: way 2 entry");
+          end
+        end
+        check_counters();
+      end
     endtask
+
+    // Full sets of the queued-mark scenarios: the half is (s / 2) % 2, and the set five
+    // above, in the same half, holds the entry of the earlier hit
+    function int marked_row_set(int s);
+      return 9'h080 + 8 * s + (s / 2) % 2;
+    endfunction
 
     // Sets of the two-hit trials: the way hit is trial % 4 and the gap trial / 4, while
     // the half of the first set and whether the second lies in the other half vary

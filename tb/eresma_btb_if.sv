@@ -36,5 +36,4 @@ interface eresma_btb_if;
   logic [3:0]   scan_in;
   logic [3:0]   scan_out;
 
-
 endinterface
