@@ -68,18 +68,25 @@ $(BANK_BUILD)/images/placed_cells.png: $(BANK_RESULTS)/3_place.odb flow/bank/pla
 
 # Views for the top, each corner in a session of its own. They come from the routed bank unless
 # BANK_ABSTRACT_STAGE = 3_place asks for early views of the placed one.
+# The views are written aside and copied over only where their content changed, so that a
+# rebuilt bank with the same views leaves the top's stages as they are.
 BANK_ABSTRACT_STAGE ?= 6_final
-$(BANK_BUILD)/abstract/eresma_bank.lef: $(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb flow/bank/abstract.tcl \
+$(BANK_BUILD)/abstract/eresma_bank.lef: $(BANK_BUILD)/abstract/views.stamp ; @test -f $@
+$(BANK_BUILD)/abstract/views.stamp: $(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb flow/bank/abstract.tcl \
 		constraints/eresma_bank.func.sdc
-	mkdir -p $(BANK_BUILD)/abstract
+	mkdir -p $(BANK_BUILD)/abstract $(BANK_BUILD)/abstract_new
 	for corner in SLOW TYPICAL FAST; do \
 		name=$$(echo $$corner | tr A-Z a-z); \
 		CORNER_NAME=$$name ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE) ABSTRACT_RESULTS=$(BANK_RESULTS) \
-			VARIANT=$(VARIANT) FLOW_HOME=$(FLOW_HOME) \
+			ABSTRACT_OUT=$(BANK_BUILD)/abstract_new VARIANT=$(VARIANT) FLOW_HOME=$(FLOW_HOME) \
 			CORNER_LIBS="$(call corner_libs,$${corner})" \
 			openroad -exit -no_splash -threads $(NUM_CORES) flow/bank/abstract.tcl \
 			> $(BANK_BUILD)/abstract/$$name.log 2>&1 || exit 1; \
 	done
+	for file in $(BANK_BUILD)/abstract_new/*; do \
+		cmp -s $$file $(BANK_BUILD)/abstract/$$(basename $$file) || cp $$file $(BANK_BUILD)/abstract/; \
+	done
+	touch $@
 
 bank-check: $(BANK_RESULTS)/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py bank $(BANK_RESULTS)/3_place.odb

@@ -36,9 +36,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # The scan chains run between the banks and out of u_bank3 through the banks' scan pins. A bank's
 # timing view keeps their arcs whatever scan_en holds, while in this mode scan_en keeps every scan
-# mux on its functional input, so nothing launched on a chain is captured. Their setup is timed in
-# shift at 100 MHz, and their hold stays checked here.
-set_false_path -setup -from [get_pins -of_objects [get_cells u_bank*] -filter "name =~ scan_out*"]
+# mux on its functional input, so nothing launched on a chain is captured. The scan_out ports
+# follow u_bank3's chain ends and are read only in shift. Setup on all of these is timed in shift
+# at 100 MHz, and their hold stays checked here.
+set_false_path -setup -through [get_pins -of_objects [get_cells u_bank*] -filter "name =~ scan_out*"]
 set_false_path -setup -to [get_pins -of_objects [get_cells u_bank*] -filter "name =~ scan_in*"]
 
 # Drivers and loads

@@ -168,7 +168,7 @@ Top level ports (``eresma_btb``)
      - out
      - 4
      - ``clk``
-     - chain outputs
+     - chain outputs, read only while ``scan_en`` is high
 
 The AXI4-Lite ports of the top are ``axi_awvalid``, ``axi_awready``,
 ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``,

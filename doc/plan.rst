@@ -518,6 +518,32 @@ cycle for each register between the toggle and the bank's gate. The registers
 on this path are not reset, so a reset of ``rst_n`` cannot move the banks'
 ``clk_axi`` edges.
 
+The top's ``clk`` tree has to reach registers in the west column, at the
+notch and in the strips, and four bank pins up to 480 um from the port, and
+each bank adds about 250 ps of its own tree at SS. The tree builder, given
+all of it as one net, put its root at the notch's inner corner and clocked
+the west column's registers after 550 ps of wire, so the tree is built in
+parts:
+
+* a trunk of SLVT ``BUFx16f`` stages, at most 80 um apart, from the port up
+  the west column to the spine, along the spine to the notch (one wire over
+  P3's plain channel, where no cell may stand) and up to the strip above P3,
+  with a ``BUFx16f`` driver of its own at each bank pin;
+* the builder's tree over the west column and its clock gates;
+* small trees of our own for the nets at the notch and in the strips, one
+  ``BUFx12`` for each 30 um square of sinks;
+* delay buffers (``BUFx4f``) ahead of each tree's root and each bank's
+  driver, added until every tree's mean register arrival at SS matches the
+  latest one, which is P2's flops at about 540 ps.
+
+Inside the west column's tree a gate whose registers come more than 25 ps
+after the mean takes its clock from an earlier net of the tree, and a gate
+whose registers come early gets delay buffers at its clock input. The ring
+macros take the tree 80 ps ahead of the registers' mean, since their inputs
+need 50 ps of hold. The AXI slave and its clock gate are kept at the foot of
+the west column by the AXI ports, so that the ``clk_axi`` tree stays there
+too.
+
 Counters count in the ``clk`` domain and configuration sits in the
 ``clk_axi`` domain. Because both clocks come from one source with known
 edges, all paths between them are ordinary synchronous paths and need no
@@ -528,14 +554,18 @@ In ``shift`` the clock gates are held open by ``scan_en``, so ``clk_axi`` is
 ``clk`` and the mode has one clock at 100 MHz.
 
 The top's ``func`` constraints have two false paths inside ``clk``, for setup
-only: from the banks' ``scan_out`` pins and to their ``scan_in`` pins. The
-proof is structural. Every net from a bank's ``scan_out`` reaches only a
-lockup latch and then the SI pin of a scan flop or the next bank's
-``scan_in``, and every net into a bank's ``scan_in`` starts at such a latch.
-Inside the bank the chain again ends at SI pins. Each SI pin passes to Q only
-while its SE pin is high, and every SE pin is driven from ``scan_en``, which
-``func`` holds at 0, so no value launched along a chain is captured in that
-mode. The chain check of ``scripts/check_floorplan.py`` traces each chain
+only: through the banks' ``scan_out`` pins and to their ``scan_in`` pins. The
+proof is structural. Every net from the ``scan_out`` of ``u_bank0`` to
+``u_bank2`` reaches only a lockup latch and then the SI pin of a scan flop or
+the next bank's ``scan_in``, and every net into a bank's ``scan_in`` starts at
+such a latch. Inside the bank the chain again ends at SI pins. Each SI pin
+passes to Q only while its SE pin is high, and every SE pin is driven from
+``scan_en``, which ``func`` holds at 0, so no value launched along a chain is
+captured in that mode. The ``scan_out`` of ``u_bank3`` drives the top's
+``scan_out`` port alone, and the chip reads that port only in shift (see the
+interface's scan ports). In ``func`` the port follows the last flop of each
+chain and carries no data, and its bank's lockup latch launches it on the
+falling edge, which no ``func`` budget could meet. The chain check of ``scripts/check_floorplan.py`` traces each chain
 from port to port through its buffers, which confirms the first part of this
 on every placed top. The same paths are timed for setup in ``shift``, and
 their hold is checked in both modes.

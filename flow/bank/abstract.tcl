@@ -1,6 +1,6 @@
 # Views of the bank for the top: Liberty at one corner, and the LEF
 
-set build build/bank/$::env(VARIANT)
+set views $::env(ABSTRACT_OUT)
 set corner $::env(CORNER_NAME)
 set stage $::env(ABSTRACT_STAGE)
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
@@ -37,7 +37,7 @@ foreach clock [all_clocks] {
 unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name eresma_bank_$corner $build/abstract/eresma_bank_$corner.lib
+write_timing_model -library_name eresma_bank_$corner $views/eresma_bank_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/abstract/eresma_bank.lef
+    write_abstract_lef -bloat_occupied_layers $views/eresma_bank.lef
 }

@@ -54,15 +54,23 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_channels.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export PLACE_DENSITY = 0.45
+
+# Repair may put a long wire's buffer in the notch, over 100 rows from the nearest row, so the
+# legalizer may move a cell as far as the notch is tall.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 150}
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree; the builder balances each clock gate's subtree and each routed bank by their
-# insertion delays, and timing is repaired after the SDC is read again with the tree built.
+# Clock tree
+# The builder makes three trees from our roots, with LVT buffers, no clock rule (the router
+# dropped it net by net at the notch) and long wires left to our own trunk. The hooks around it
+# add the trunk, the bank drivers and the root delays, and repair timing after the SDC is read
+# again with the tree built.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_prepare.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS = -sink_clustering_enable -apply_ndr none -root_buf BUFx24_ASAP7_75t_L \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -73,3 +81,7 @@ export SKIP_REPORT_METRICS = 1
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_prepare.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_prepare.tcl

@@ -19,8 +19,153 @@ foreach name [lsearch -all -inline $names clone_*] {
     odb::dbNet_destroy $branch
 }
 
+# Cluster trees
+# Each sink of the spine's and the strips' nets goes to a BUFx12 for its 30 um square, placed at
+# the centre of the square's sinks. A net with fewer than 24 sinks in one square keeps its driver.
+proc cluster_net {net} {
+    set block [ord::get_db_block]
+    set size [ord::microns_to_dbu 30.0]
+    set bins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend bins "[expr {$x / $size}],[expr {$y / $size}]" $iterm
+    }
+    if {[dict size $bins] < 2 && [llength [lindex [dict values $bins] 0]] < 24} return
+    dict for {bin sinks} $bins {
+        set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+        set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+        set name clk_cluster_[incr ::cluster_count]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+set ::cluster_count 0
+foreach net $::local_nets {
+    cluster_net $net
+}
+utl::info FLW 960 "[llength $::local_nets] nets at the notch and the strips, $::cluster_count cluster buffers"
+
+# Clock trunk
+# The trunk runs from the port up the west column to the spine, along the spine past P3's plain
+# channel (one wire, since no cell may stand there) to the notch, and over to the strip above P3.
+# Its stages are SLVT BUFx16f and stand at most 80 um apart. Each bank pin has a driver of its
+# own, where its delay buffers go, and the three tree roots hang on the trunk near them.
+foreach name {clk_core clk_east clk_north} {
+    [[$block findInst ${name}_root] findITerm A] disconnect
+}
+estimate_parasitics -placement
+repair_clock_nets
+
+set die [$block getDieArea]
+set banks {}
+foreach iterm $::bank_clock_pins {
+    dict set banks [[$iterm getInst] getName] $iterm
+}
+set upper [lindex [lsort -command {apply {{a b} {
+    expr {[[[$a getInst] getBBox] yMin] - [[[$b getInst] getBBox] yMin]}
+}}} $::bank_clock_pins] end]
+set upper_box [[$upper getInst] getBBox]
+set row_top [tcl::mathfunc::max {*}[lmap iterm $::bank_clock_pins {
+    expr {$iterm eq $upper ? 0 : [[[$iterm getInst] getBBox] yMax]}
+}]]
+set micron [ord::microns_to_dbu 1.0]
+set spine_y [expr {($row_top + [$die yMax] / 2) / 2}]
+set top_y [expr {([$upper_box yMax] + [$die yMax]) / 2}]
+set west_x [expr {[$upper_box xMin] - 4 * $micron}]
+set east_x [expr {[$upper_box xMax] + 3 * $micron}]
+set column_x [expr {[tcl::mathfunc::min {*}[lmap iterm $::bank_clock_pins {[[$iterm getInst] getBBox] xMin}]] / 2}]
+
+proc trunk_stage {input x y} {
+    set block [ord::get_db_block]
+    set name clk_trunk_[incr ::trunk_stages]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$stage findITerm A] connect $input
+    [$stage findITerm Y] connect $output
+    $stage setLocation [expr {int($x)}] [expr {int($y)}]
+    $stage setPlacementStatus PLACED
+    return $output
+}
+
+# Stages from a net to (x, y), first up or down and then across, at most 80 um apart
+proc trunk_to {input from_x from_y x y} {
+    set step [ord::microns_to_dbu 80.0]
+    set length [expr {abs($y - $from_y) + abs($x - $from_x)}]
+    set count [expr {max(1, int(ceil(double($length) / $step)))}]
+    set net $input
+    for {set i 1} {$i <= $count} {incr i} {
+        set walked [expr {$length * $i / double($count)}]
+        set rise [expr {abs($y - $from_y)}]
+        if {$walked <= $rise} {
+            set point_x $from_x
+            set point_y [expr {$from_y + ($y > $from_y ? $walked : -$walked)}]
+        } else {
+            set point_x [expr {$from_x + ($x > $from_x ? 1 : -1) * ($walked - $rise)}]
+            set point_y $y
+        }
+        set net [trunk_stage $net $point_x $point_y]
+    }
+    return $net
+}
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [$port_box xMin]
+set port_stage [trunk_stage $::clock_port_net $port_x $micron]
+set column [trunk_to $port_stage $port_x $micron $column_x $spine_y]
+set junction [trunk_stage $column $west_x $spine_y]
+set notch [trunk_stage $junction $east_x $spine_y]
+
+# Bank drivers
+proc bank_driver {input pin x y} {
+    set block [ord::get_db_block]
+    set name [[$pin getInst] getName]_clock_driver
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+    set output [odb::dbNet_create $block [[$pin getInst] getName]_clock]
+    $output setSigType CLOCK
+    [$driver findITerm A] connect $input
+    [$driver findITerm Y] connect $output
+    $pin connect $output
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    $driver setPlacementStatus PLACED
+}
+
+set over [trunk_to $column $column_x $spine_y $west_x $top_y]
+foreach iterm $::bank_clock_pins {
+    set pin_x [[$iterm getBBox] xCenter]
+    if {$iterm eq $upper} {
+        bank_driver $over $iterm $pin_x $top_y
+    } elseif {$pin_x < $east_x} {
+        bank_driver $junction $iterm $west_x [expr {$spine_y - 2 * $micron}]
+    } else {
+        set near [trunk_to $notch $east_x $spine_y [expr {$pin_x - 40 * $micron}] $spine_y]
+        bank_driver $near $iterm $pin_x $spine_y
+    }
+}
+
+# Tree roots, each from the trunk stage that serves its area
+foreach {name from from_x from_y} [list clk_core $column $column_x $spine_y clk_east $notch $east_x $spine_y \
+        clk_north $over $west_x $top_y] {
+    set root [$block findInst ${name}_root]
+    lassign [$root getLocation] x y
+    [$root findITerm A] connect [trunk_to $from $from_x $from_y $x $y]
+}
+utl::info FLW 959 "clock trunk: $::trunk_stages stages, [llength $::bank_clock_pins] bank drivers"
+estimate_parasitics -placement
+
 # Taps on the built tree
-# The ring macros, the placed banks and late clock gates join the tree at the net whose arrival
+# The ring macros and late clock gates join the tree at the net whose arrival
 # suits them. Below, the nets of the tree above the free registers, each with its driver's arrival.
 proc tree_nets {root} {
     set found {}
@@ -54,6 +199,30 @@ proc mean_arrival {pins} {
     return [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : ""}]
 }
 
+# Clock pins of the registers below a tree net, through buffers and gates
+proc registers_under {root} {
+    set pins {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|ICG)} $master]} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            } elseif {[regexp {^(SDFH|DLL)} $master]} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+
 # The tree net whose driver, with the wire to (x, y), is nearest to the wanted arrival
 proc tap_for {root wanted x y} {
     set best {}
@@ -71,8 +240,14 @@ proc tap_for {root wanted x y} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [mean_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]]
-set root [[$block findBTerm clk] getNet]
-set free_nets [concat [list $root] [lmap candidate [tree_nets $root] {lindex $candidate 0}]]
+set root [dict get $::clock_roots clk_core]
+set free_nets {}
+foreach name {clk_core clk_east} {
+    set tree_root [dict get $::clock_roots $name]
+    foreach net [concat [list $tree_root] [lmap candidate [tree_nets $tree_root] {lindex $candidate 0}]] {
+        dict set free_nets $net $tree_root
+    }
+}
 
 # The ring macros need 50 ps of hold on every input, so each one gets a driver of its own that
 # takes the tree where it runs 80 ps ahead of the registers' mean arrival, the driver included.
@@ -80,7 +255,7 @@ foreach name [lsort -unique [lmap entry $::ring_clock_pins {lindex $entry 0}]] {
     set inst [$block findInst $name]
     set box [[$inst findITerm wclk] getBBox]
     lassign [tap_for $root [expr {$mean - 80.0 - 20.0}] [$box xCenter] [$box yCenter]] net time
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${name}_clock_driver]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] ${name}_clock_driver]
     set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     [$driver findITerm A] connect $net
@@ -96,58 +271,126 @@ foreach name [lsort -unique [lmap entry $::ring_clock_pins {lindex $entry 0}]] {
 # Late gated subtrees
 # A gate whose subtree spreads far, such as clk_axi over the whole die or a dispatch port along the
 # spine, still has its registers well after the mean. Such a gate moves up the tree by its lateness.
+set root_means {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set clock_input [$inst findITerm CLK]
-    if {[lsearch -exact $free_nets [$clock_input getNet]] < 0} continue
-    set registers {}
-    set pending [list [[$inst findITerm GCLK] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set master [[[$load getInst] getMaster] getName]
-            if {[regexp {^(BUF|ICG)} $master]} {
-                set output [[$load getInst] findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            } elseif {[string match SDFH* $master]} {
-                lappend registers [get_pins [[$load getInst] getName]/CLK]
-            }
-        }
-    }
+    if {![dict exists $free_nets [$clock_input getNet]]} continue
+    set gate_root [dict get $free_nets [$clock_input getNet]]
+    set registers [registers_under [[$inst findITerm GCLK] getNet]]
     set group [mean_arrival $registers]
-    if {$group eq "" || $group - $mean < 60.0} continue
+    if {![dict exists $root_means $gate_root]} {
+        dict set root_means $gate_root [mean_arrival [registers_under $gate_root]]
+    }
+    set reference [dict get $root_means $gate_root]
+    if {$group eq "" || $group - $reference < 25.0} continue
     set now [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     lassign [$inst getLocation] x y
-    lassign [tap_for $root [expr {$now - ($group - $mean)}] $x $y] net time
+    lassign [tap_for $gate_root [expr {$now - ($group - $reference)}] $x $y] net time
     if {$net eq "" || $time >= $now} continue
     $clock_input disconnect
     $clock_input connect $net
     utl::info FLW 955 [format "%s: registers %.0f ps after the mean, clock taken from %s at %.0f ps\
-        instead of %.0f" [$inst getName] [expr {$group - $mean}] [$net getName] $time $now]
+        instead of %.0f" [$inst getName] [expr {$group - $reference}] [$net getName] $time $now]
 }
 
-# The driver and its wire take about 50 ps and 0.5 ps a micron.
-foreach entry $::bank_clock_pins {
-    lassign $entry name pin root
-    set iterm [[$block findInst $name] findITerm $pin]
-    set box [$iterm getBBox]
-    lassign [tap_for [$block findNet $root] [expr {$mean - $::bank_insertion - 50.0}] \
-        [$box xMin] [$box yMax]] net time
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] ${name}_clock_driver]
-    set output [odb::dbNet_create $block ${name}_clock]
-    $output setSigType CLOCK
-    [$driver findITerm A] connect $net
-    [$driver findITerm Y] connect $output
-    $iterm connect $output
-    $driver setLocation [$box xMin] [$box yMax]
-    $driver setPlacementStatus PLACED
-    utl::info FLW 953 [format "%s/%s driven from %s at %.0f ps, for %.0f ps before the registers' %.0f" \
-        $name $pin [$net getName] $time $::bank_insertion $mean]
+# Early gated subtrees
+# The builder does not balance the listed gates' subtrees against each other, and a gate with a
+# few dozen registers clocks them up to 100 ps before one with 500. Such a gate gets delay
+# buffers at its clock input, about 18 ps each at SS.
+estimate_parasitics -placement
+set root_means {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_input [$inst findITerm CLK]
+    if {![dict exists $free_nets [$clock_input getNet]]} continue
+    set gate_root [dict get $free_nets [$clock_input getNet]]
+    if {![dict exists $root_means $gate_root]} {
+        dict set root_means $gate_root [mean_arrival [registers_under $gate_root]]
+    }
+    set group [mean_arrival [registers_under [[$inst findITerm GCLK] getNet]]]
+    if {$group eq ""} continue
+    set count [expr {int(round(([dict get $root_means $gate_root] - $group) / 18.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+            -buffer_name clk_gate_delay_[incr ::gate_delays]
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setLocation {*}[$inst getLocation]
+                [$iterm getInst] setPlacementStatus PLACED
+            }
+        }
+    }
+    if {$count > 0} {
+        utl::info FLW 961 [format "%s: registers %.0f ps before the mean, %d delay buffers" [$inst getName] \
+            [expr {[dict get $root_means $gate_root] - $group}] $count]
+    }
 }
+
+# Root delays
+# The trees end at different times: each bank's flops come a bank's insertion delay after its
+# pin, and the notch corner's registers after the trunk. The early ones get delay buffers at
+# their root or bank driver until their registers' mean arrival at SS meets the latest one's.
+proc tree_means {} {
+    set means {}
+    foreach name {clk_core clk_east clk_north} {
+        set mean [mean_arrival [registers_under [dict get $::clock_roots $name]]]
+        if {$mean ne ""} {
+            dict set means $name $mean
+        }
+    }
+    foreach iterm $::bank_clock_pins {
+        set pin [get_pins [[$iterm getInst] getName]/clk]
+        dict set means [[$iterm getInst] getName] [expr {[get_property $pin arrival_max_rise] + $::bank_insertion}]
+    }
+    return $means
+}
+
+proc delay_target {name} {
+    set block [ord::get_db_block]
+    if {[dict exists $::clock_roots $name]} {
+        return [$block findInst ${name}_root]
+    }
+    return [$block findInst ${name}_clock_driver]
+}
+
+set stage 20.0
+for {set pass 0} {$pass < 5} {incr pass} {
+    estimate_parasitics -placement
+    set means [tree_means]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    utl::info FLW 958 [format "pass %d: mean register arrival at SS %s" $pass \
+        [join [lmap {name value} $means {format "%s %.0f ps" $name $value}] ", "]]
+    set counts {}
+    dict for {name value} $means {
+        set count [expr {int(($latest - $value) / $stage)}]
+        if {$count < 1} continue
+        dict set counts $name $count
+        # Delay buffers go ahead of the tree's root or the bank's driver, which keep their loads.
+        set target [delay_target $name]
+        for {set i 0} {$i < $count} {incr i} {
+            set delay_name clk_delay_[incr ::root_delays]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins [$target getName]/A] \
+                -buffer_name $delay_name
+            foreach iterm [[[$target findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set delay [$iterm getInst]
+                }
+            }
+            $delay setLocation {*}[$target getLocation]
+            $delay setPlacementStatus PLACED
+        }
+    }
+    if {![dict size $counts]} break
+    estimate_parasitics -placement
+    set after [tree_means]
+    set steps {}
+    dict for {name count} $counts {
+        lappend steps [expr {([dict get $after $name] - [dict get $means $name]) / $count}]
+    }
+    set stage [expr {max(4.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
+}
+set mean [mean_arrival [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]]
 
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the
 # constraints are read again before the repair.

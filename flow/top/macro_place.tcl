@@ -86,3 +86,4 @@ foreach ring $rings slot $slots {
     place_macro -macro_name [$ring getName] -orientation $orient -exact \
         -location [list [ord::dbu_to_microns $ring_x] [ord::dbu_to_microns $ring_y]]
 }
+

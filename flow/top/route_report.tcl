@@ -54,7 +54,18 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 puts [format "  all %4d tracks, %4d nets across the middle" $tracks_total $crossing_total]
 
-# Congested global-route cells inside the channel
+# Overflow at the end of global routing, from the router's own log
+set log [open $::env(LOG_DIR)/5_1_grt.log]
+set text [read $log]
+close $log
+if {![regexp {Final congestion report:.*?\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} \
+        $text -> max_h max_v overflow]} {
+    utl::error FLW 971 "no final congestion report in 5_1_grt.log"
+}
+puts "global-route overflow: $overflow"
+
+# Congested global-route cells inside the channel. The router writes the report only while
+# overflow is left, and the make rule removes an old one first.
 set report $::env(REPORTS_DIR)/congestion.rpt
 set inside 0
 set all 0

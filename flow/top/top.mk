@@ -37,7 +37,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 # names itself, but not these or its configuration, so a change cleans the stage that reads them.
 TOP_FLOORPLAN_HOOKS = flow/top/floorplan.tcl flow/top/outline.tcl flow/top/pin_order.tcl \
 	flow/top/macro_place.tcl flow/top/pdn.tcl flow/top/pdn_channels.tcl flow/common/scan_swap.tcl
-TOP_PLACE_HOOKS = flow/top/scan_stitch.tcl
+TOP_PLACE_HOOKS = flow/top/global_place_post.tcl flow/top/axi_pull.tcl flow/top/scan_stitch.tcl
 TOP_CTS_HOOKS = flow/top/cts_prepare.tcl flow/top/cts_repair.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-gds top-check
@@ -78,8 +78,9 @@ $(TOP_BUILD)/cts_report.txt: $(TOP_RESULTS)/4_cts.odb flow/top/cts_report.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/cts_report.tcl RUN_LOG_NAME_STEM=4_cts_report
 	cp $(TOP_BUILD)/logs/4_cts_report.log $@
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route_prepare.tcl
 	$(TOP_ORFS) clean_route
+	rm -f $(TOP_BUILD)/reports/congestion*.rpt
 	$(TOP_ORFS) grt
 
 $(TOP_BUILD)/groute_report.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_report.tcl flow/top/images.tcl
@@ -91,5 +92,5 @@ $(TOP_BUILD)/groute_report.txt: $(TOP_RESULTS)/5_1_grt.odb flow/top/route_report
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/groute_report.txt
 	$(TOP_ORFS) route
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/final_prepare.tcl
 	$(TOP_ORFS) finish
