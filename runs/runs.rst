@@ -21,6 +21,24 @@ macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - bank-final-route-1
+     - bank, final
+     - routed, GDS, whole sign-off
+     - +2.3
+     - 0
+     - -3.1 (FF)
+     - 0
+     - 0
+     - 3,987 (70.0% with macros)
+   * - bank-base-route-2
+     - bank, base
+     - routed, GDS, whole sign-off
+     - -8.2
+     - -47.3
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 3,204 (63.4% with macros)
    * - top-base-groute-1
      - top, base
      - global route
@@ -114,6 +132,72 @@ macro is an estimate.
 
 Records
 -------
+
+bank-final-route-1
+   The final bank at QUEUE_DEPTH 8, placed with the current flow, through the
+   clock tree (2,883 hold buffers), global routing with 18% of
+   each layer held back, detailed routing (2 h 16 min at 5 threads, to 0
+   violations), fill and GDS. ``signoff run`` whole in both modes ended
+   SIGNOFF FAIL with these real misses::
+
+      slack hold/func/FF: -0.003107 ns, u_lookup saved_gen[1].key[13] to compare_key[13] SI, 7 of 8588 endpoints
+      slack hold/shift/FF: the same 7 endpoints
+      clocks slew/func/TT: 92.928 ps (at most 60), 13 of 4032 pins over, in half_gen[0]
+      electrical slew/func/SS: 20 pins over, _32815_/B1 0.3493 ns (at most 0.32); 12 at TT, 35 at FF
+
+   Setup passed at SS with +2.3 ps. DRC (0 violations), LVS, IR drop (0.45%
+   on both rails), power (23.9 mW at TT on the workload), gatesim, equivalence,
+   crossings, coverage (100% of lines and branches) and mutants (27 of 30, 20
+   of 20 in control) passed. The rows of the final bank in signoff/pending
+   now hold only these misses. The picture is
+   ``runs/img/bank_final_routed.png``.
+
+bank-base-route-2
+   The base bank rebuilt from synthesis with the flow fixes of
+   bank-base-route-1: 20 ps of setup margin, the shift-mode input minimum
+   delay during hold repair, BUFx8 delay buffers in the tree, scan_en repair
+   before global routing and a port buffer at each ``scan_out``. Placement to
+   GDS took about 2 h 15 min at 5 threads, 101 minutes of it in detailed
+   routing, which ended with 0 violations. ``signoff run`` whole in both modes
+   took 27 minutes at -j 3 and ended SIGNOFF FAIL with two real misses::
+
+      slack setup/func/SS: -0.00816 ns, check_row[0] to u_plru set_bits[1], 13 of 7098 endpoints, 0.0473 ns in all
+      electrical slew/func/SS: 37 pins over, _33995_/A 0.3706 ns (at most 0.32)
+
+   The slew misses sit on two high-fanout data nets, an INVx13 with 105 loads
+   and a BUFx6f with 34. Three misses of the first build are gone:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - item
+        - bank-base-route-1
+        - bank-base-route-2
+      * - setup, SS
+        - -4.0 ps, 12 endpoints
+        - -8.2 ps, 13 endpoints
+      * - hold in shift, FF
+        - -20.5 ps
+        - +2.7 ps
+      * - clock-pin slew, TT (limit 60 ps)
+        - 77 ps
+        - 44 ps
+      * - scan-enable slew (limit 320 ps)
+        - 355 ps
+        - within the limit
+      * - port buffer on ``scan_out``
+        - missing
+        - present
+
+   Everything else passed: DRC 0 violations, LVS, IR drop 0.45% on both
+   rails against 0.5%, power 22.8 mW at TT on the workload, clock latency
+   245 ps (clk) and 304 ps (clk_axi) at SS, clock-pin slew 44 ps at TT, port
+   skew within limits, coverage 99.5% of lines and 96.8% of branches, mutants
+   29 of 30 and 20 of 20, gatesim, equivalence and crossings. The antenna
+   check reports n/a, since the kit has no antenna rules. ``make bank-scan-sim``
+   on the routed netlist printed ``SCAN SHIFT PASS``. No ECO was tried on this
+   database. The picture is ``runs/img/bank_base_routed.png``, and the views
+   for the top were written from it one corner a session.
 
 top-base-groute-1
    The base top on the routed base bank's views, through the clock tree and
