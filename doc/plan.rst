@@ -978,11 +978,15 @@ planned size.
      - 20,789
      - 25,779
    * - top, own logic
-     - 15,383
+     - 15,481
      - 15,383
    * - whole block, four banks and the top
-     - 98,539
+     - 98,637
      - 118,499
+
+The final top's count is from its synthesis on the earlier bank views and
+constraints, and the base top's from the current ones, which give 98 cells
+more. The final top has not been synthesized again.
 
 The base revision is within 4% of the 20,000-cell bank estimate and the
 whole base block within 2% of 97,000. The final revision is the miss. Its

@@ -21,6 +21,24 @@ macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - flat-base-1
+     - both, base
+     - flat timing
+     - -8.1
+     - -185.9
+     - -38.3 (FF)
+     - 
+     - 
+     - 
+   * - top-base-route-1
+     - top, base
+     - routed, GDS, whole sign-off
+     - -29.0
+     - -31.1
+     - -38.3 (FF)
+     - 0
+     - 0
+     - 14.1% of the rows placed
    * - bank-final-route-1
      - bank, final
      - routed, GDS, whole sign-off
@@ -132,6 +150,117 @@ macro is an estimate.
 
 Records
 -------
+
+flat-base-1
+   ``make VARIANT=base flat-timing`` on the routed base top and the rebuilt
+   base bank: each corner in an sta session of its own, once flat (both
+   netlists, each bank's parasitics read under its instance path) and once
+   with the top on the bank's timing view of the same corner. It took 12
+   minutes in all. Worst slack in ps:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - corner
+        - flat setup
+        - flat hold
+        - on the views, setup
+        - on the views, hold
+      * - SS
+        - -8.1
+        - +25.1
+        - -29.0
+        - +25.0
+      * - TT
+        - +160.8
+        - -6.8
+        - +174.0
+        - -6.8
+      * - FF
+        - +240.6
+        - -38.3
+        - +258.5
+        - -38.3
+
+   Flat, the worst setup path at SS is the banks' own check_row to
+   pseudo-LRU path (-8.1 ps, as in the bank's sign-off), while the top's
+   -29.0 ps on the views (AXI address into ``u_bank3``) is at -8.1 ps or
+   better flat, so the view is pessimistic there by at least 21 ps. Hold at
+   the top's worst endpoints is the same both ways. Inside the banks, flat
+   hold is at least +3.4 ps at FF (the bank alone: +2.1 ps) and +25.1 ps at
+   SS. The worst bank-internal slacks are the same in all four copies.
+
+top-base-route-1
+   The base top, synthesized again on the rebuilt bank's views (15,481
+   cells, 3,357 flops, 38 clock gates), placed (17,299 cells, 14.1% of the
+   rows, +51.9 ps with ideal clocks), then through the clock tree, global
+   and detailed routing, fill and GDS. The clock tree was rebuilt in parts
+   after the top-base-groute-1 tree was read path by path: the builder had
+   put the root of its one tree at the notch's inner corner (its sinks' box
+   centre), 330 um from the port, and the clk_axi gate sat at the notch
+   beside the phase register, 200 um from most of its registers. Scratch
+   runs of the tree step on the placed top, each read at the slowest paths,
+   settled these changes: a hand-placed trunk from the port, a driver for
+   each bank pin, the builder only over the west column, 30 um cluster trees
+   at the notch and in the strips, delay buffers at each root and bank driver
+   to one mean arrival, and the AXI slave pulled to the foot of the west
+   column after global placement. A placement region for the slave made the
+   global placer diverge (GPL-0304), so the pull is done by moving cells.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - one tree (top-base-groute-1)
+        - tree in parts
+      * - mean register arrival, SS
+        - 792 ps
+        - 525 to 540 ps for every tree and bank
+      * - hold violations before repair
+        - 1,500 endpoints, -60.4 ns in all
+        - 1,007 endpoints, -39.9 ns in all
+      * - hold buffers after the tree
+        - 7,704
+        - 4,764 (and 162 more at global route)
+      * - global-route overflow
+        - 335, at the notch corner
+        - 0, with 10% of each layer held back
+
+   With 25% held back, the same tree still overflowed by 429 at the notch
+   corner, where the spine under the notch carries every bus to P1 and P2
+   and the lookup pins' wires. Detailed routing took 70 minutes at 8 threads
+   to 0 violations; its last 80 violations sat at the notch corner's pins
+   and at the south edge's pins, and took 45 of those minutes. The picture is
+   ``runs/img/top_base_routed.png``.
+
+   ``signoff run`` whole in both modes took 35 minutes at -j 10, with DRC
+   the last check to end, and ended SIGNOFF FAIL. Equiv and rtl could not
+   run, because ``[[inserted]]`` named the banks' ``scan_in`` pins, which are
+   no ports. A ``shift`` entry for the resets matched no crossing, since that
+   mode is not searched, and eight unread address inputs were not listed.
+   After those three fixes to the configuration, ``--only structure,crossings,equiv,rtl``
+   passed structure and crossings, and equiv and rtl found the banks'
+   ``scan_in`` pins fed from lockup latches where the RTL chains the banks
+   directly, with 8 counter registers of ``u_compactor`` undecided in rtl.
+   The real misses of the whole run::
+
+      slack setup/func/SS: -0.029003 ns, u_axi_slave.write_address[4] to u_bank3/axi_awaddr[4], 2 of 7561 endpoints
+      slack hold/func/FF: -0.038337 ns, u_dispatcher.slot[1].set[4] to port[1].set[4], 71 endpoints (TT: -6.8 ps, 5)
+      slack output_setup/shift/SS: -0.62533 ns, u_bank3/scan_out[0] to scan_out[0], 4 endpoints
+      slack hold/shift: -20.7 ps at SS on 32 AXI inputs, -38.3 ps at FF on 131 endpoints
+      clocks port_skew/func/SS/clk: 0.061892 ns (at most 0.05555), 58 of 669 port registers, the lookup front end's
+      clocks slew/func/TT: 60.52 ps (at most 60), 2 of 3374 pins, the reset synchronizers' first stages
+      electrical slew/func/SS: 148 pins over, place5443/A 0.5837 ns (at most 0.32)
+      levels: the base bank's own run is SIGNOFF FAIL
+
+   The AXI setup miss comes from pulling the AXI slave into the west column:
+   its bank-side registers now drive 400 um to ``u_bank3``. The ``scan_out``
+   miss is in the chain's design, since each chain ends on ``u_bank3``'s
+   lockup latch, which launches on the falling edge. DRC (0 violations
+   beyond the stock classes, 207 of 1035 windows), LVS, IR drop (0.81% VDD,
+   0.82% VSS against 1.5%), power (123 mW at TT on the workload),
+   placement, grid, routing, gatesim, coverage (99.7% and 98.0%), mutants
+   (29 of 30, 19 of 20) and the goals passed.
 
 bank-final-route-1
    The final bank at QUEUE_DEPTH 8, placed with the current flow, through the
@@ -273,8 +402,14 @@ bank-final-place-q8
    the platform's 25%, and its detailed route was stopped unfinished.
 
 Verification
-   ``signoff run --only coverage,mutants`` at both levels and revisions
-   (-j 3, 62 minutes for the four, before the lookup front-end change):
+   ``signoff run --only lock,design,bench,coverage,mutants`` at both levels
+   and revisions (-j 3), after the bench gained the checks below. The final
+   bank's sharper checks: the queue's slot order after a tag sweep
+   (``hazards``), the mark queue's bound once per way with an exact
+   ``MARK_FULL_MISSES`` count (``marks``), marks placed just before an
+   insertion reads its set (``protection``), and a third replacement round
+   for lost pseudo-LRU touches (``replacement``). They caught mutants 3, 17,
+   18, 24 and 92.
 
    .. list-table::
       :header-rows: 1
@@ -289,7 +424,7 @@ Verification
         - 19
       * - bank, base
         - 99.52, 96.8
-        - 28
+        - 29
         - 20
       * - top, final
         - 100, 100
@@ -297,19 +432,21 @@ Verification
         - 17
       * - bank, final
         - 100, 100
-        - 23 (miss)
-        - 19
+        - 27 (was 23)
+        - 20
 
-   The bench gained the runs ``replacement`` and ``protection`` (twelve
-   runs, the limit). The runs take 26 to 31 s together against the 40 s limit.
-   The final bank's survivors (3, 7, 17, 18, 24, 29, 30 and 92) change the mark
-   queue's issue order, the queue's age order for one slot pair, or a
-   pseudo-LRU touch that the protect bit of the same hit hides. No short test
-   reached them, and two directed attempts did not catch 3, 17 and 18.
+   The bench has twelve runs, the limit, and they take 26 to 31 s together
+   against the 40 s limit. The final bank's survivors 7 and 29 change which
+   half issues its mark first when both are ready, and 30 lets a queue
+   insertion issue in one half in the cycle of a retry in the other. Each
+   moves one write by a cycle relative to a lookup, an order that the
+   interface leaves free until the insertion settles, so no port check can
+   demand it.
    ``make four-state`` printed ``four-state: PASS (base, final)`` over 900
    cycles each. It converts the RTL with Yosys for Icarus, which cannot read
-   the queue's constant functions. With the reset of ``request_valid`` removed
-   in a copy it printed ``cycle 11: lookup_resp_valid is unknown``.
+   the queue's constant functions, and now shares the bench's interface and
+   design instance. With the reset of ``lookup_resp_valid`` removed in a copy
+   it printed ``cycle 4: lookup_resp_valid is unknown``.
    ``clk_axi_phase`` is unknown for five cycles after the release, because
    the toggle is reset through ``axi_aresetn``. It is checked from the end
    of the AXI reset hold.

@@ -66,7 +66,7 @@ source [need_file FLAT_SDC]
 # top's clk tree, so the divided clock is created on each of them as the bank's own SDC does.
 if {!$views} {
     foreach bank $banks {
-        set gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" $bank/*u_axi_clock_gate*]
+        set gate [get_cells -quiet -filter "ref_name =~ ICG*" $bank/*u_axi_clock_gate*]
         if {[llength $gate] != 1} {
             puts "FLAT ERROR: $bank has [llength $gate] AXI clock gates, expected one"
             exit 1

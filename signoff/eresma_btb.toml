@@ -40,7 +40,7 @@ sdc = ["constraints/eresma_btb.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops and the lockup latches join the chains after placement, ahead of and between the banks"
 
@@ -54,11 +54,10 @@ what = "constant_output"
 names = ["lookup_target[0]", "lookup_target[1]", "axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
 reason = "a target is word aligned, so its bits 1:0 are zero, and every AXI4-Lite response is OKAY"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "in shift the synchronizers' scan muxes take the chain, so the reset pins reach no flop"
+[[allow]]
+what = "unread_input"
+names = ["fill_addr[0]", "fill_addr[1]", "fill_addr[2]", "fill_addr[3]", "fill_addr[4]", "fill_addr[5]", "lookup_addr[0]", "lookup_addr[1]"]
+reason = "a fill line is 64-byte aligned and an instruction 4-byte aligned, so these address bits carry nothing that the design uses"
 
 [[crossing]]
 scheme = "synchroniser"

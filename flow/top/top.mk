@@ -94,3 +94,5 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/groute_report.txt
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/final_prepare.tcl
 	$(TOP_ORFS) finish
+	TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/6_final_images.log 2>&1

@@ -8,6 +8,8 @@ fetch block and answers in five cycles. It is built in ASAP7 for 900 MHz at
 the slow corner as a top level (`eresma_btb`) with four hardened, identical
 bank partitions (`eresma_bank`), in two revisions (`base` and `final`).
 
+![Routed base top level](runs/img/top_base_routed.png)
+
 ![Routed base bank partition](runs/img/bank_base_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
@@ -18,41 +20,39 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-Not signed off. The base bank is routed to GDS and has had a whole
-`signoff run`, which ended SIGNOFF FAIL on five misses listed below. The top
-is placed and its base revision reached global routing with 335 overflow at
-the notch's inner corner, so it has no GDS and no whole run. The RTL is
-frozen (see the specification's "RTL freeze"). Figures come from builds of
-the working tree that became commit `a48b2e3`, made before its last flow fixes
-(listed in signoff/pending as not built) and before the lookup front end
-stopped registering `lookup_target[1:0]`.
+Not signed off. Both levels of the base revision are routed to GDS and have
+had whole `signoff run`s in both modes (`func`, `shift`); so has the final
+bank. Every run ended SIGNOFF FAIL, on the misses below and in
+[signoff/pending](signoff/pending). The final top has not been built past
+placement. The RTL is frozen (see the specification's "RTL freeze"). The
+figures come from builds of commit `COMMIT`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base routed: -4.0 ps (12 endpoints); top final placed: +51.1 ps, ideal clocks; top base at global route: -413 ps | bank-base-route-1, top-final-place-1, top-base-groute-1 |
-| hold, 8 ps | 0 ps | bank base: +6.2 ps at FF in func, -20.5 ps in shift; top base: -129.6 ps after repair | bank-base-route-1, top-base-groute-1 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base -29.0 ps (2 endpoints, AXI address into u_bank3) | bank-base-route-2, bank-final-route-1, top-base-route-1 |
+| hold, 8 ps | 0 ps | bank base +2.1 ps; bank final -3.1 ps (7 endpoints); top base -38.3 ps at FF (71 endpoints) | bank-base-route-2, bank-final-route-1, top-base-route-1 |
+| flat timing across the hierarchy | as the top | base, SS: setup -8.1 ps flat (inside the banks) against -29.0 ps on the views; FF: hold -38.3 ps both ways | flat-base-1 |
 | insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bench |
 | lookup latency | at most 5 cycles | 5, both revisions | bench |
 | bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | bank-final-place-q8 |
 | bank starting utilization, base | near 51% | 43.8% in the final outline (miss) | bank-final-place-q8 |
-| SLVT share | at most 28% of cells | bank base routed: 18.1% | bank-base-route-1 |
+| SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 10.1% | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
-| plain channel under P3 | no overflow | 0 overflow there; 335 elsewhere at the notch corner | top-base-groute-1 |
-| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank: 0.45% VDD, 0.46% VSS; top not routed | bank-base-route-1 |
-| DRC, LVS, antenna | clean | bank base: 0 DRC, LVS and antenna pass; top not routed | bank-base-route-1 |
+| plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-route-1 |
+| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS | bank-base-route-2, bank-final-route-1, top-base-route-1 |
+| DRC, LVS | clean | banks: 0 DRC, LVS pass; top base: 0 DRC, LVS pass | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
-| mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions, except the final bank: 23 of 30 | Verification |
+| mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions (final bank 27 of 30) | Verification |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts |
-| top's own size | about 17,000 cells | 15,383 | Cell counts |
-| sign-off | SIGNOFF PASS at both levels | bank base: SIGNOFF FAIL; top and final bank: not run whole | bank-base-route-1 |
+| top's own size | about 17,000 cells | 15,481 (base) | top-base-route-1 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL: bank base, bank final, top base; top final not run | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 Our own checks are `scripts/check_floorplan.py` (utilization, channel,
 SLVT share, pin sides, macro orientation, layers, chains),
 `make bank-scan-sim` (scan shift through the bank's chains),
 `make four-state` (Icarus, no unknown control output after reset) and
-`make flat-timing` (flat timing across the hierarchy, written but not yet
-run because the top has no routed netlist).
+`make flat-timing` (flat timing across the hierarchy, each corner).
 
 ## Tools
 
@@ -78,5 +78,5 @@ Icarus Verilog.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
-and `signoff run --early` on the top's synthesized netlist. From a clean clone of `c2b8e14` it passed
-in 23 minutes on 15 cores. Build results go to `build/`.
+and `signoff run --early` on the top's synthesized netlist. From a clean clone of `4d253e3` it passed
+in 43 minutes, with an empty HOME, on 15 cores shared with a detailed route. Build results go to `build/`.
