@@ -1111,13 +1111,17 @@ then the top, which reads the bank's views. The limits come from the
 requirements and are kept in the locked limits files of each level. The bank
 and the top each get their share of the IR drop as their limit.
 
-``make signoff`` rebuilds both levels of both revisions from a clean checkout
-to GDS and runs the command and our checks. The design is signed off when
-one such run gives SIGNOFF PASS at both levels and our checks pass. Until
+``make VARIANT=base signoff`` (and the same for ``final``) rebuilds both
+levels of a revision to GDS from a clean checkout and runs the command on
+the bank and then on the top. Our own checks run as ``make bank-scan-sim``,
+``make four-state`` and ``make flat-timing``. The design is signed off when
+both revisions give SIGNOFF PASS at both levels and our checks pass. Until
 then, each miss stands in the pending list with its figure.
 
-CI runs the lock, design and bench checks, the flow through global placement
-of the bank, and ``signoff run --early`` on each level.
+CI runs the lock, design, bench, coverage and mutants checks at both levels
+and revisions, the bank's flow through placement with ``signoff run
+--early`` on it, ``signoff run --early`` on the top's synthesized netlist,
+and the four-state simulation.
 
 
 Final revision

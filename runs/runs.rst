@@ -190,6 +190,13 @@ flat-base-1
    hold is at least +3.4 ps at FF (the bank alone: +2.1 ps) and +25.1 ps at
    SS. The worst bank-internal slacks are the same in all four copies.
 
+   The first attempt stopped with ``FLAT ERROR: u_bank0 has 0 AXI clock
+   gates, expected one``: a hierarchical search did not find the banks'
+   ``clk_axi`` gates by their path, and a plain search does. Pointed at a
+   missing parasitics file, the script prints ``FLAT ERROR: FLAT_TOP_SPEF
+   names build/top/base/results/missing.spef, which does not exist`` and
+   exits 1.
+
 top-base-route-1
    The base top, synthesized again on the rebuilt bank's views (15,481
    cells, 3,357 flops, 38 clock gates), placed (17,299 cells, 14.1% of the

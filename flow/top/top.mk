@@ -40,7 +40,7 @@ TOP_FLOORPLAN_HOOKS = flow/top/floorplan.tcl flow/top/outline.tcl flow/top/pin_o
 TOP_PLACE_HOOKS = flow/top/global_place_post.tcl flow/top/axi_pull.tcl flow/top/scan_stitch.tcl
 TOP_CTS_HOOKS = flow/top/cts_prepare.tcl flow/top/cts_repair.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-gds top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-gds top-check top-signoff signoff
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_BUILD)/place_report.txt
@@ -96,3 +96,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 	$(TOP_ORFS) finish
 	TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/6_final_images.log 2>&1
+
+top-signoff: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/eresma_btb.toml -D variant=$(VARIANT) -j $(NUM_CORES) \
+		--out build/signoff/top-$(VARIANT)
+
+# Both levels of one revision, the bank first, since the top reads its views and its verdict
+signoff: bank-signoff
+	$(MAKE) top-signoff

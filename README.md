@@ -25,7 +25,9 @@ had whole `signoff run`s in both modes (`func`, `shift`); so has the final
 bank. Every run ended SIGNOFF FAIL, on the misses below and in
 [signoff/pending](signoff/pending). The final top has not been built past
 placement. The RTL is frozen (see the specification's "RTL freeze"). The
-figures come from builds of commit `COMMIT`.
+figures come from builds and runs of the files in commit `633a703`; the top's
+whole run used its sign-off configuration from before three fixes, and the
+fixed checks ran again alone (see runs/runs.rst, top-base-route-1).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -71,6 +73,7 @@ Icarus Verilog.
 | `make VARIANT=base bank-scan-sim` | scan shift simulation through the routed bank's four chains |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
+| `make VARIANT=base signoff` | both levels of a revision to GDS, then `signoff run` whole on the bank and on the top |
 | `make four-state` | the four-state reset simulation of both revisions |
 | `make VARIANT=base flat-timing` | flat timing of both levels' routed netlists, each corner |
 | `signoff run signoff/eresma_btb.toml -D variant=final` | sign-off of one level and revision |
@@ -78,5 +81,5 @@ Icarus Verilog.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
-and `signoff run --early` on the top's synthesized netlist. From a clean clone of `4d253e3` it passed
-in 43 minutes, with an empty HOME, on 15 cores shared with a detailed route. Build results go to `build/`.
+and `signoff run --early` on the top's synthesized netlist. From a clean clone of `633a703` it passed
+in 23 minutes, with an empty HOME, on 15 cores shared with a sign-off run. Build results go to `build/`.
