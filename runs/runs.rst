@@ -267,7 +267,11 @@ top-base-route-1
    beyond the stock classes, 207 of 1035 windows), LVS, IR drop (0.81% VDD,
    0.82% VSS against 1.5%), power (123 mW at TT on the workload),
    placement, grid, routing, gatesim, coverage (99.7% and 98.0%), mutants
-   (29 of 30, 19 of 20) and the goals passed.
+   (29 of 30, 19 of 20) and the goals passed. A second whole run with
+   ``--record``, on the fixed configuration at -j 6 (51 minutes), ended
+   SIGNOFF OPEN: 23 checks passed, equiv, rtl, slack, clocks, electrical and
+   levels hold only the misses above under their pending rows, and
+   runs/signoff.csv has the base top's figures.
 
 bank-final-route-1
    The final bank at QUEUE_DEPTH 8, placed with the current flow, through the

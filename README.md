@@ -22,7 +22,8 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 Not signed off. Both levels of the base revision are routed to GDS and have
 had whole `signoff run`s in both modes (`func`, `shift`); so has the final
-bank. Every run ended SIGNOFF FAIL, on the misses below and in
+bank. The banks' runs ended SIGNOFF FAIL and the top's last run SIGNOFF
+OPEN, on the misses below, which stand in
 [signoff/pending](signoff/pending). The final top has not been built past
 placement. The RTL is frozen (see the specification's "RTL freeze"). The
 figures come from builds and runs of the files in commit `633a703`; the top's
@@ -47,7 +48,7 @@ fixed checks ran again alone (see runs/runs.rst, top-base-route-1).
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions (final bank 27 of 30) | Verification |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts |
 | top's own size | about 17,000 cells | 15,481 (base) | top-base-route-1 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL: bank base, bank final, top base; top final not run | bank-base-route-2, bank-final-route-1, top-base-route-1 |
+| sign-off | SIGNOFF PASS at both levels | bank base and bank final SIGNOFF FAIL, top base SIGNOFF OPEN (all misses pending); top final not run | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 Our own checks are `scripts/check_floorplan.py` (utilization, channel,
