@@ -34,3 +34,8 @@ top_supply_layer = "M7"
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 2.0
+
+# Outline frozen at RTL freeze: 119.718 x 99.9 um, sized for 55% with the final netlist
+[[goal]]
+figure = "die_area_um2"
+max = 11960

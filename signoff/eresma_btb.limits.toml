@@ -81,3 +81,8 @@ min = 1500                         # three insertions every two cycles
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 5
+
+# Outline frozen at RTL freeze: the L's 447.12 x 223.56 um box, set by the bank's height and one 12 um channel
+[[goal]]
+figure = "die_area_um2"
+max = 99959
