@@ -71,6 +71,28 @@ set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 1100 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
+# AXI4-Lite at the banks
+# Each bank clocks its AXI registers from a gate of its own whose enable is the top's phase toggle
+# after two registers, exactly as the top's clk_axi gate, so a bank captures and launches on
+# clk_axi edges only. The bank's view times these pins from every clk edge, which leaves them one
+# clk period where the design has a whole clk_axi period. The bench asserts that the four bank
+# gates and the top's gate are enabled in the same cycles.
+set bank_axi_pins [get_pins -of_objects [get_cells u_bank*] -filter "name =~ axi_*"]
+set bank_axi_inputs {}
+set bank_axi_outputs {}
+foreach pin $bank_axi_pins {
+    if {[get_property $pin lib_pin_name] eq "axi_aresetn"} continue
+    if {[get_property $pin direction] eq "input"} {
+        lappend bank_axi_inputs $pin
+    } else {
+        lappend bank_axi_outputs $pin
+    }
+}
+set_multicycle_path -setup 2 -end -from [get_clocks clk_axi] -to $bank_axi_inputs
+set_multicycle_path -hold 1 -end -from [get_clocks clk_axi] -to $bank_axi_inputs
+set_multicycle_path -setup 2 -start -through $bank_axi_outputs -to [get_clocks clk_axi]
+set_multicycle_path -hold 1 -start -through $bank_axi_outputs -to [get_clocks clk_axi]
+
 # Phase, scan and resets
 set_output_delay {*}$core -max 500 [get_ports {clk_axi_phase scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {clk_axi_phase scan_out[*]}]

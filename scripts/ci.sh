@@ -52,6 +52,8 @@ run signoff run signoff/eresma_btb.toml -D variant=final -j 2 \
   --early build/top/final/results/1_2_yosys.v --out build/ci/eresma_btb-final.early
 
 run make four-state
+run make VARIANT=base axi-phase-check
+run make VARIANT=final axi-phase-check
 
 for pid in $lane_base $lane_final; do
   if ! wait $pid; then
