@@ -116,14 +116,18 @@ bank-scan-sim: $(BANK_RESULTS)/6_final.gds
 	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(BANK_RESULTS)/6_final.v \
 		$(BANK_BUILD)/reports/scan_chains.txt $(BANK_BUILD)/scan_shift
 
+# The final revision's configuration adds the frozen check against the routed base.
+SIGNOFF_SUFFIX = $(if $(filter final,$(VARIANT)),.final)
+
 bank-signoff: $(BANK_RESULTS)/6_final.gds
-	signoff run signoff/eresma_bank.toml -D variant=$(VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/eresma_bank$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(NUM_CORES) \
 		--out build/signoff/bank-$(VARIANT)
 
 # Top level
 include flow/top/top.mk
 include mk/flat.mk
 include mk/verif.mk
+include mk/handoff.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci

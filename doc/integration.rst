@@ -6,36 +6,153 @@ Eresma-BTB is delivered to chip integration as one hard block, the top level
 between the L2 fill path on its west side and the fetch unit, whose micro-op
 cache fills the notch of its outline. The ports and what happens on them are
 given in "Eresma-BTB interface", and the floorplan, clocks and budgets are
-derived in "Eresma-BTB plan".
+derived in "Eresma-BTB plan". The figures below come from the runs named with
+them, which are recorded in the project's run records. Both revisions have the
+same outline, pins and ports, so a neighbour does not have to change when the
+revision changes.
 
-Outline and pins
-----------------
+Outline and layers
+------------------
 
-The outline is an L, a rectangle of 416 x 208 um with its northeast quarter
-(x > 208 um, y > 104 um) removed. These are the first sizes, and the signed-off
-LEF gives the final ones. The notch holds no cells, wires or supply straps of
-ours, so the micro-op cache can use all layers there.
+The outline is an L, a box of 447.12 x 223.56 um with its northeast quarter
+(x > 223.56 um, y > 111.78 um) removed for the micro-op cache. The box is
+twice as wide as it is high, and half its height is the bank's height plus
+one 12 um channel, rounded down to whole rows (111.78 um). The banks are
+identical 119.718 x 99.9 um partitions, all placed in R0:
 
-The pins are placed as the plan's floorplan section shows: line fill on the
-west edge, lookup requests on the notch's inner vertical edge and lookup
-results on its inner horizontal edge, both near the inner corner, and AXI4-Lite,
-clock, resets, phase and scan on the south edge under the west column. Their
-order along each edge is written in the top's pin-order file
-(``flow/top/pin_order.tcl``), which the flow reads and which is written for the
-fetch and fill neighbours to route against. The banks' pins follow the bank's
-pin-order file (``flow/bank/pin_order.tcl``). Both files, and the outline, are
-the same for the base and final revisions, so a neighbour does not have to
-change when the revision changes.
+.. list-table:: Bank placement (lower left corner)
+   :header-rows: 1
 
-Signal routing of the block stops at M7. M8 and M9 over the block carry only
-our supply mesh.
+   * - instance
+     - x (um)
+     - y (um)
+   * - ``u_bank0``
+     - 64.368
+     - 0.270
+   * - ``u_bank1``
+     - 195.696
+     - 0.270
+   * - ``u_bank2``
+     - 327.024
+     - 0.270
+   * - ``u_bank3``
+     - 92.016
+     - 111.780
+
+The banks route signals on M2 to M6 and carry supply straps up to M7, which
+are their supply pins. The top routes signals on M2 to M7, and M8 and M9 over
+the block carry only our supply mesh. In the routed base top, 2,886 um of its
+335,838 um of signal wire is on M7 (top-base-route-1).
+
+In the top's floorplan the notch has no rows, a placement blockage and a
+routing obstruction on every layer. The top's LEF abstract leaves it open, so the micro-op cache can use all layers there. The
+lookup pins stand on the notch's two inner edges and reach 0.192 um into the
+L, not into the notch.
+
+The outline, pins and macro placement of both revisions come from the same
+committed files. The bank's die is set in the bank's flow configuration, its
+pins by the bank's pin-order file, and its macros by the bank's macro
+placement script. The top's die follows from the bank's abstract, its pins
+from the top's pin-order file and the banks' places from the top's macro
+placement script. Two checks hold the final revision to the base. The
+``[frozen]`` table of each level's final sign-off configuration compares the
+pins, pin order and outline with the routed base database, and
+``make floorplan-compare`` compares every macro and bank by name, place and
+orientation. On the final bank both pass against the base. The final top
+is placed only, and its placed database passes both against the routed base
+top. Each check fails on a layout with one pin, macro or bank moved, and
+names it.
+
+Pin order
+---------
+
+The fetch and fill neighbours route against the pin order of the top's
+pin-order file (``flow/top/pin_order.tcl``). Each pin is a 0.024 um wide
+rectangle, 0.192 um long into the die, on the nearest track of its layer. The
+positions below are pin centres in the routed base top (top-base-route-1).
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - interface
+     - edge and direction
+     - order
+     - layer
+     - pitch
+   * - line fill
+     - west, south to north, y 1.020 to 222.540 um
+     - ``fill_data[0:255]``, ``fill_valid``, ``fill_ready``,
+       ``fill_addr[0:47]``, ``fill_data[256:511]``
+     - M4
+     - 0.384 to 0.432 um (562 pins spread evenly, each on its nearest track)
+   * - lookup request
+     - notch inner vertical edge (x = 223.56 um), south to north,
+       y 112.764 to 121.980 um
+     - ``lookup_valid``, ``lookup_addr[0:47]``
+     - M4
+     - 0.192 um
+   * - lookup result
+     - notch inner horizontal edge (y = 111.78 um), west to east,
+       x 224.556 to 234.348 um
+     - ``lookup_resp_valid``, ``lookup_hit``, ``lookup_type[0:1]``,
+       ``lookup_target[0:47]``
+     - M5
+     - 0.192 um
+   * - scan, clock, resets, AXI4-Lite
+     - south, west to east under the west column, x 1.020 to 62.988 um
+     - ``scan_in[0:3]``, ``scan_out[0:3]``, ``scan_en``, ``rst_n``, ``clk``,
+       ``axi_aresetn``, ``clk_axi_phase``, then the AXI4-Lite channels in the
+       order AW, W, B, AR, R
+     - M5
+     - 0.480 to 0.528 um
+
+The lookup request and result start 1 um from the notch's inner corner, so
+the two groups meet the micro-op cache at one corner.
+
+The banks' pins follow the bank's pin-order file (``flow/bank/pin_order.tcl``)
+and matter only to a rebuild of the top. They stand on the bank's north edge
+on M5, west to east at a pitch of 0.336 um, as 0.024 x 0.48 um rectangles,
+with two empty slots between groups. ``clk`` is at the middle of the edge.
+
+.. list-table:: Bank pins, north edge (bank-base-route-2)
+   :header-rows: 1
+
+   * - group
+     - order
+     - x (um)
+   * - dispatch
+     - ``fill_valid``, ``fill_set[0:8]``, ``fill_tag[0:13]``,
+       ``fill_target[0:29]``, ``fill_type[0:1]``
+     - 22.188 to 40.668
+   * - credit
+     - ``fill_credit``
+     - 41.676
+   * - lookup
+     - ``lookup_valid``, ``lookup_addr[0:47]``
+     - 42.684 to 58.812
+   * - clock
+     - ``clk``
+     - 59.820
+   * - result
+     - ``lookup_hit``, ``lookup_type[0:1]``, ``lookup_target[0:47]``
+     - 60.828 to 77.628
+   * - AXI4-Lite
+     - AW, W, B, AR, R channels
+     - 78.636 to 111.228
+   * - resets and phase
+     - ``rst_n``, ``axi_aresetn``, ``clk_axi_phase``
+     - 112.236 to 112.908
+   * - scan
+     - ``scan_en``, ``scan_in[0:3]``, ``scan_out[0:3]``
+     - 113.916 to 116.604
 
 Clocks
 ------
 
-``clk`` is the core clock, 900 MHz, and must reach the block's ``clk`` pin from
-the core's tree with the latency that the timing models give. The block makes
-``clk_axi`` (450 MHz) from it inside, so there is no second clock pin.
+``clk`` is the core clock, 900 MHz (1111 ps) in the functional mode ``func``
+and 100 MHz in the scan shift mode ``shift``. It is the block's only clock
+pin. The block makes ``clk_axi`` (450 MHz) from it inside, through a clock
+gate that opens in every other cycle, and each bank gates its own copy.
 
 The AXI master runs on ``clk`` and uses ``clk_axi_phase`` as its clock enable.
 It launches and samples the ``axi_*`` ports only at the rising edge of ``clk``
@@ -57,51 +174,257 @@ that ends a cycle in which ``clk_axi_phase`` is high. For example:
      - 1
      - a ``clk_axi`` edge
 
-The ``axi_*`` ports have 1,100 ps of the 2,222 ps ``clk_axi`` period outside
-the block, and ``clk_axi_phase`` itself has the ordinary ``clk`` output budget
-of 500 ps. The master must read the phase again after every ``axi_aresetn``,
-because the phase restarts at its release. A reset of ``rst_n`` alone does not
-move it.
+``clk_axi_phase`` is an ordinary registered ``clk`` output. The master must
+read the phase again after every ``axi_aresetn``, because the phase restarts
+at its release. A reset of ``rst_n`` alone does not move it.
 
-Reset sequencing
-----------------
+The top's tree drives each bank's clock pin from a driver of its own, early
+by the bank's own insertion delay, so that the bank's registers and the top's
+land at one mean arrival. Delay buffers ahead of each tree's root and each
+bank driver were added until every tree and bank matched the latest, which
+put them all at 525 to 540 ps at SS in the flow's report after the tree
+(top-base-route-1). The sign-off runs measured these mean arrivals on the
+routed and extracted levels:
 
-``rst_n`` and ``axi_aresetn`` are asynchronous, active low, and must each be
-held low for at least 4 ``clk`` cycles with ``clk`` running. They may be
-asserted and released in either order, together or alone. At power-up both are
-asserted.
+.. list-table:: Mean clock arrival at the registers (ps)
+   :header-rows: 1
 
-After ``rst_n`` rises, ``fill_ready`` stays low for at least two more cycles
-and lookups are not taken until the synchronized release reaches the lookup
-port register. The banks then clear their tag arrays for 256 cycles, during
-which lookups are answered as misses. The fetch unit does not need to wait for
-the sweep to finish, but it gets no hits before it ends.
+   * - level and clock
+     - SS
+     - TT
+     - FF
+     - run
+   * - top, ``clk`` from the block's pin
+     - 486
+     - 371
+     - 306
+     - top-base-route-1
+   * - top, ``clk_axi`` from the block's pin
+     - 471
+     - 358
+     - 295
+     - top-base-route-1
+   * - bank base, ``clk`` from the bank's pin
+     - 245
+     - 178
+     - 141
+     - bank-base-route-2
+   * - bank base, ``clk_axi`` from the bank's pin
+     - 304
+     - 222
+     - 176
+     - bank-base-route-2
+   * - bank final, ``clk`` from the bank's pin
+     - 263
+     - 192
+     - 152
+     - bank-final-route-1
+   * - bank final, ``clk_axi`` from the bank's pin
+     - 308
+     - 226
+     - 179
+     - bank-final-route-1
 
-After ``axi_aresetn`` rises, the AXI ports take no transfer for up to 16
-``clk`` cycles. A master that keeps offering a transfer through that time is
-served once the ready signals rise.
+The final bank's tree is 18 ps longer at SS than the base's. The final top
+has no clock tree yet, so its insertion delay is not yet measured.
 
-Power
------
+Resets
+------
 
-The block has one supply, VDD and VSS. Its top grid is a mesh on M8 and M9 over
-the whole outline except the notch, joined down through M7 to the banks'
-grids. The chip's grid feeds the block at the M9 straps of that mesh, and the
-IR analysis places its feed points there. The block's static drop from those
-straps to any cell is limited to 2% per rail in total, of which 1.5% is in the
-top and 0.5% in each bank. The drop in the chip's grid above the M9 straps is
-not part of that budget.
+Both resets are asynchronous and active low at the pins. Each enters a
+two-flop synchronizer on ``clk``, and must be held low for at least 4 ``clk``
+cycles with ``clk`` running. They may be asserted and released in either
+order, together or alone. At power-up both are asserted. The constraints
+bound each pin's wire to its synchronizer by one ``clk`` period (1111 ps)
+and check no hold on it.
 
-The block's power at the ``workload`` activity, and its static drop, are
-recorded with the sign-off runs. The analysis counts 3 mW for each
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+     - after release
+   * - ``rst_n``
+     - the core domain: fill path, filter, ring, dispatcher and credits, the
+       banks' queues, pipelines, pseudo-LRU state and counters
+     - 4 ``clk`` cycles
+     - ``fill_ready`` stays low for at least two more cycles, and lookups
+       are taken once the release reaches the lookup port register. The
+       banks then clear their tag arrays for 256 cycles, in which lookups
+       are answered as misses.
+   * - ``axi_aresetn``
+     - the AXI slaves and configuration registers
+     - 4 ``clk`` cycles
+     - the AXI ports take no transfer for up to 16 ``clk`` cycles, and
+       ``clk_axi_phase`` restarts
+
+A fetch unit does not need to wait for the tag sweep to finish, but it gets
+no hits before it ends. An AXI master that keeps offering a transfer through
+the 16 cycles is served once the ready signals rise.
+
+Port budgets
+------------
+
+The block's port delays count from the mean clock arrival at its registers,
+not from the ``clk`` pin. In the base top that arrival is 486 ps after the pin
+at SS (see `Clocks`_), and the chip's side of each path has the figure of the
+outside column, counted from the same arrival. Every input is constrained with a ``BUFx2_ASAP7_75t_R`` driver and
+every output with a 5 fF load. Minimum delays are 0 ps, and the clock
+uncertainty is 33 ps for setup and 8 ps for hold.
+
+.. list-table:: Top ports, ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block
+     - inside the block
+   * - ``fill_valid``, ``fill_addr``, ``fill_data`` (in)
+     - ``clk``
+     - 555 ps
+     - 523 ps to the fill port register
+   * - ``fill_ready`` (out)
+     - ``clk``
+     - 555 ps
+     - 523 ps
+   * - ``lookup_valid``, ``lookup_addr`` (in)
+     - ``clk``
+     - 445 ps
+     - 633 ps to the lookup port register
+   * - ``lookup_resp_valid``, ``lookup_hit``, ``lookup_type``,
+       ``lookup_target`` (out)
+     - ``clk``
+     - 500 ps
+     - 578 ps from the response register
+   * - ``axi_*`` but ``axi_aresetn`` (in and out)
+     - ``clk_axi``
+     - 1100 ps
+     - 1089 ps of the 2222 ps period
+   * - ``clk_axi_phase``, ``scan_out`` (out)
+     - ``clk``
+     - 500 ps
+     - 578 ps
+   * - ``scan_en``, ``scan_in`` (in)
+     - ``clk``
+     - 555 ps
+     - 523 ps
+   * - ``rst_n``, ``axi_aresetn`` (in)
+     - asynchronous
+     - 
+     - at most 1111 ps from the pin to the synchronizer
+
+In ``shift`` every port has 5000 ps outside the block in and out of the
+10 ns period, and ``scan_en`` is held high. In ``func`` it is held low, and
+the setup paths along the scan chains through the banks are false paths, as
+"Eresma-BTB plan" explains under its clocks.
+
+The bank's budgets are the top's share of each path and apply only when
+the top is rebuilt. Dispatch, credit, result, reset, phase and scan pins have
+555 ps outside the bank, the lookup inputs 700 ps, the AXI4-Lite pins
+1100 ps on the bank's ``clk_axi``, and ``scan_out`` 300 ps in ``func`` and
+4000 ps in ``shift``.
+
+Timing on the bank views
+------------------------
+
+The top is signed off on the banks' Liberty views, and its own sign-off
+times each bank as one cell. The views differ from the flat netlists in
+three ways. They leave out the bank's own derates, because the top derates
+the bank as a cell. They drop the bank's ``clk_axi`` and time its AXI
+registers from ``clk`` through the gate. And they hold only the bank's
+boundary paths, so a path inside a bank is judged by the bank's own
+sign-off alone. flat-base-1 timed the base both ways at every corner:
+
+.. list-table:: Worst slack of the base block (ps, flat-base-1)
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - setup, on the views
+     - hold, flat
+     - hold, on the views
+   * - SS
+     - -8.1
+     - -29.0
+     - +25.1
+     - +25.0
+   * - TT
+     - +160.8
+     - +174.0
+     - -6.8
+     - -6.8
+   * - FF
+     - +240.6
+     - +258.5
+     - -38.3
+     - -38.3
+
+On the views the worst setup path at SS is the AXI address from the top's
+AXI slave into ``u_bank3`` at -29.0 ps, which is -8.1 ps or better flat, so
+the view is pessimistic there by at least 21 ps. The flat worst path at SS
+is inside the banks (``check_row`` to the pseudo-LRU state), as in the
+bank's own sign-off. At TT and FF the worst path is the same in both, from
+``fill_valid`` into the fill port register, and it reads 13.2 ps (TT) and
+17.9 ps (FF) worse flat. That path has no bank in it. Its input delay counts
+from the mean clock arrival, and flat, that mean takes in the banks'
+registers, so the reference register moves. Hold at the top's worst
+endpoints is the same both ways. Inside the banks, flat hold is at
+least +3.4 ps at FF, against +2.1 ps for the bank alone. The paths into the
+SRAM macros rest on the kit's typical-only macro models, so every figure on
+those paths is an estimate. Flat timing of the final revision is not yet
+measured.
+
+Power and IR drop
+-----------------
+
+The block has one supply, VDD and VSS. Its top grid is a mesh on M8 and M9
+over the whole outline except the notch, joined down through M7 to the
+banks' grids. The chip's grid feeds the block at the M9 straps of that mesh,
+and our IR analysis places its feed points there. The drop from those
+straps to any cell is limited to 2% per rail in total. The drops of the two
+levels add, so 1.5% is given to the top and 0.5% to each bank. The drop in
+the chip's grid above the M9 straps is not part of that budget.
+
+.. list-table:: Power at TT on the ``workload`` activity, and static IR drop
+   :header-rows: 1
+
+   * - level and revision
+     - power
+     - IR drop (limit)
+     - run
+   * - bank, base
+     - 22.8 mW
+     - 0.45% (0.5%)
+     - bank-base-route-2
+   * - bank, final
+     - 23.9 mW
+     - 0.45% (0.5%)
+     - bank-final-route-1
+   * - whole block, base
+     - 123.1 mW
+     - 0.81% VDD, 0.82% VSS in the top (1.5%)
+     - top-base-route-1
+   * - whole block, final
+     - not yet measured
+     - not yet measured
+     - 
+
+The base block's worst path from the M9 straps to a cell therefore drops at
+most 0.82% + 0.45% = 1.27% of the 2%. The analysis counts 3 mW for each
 ``fakeram_256x128``, 2 mW for each ``fakeram_256x64`` and 1.5 mW for each
-``fakeregfile_128x64``, which is 46 mW of macro power for the block.
+``fakeregfile_128x64``, 46 mW of macro power for the block.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the signed-off databases, for both levels
-and both revisions (``VARIANT=base`` and ``VARIANT=final``):
+``make handoff`` writes the views of both levels and both revisions from the
+routed databases, and ``make VARIANT=base handoff-bank`` or ``handoff-top``
+writes one. They go to ``build/handoff/LEVEL-VARIANT/`` and are not kept in
+the repository. The bank is handed off from the stage that its views for the
+top were written from. Nothing is rebuilt, and a level whose database is
+missing fails its target by name while the others are still written. Today
+that is the final top, which is placed only.
 
 .. list-table::
    :header-rows: 1
@@ -110,28 +433,39 @@ and both revisions (``VARIANT=base`` and ``VARIANT=final``):
      - top (``eresma_btb``)
      - bank (``eresma_bank``)
    * - GDS
-     - layout with the banks merged in
-     - layout
+     - ``eresma_btb.gds``, with the banks merged in
+     - ``eresma_bank.gds``
    * - LEF
-     - abstract with the L outline, pins and obstructions
-     - abstract used by the top
+     - ``eresma_btb.lef``, the abstract with the L's obstructions
+     - ``eresma_bank.lef``, the abstract that the top is built on
    * - Liberty
-     - timing model for each sign-off corner
-     - timing model used by the top
+     - not written, since the top is timed from its netlist and parasitics
+       on the bank views
+     - ``eresma_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - netlist
-     - Verilog of the top, banks instantiated as ``eresma_bank``
-     - Verilog
+     - ``eresma_btb.v``, banks instantiated as ``eresma_bank``
+     - ``eresma_bank.v``
    * - SPEF
-     - parasitics of the routed top
-     - parasitics of the routed bank
+     - ``eresma_btb_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``eresma_bank_slow.spef``, ``_typical.spef``, ``_fast.spef``
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-     - constraints of the bank
+     - ``eresma_btb.func.sdc``, ``eresma_btb.shift.sdc``
+     - ``eresma_bank.func.sdc``, ``eresma_bank.shift.sdc``
 
-Chip integration needs the top's views. The bank's views are delivered so that
-the top can be rebuilt and timed flat. The paths into the SRAM macros rest on
-the kit's typical-only macro models, so the timing models are estimates on
-those paths.
+The SPEF files are extracted by OpenRCX with the kit's rules. The kit has one
+set of rules for all corners, so the three files of a level are the same
+extraction under three names. The SDC files are our constraints of each
+mode, read on the routed level and written back by the timer. Our
+constraints place each port delay at the mean clock arrival through a helper
+of our sign-off tool, and the written files name the register clock pin
+that stands for that mean instead, so they need no helper. Times are in ps
+and loads in fF.
+
+``build/handoff/manifest.tsv``, written by ``scripts/manifest.py``, lists every
+file with its size, SHA-256, the make target that wrote it, the commit
+(``git describe``, with ``-dirty`` when the checkout had changes) and the
+source databases with their build times. A level that failed is listed as not
+written.
 
 Notes for the fetch unit
 ------------------------
