@@ -1,5 +1,6 @@
-# Floorplan checks of one level: openroad -python -exit scripts/check_floorplan.py bank|top ODB
+# Floorplan checks of one level, or macro placement against a reference layout
 
+import os
 import re
 import sys
 
@@ -55,8 +56,54 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def placed_macros(path):
+    if not os.path.isfile(path):
+        sys.exit("check_floorplan compare: %s does not exist" % path)
+    database = odb.read_db(odb.dbDatabase.create(), path)
+    if database is None or database.getChip() is None:
+        sys.exit("check_floorplan compare: cannot read %s" % path)
+    found = {}
+    for inst in database.getChip().getBlock().getInsts():
+        if inst.getMaster().getType() == "BLOCK":
+            x, y = inst.getLocation()
+            found[inst.getName()] = (inst.getMaster().getName(), x, y, inst.getOrient(), inst.isPlaced())
+    return found, database.getChip().getBlock().getDbUnitsPerMicron()
+
+
+def compare_macros(reference_path, path):
+    reference, dbu = placed_macros(reference_path)
+    placed, _ = placed_macros(path)
+    if not reference:
+        fail("%s holds no macros" % reference_path)
+    for name in sorted(set(reference) | set(placed)):
+        if name not in placed:
+            fail("macro %s is missing" % name)
+            continue
+        if name not in reference:
+            fail("macro %s is new" % name)
+            continue
+        master, x, y, orient, is_placed = placed[name]
+        was = reference[name]
+        where = "%s %s at (%.3f, %.3f) %s" % (name, master, x / dbu, y / dbu, orient)
+        if not is_placed:
+            fail("%s is not placed" % where)
+        elif (master, x, y, orient) != was[:4]:
+            fail("%s, was %s at (%.3f, %.3f) %s" % (where, was[0], was[1] / dbu, was[2] / dbu, was[3]))
+        else:
+            print("same " + where)
+    if failures:
+        print("check_floorplan compare: %d failures" % len(failures))
+        sys.exit(1)
+    print("check_floorplan compare: PASS (%d macros)" % len(reference))
+    sys.exit(0)
+
+
+# Macros of a layout against those of its reference (the final revision against the base)
+if len(sys.argv) == 4 and sys.argv[1] == "compare":
+    compare_macros(sys.argv[2], sys.argv[3])
+
 if len(sys.argv) != 3 or sys.argv[1] not in LEVELS:
-    sys.exit("usage: check_floorplan.py bank|top ODB")
+    sys.exit("usage: check_floorplan.py bank|top ODB, or check_floorplan.py compare REFERENCE_ODB ODB")
 level = sys.argv[1]
 settings = LEVELS[level]
 
@@ -261,7 +308,7 @@ def chain_step(net, chain, depth=0):
             return "latch", inst, inst.findITerm("Q").getNet()
         if master == PARTITION and pin == "scan_in[%d]" % chain:
             return "bank", inst, inst.findITerm("scan_out[%d]" % chain).getNet()
-        if master.startswith("BUF") and inst.findITerm("Y").getNet() is not None:
+        if master.startswith(("BUF", "INV")) and inst.findITerm("Y").getNet() is not None:
             buffers.append(inst)
     if depth < 8:
         for inst in buffers:
@@ -291,8 +338,8 @@ def check_top_chains():
                 stitched.add(inst.getName())
                 count += 1
             if kind == "bank":
-                if previous != "latch":
-                    fail("scan chain %d enters %s without a lockup latch" % (chain, inst.getName()))
+                if previous not in (None, "bank"):
+                    fail("scan chain %d enters %s from a top %s" % (chain, inst.getName(), previous))
                 passed.append(inst.getName())
             if kind == "flop" and "first_stage" in inst.getName():
                 following = chain_step(net, chain)[1]
@@ -303,6 +350,8 @@ def check_top_chains():
             previous = kind
         if kind != "port":
             fail("scan chain %d does not reach scan_out[%d]" % (chain, chain))
+        elif previous != "flop":
+            fail("scan chain %d reaches scan_out[%d] from a %s, not a flop" % (chain, chain, previous))
         if passed != banks:
             fail("scan chain %d passes %s, not %s" % (chain, ", ".join(passed), ", ".join(banks)))
         lengths.append(count)

@@ -40,14 +40,14 @@ sdc = ["constraints/eresma_btb.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the top's own flops and the lockup latches join the chains after placement, ahead of and between the banks"
+reason = "the top's own flops join the chains after placement, between bank 3's scan outputs and the scan_out ports, with a port buffer on every chain and an inverter on a chain of odd length"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock or enters and leaves a bank"
+reason = "lockup latches where a scan chain of the top changes between clk and clk_axi"
 
 [[allow]]
 what = "constant_output"

@@ -20,14 +20,17 @@ RING_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 RING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(BANK_LEF) $(RING_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB_SLOW) $(RING_LIB)
-export BANK_LIB_SLOW BANK_LIB_FAST
+export BANK_LIB_SLOW BANK_LIB_FAST BANK_LIB_TYPICAL
 export ADDITIONAL_GDS = $(BANK_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Corners: slow for setup, fast for hold
+# Corners: slow for setup, fast and typical for hold
+# Sign-off judges hold at every corner, and the clock tree's wires, which do not scale with the
+# cells, leave some paths worse at TT than at FF.
 export CORNER = WC
-export CORNERS = slow fast
+export CORNERS = slow typical fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW) $(RING_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIB_TYPICAL) $(RING_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST) $(RING_LIB)
 
 # Synthesis
@@ -74,6 +77,11 @@ export CTS_ARGS = -sink_clustering_enable -apply_ndr none -root_buf BUFx24_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Repair aims below the 320 ps slew limit, because long nets read slower once they are routed
+# than at global routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Reports; our own report scripts follow each stage, and the stock ones take minutes at the top.
 export SKIP_REPORT_METRICS = 1

@@ -22,12 +22,15 @@ foreach name [lsearch -all -inline $names clone_*] {
 # Cluster trees
 # Each sink of the spine's and the strips' nets goes to a BUFx12 for its 30 um square, placed at
 # the centre of the square's sinks. A net with fewer than 24 sinks in one square keeps its driver.
+# Clock gates stay on the net itself. Behind a cluster buffer they clocked their registers two
+# buffers and a gate after the root, about 100 ps after the free registers beside them.
 proc cluster_net {net} {
     set block [ord::get_db_block]
     set size [ord::microns_to_dbu 30.0]
     set bins {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
         lassign [[$iterm getInst] getLocation] x y
         dict lappend bins "[expr {$x / $size}],[expr {$y / $size}]" $iterm
     }
@@ -457,6 +460,18 @@ foreach port {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {
     }
     utl::info FLW 954 [format "%s: %d delay stages, worst hold at its loads %.1f ps" $port $stages [worst_hold $loads]]
 }
+
+# In shift the AXI4-Lite inputs count from the mean arrival of clk, ahead of the AXI
+# registers, while func counts them from clk_axi. The flow reads only the func constraints, so
+# the same minimum delay is added against clk for the hold repair.
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready
+    axi_arvalid axi_araddr[*] axi_rready}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $axi_inputs
+
+# The kit's hold buffers (HB1xp67 to HB4xp67) fall under the platform's bar on fractional drives.
+# At SS and light load an HB4xp67 takes about 67 ps where a BUFx2 takes 24, so a fix needs fewer
+# cells, and hold repair may use them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Hold repair at a top with gated, divided and hardened clocks needs more buffers than the
 # resizer's default share of the design.

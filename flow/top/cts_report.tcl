@@ -60,6 +60,14 @@ puts [format "registers: %d clock pins, arrival %.1f to %.1f ps, spread %.1f ps"
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 
+# Hold buffers, by the resizer's names, and hold at each corner
+set hold_buffers [llength [get_cells -quiet hold*]]
+puts "hold buffers: $hold_buffers"
+foreach corner {slow typical fast} {
+    puts "hold at $corner"
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+}
+
 # Slack with the tree, before global routing
 report_worst_slack -max
 report_tns -max

@@ -90,9 +90,13 @@ puts "congested global-route cells: $all, in the channel: $inside"
 # Slack on the global routes
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+puts "hold buffers: [llength [get_cells -quiet hold*]]"
 report_worst_slack -max
 report_tns -max
-report_worst_slack -min
+foreach corner {slow typical fast} {
+    puts "hold at $corner"
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+}
 report_tns -min
 report_clock_skew -setup -corner slow
 report_checks -path_delay max -corner slow -group_path_count 10 -format end

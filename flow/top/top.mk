@@ -7,10 +7,15 @@ TOP_BUILD = $(CURDIR)/build/top/$(VARIANT)
 TOP_RESULTS = $(TOP_BUILD)/results
 TOP_RTL = $(wildcard rtl/common/*.sv rtl/rev/$(VARIANT)/*.sv rtl/macros/eresma_ring_ram.sv rtl/top/*.sv)
 
-# The top sees each bank through the views of the bank
-BANK_LEF ?= $(CURDIR)/build/bank/$(VARIANT)/abstract/eresma_bank.lef
-BANK_LIB_SLOW ?= $(CURDIR)/build/bank/$(VARIANT)/abstract/eresma_bank_slow.lib
-BANK_LIB_FAST ?= $(CURDIR)/build/bank/$(VARIANT)/abstract/eresma_bank_fast.lib
+# The top sees each bank through the views of the bank. Its stages read a copy that is taken
+# once, ahead of its synthesis, so that a bank ECO changes the views under the top's ECO stage and
+# sign-off but leaves the built stages as they are. make top-views takes a new copy.
+BANK_VIEWS = $(CURDIR)/build/bank/$(VARIANT)/abstract
+TOP_VIEWS = $(TOP_BUILD)/bank_views
+BANK_LEF ?= $(TOP_VIEWS)/eresma_bank.lef
+BANK_LIB_SLOW ?= $(TOP_VIEWS)/eresma_bank_slow.lib
+BANK_LIB_FAST ?= $(TOP_VIEWS)/eresma_bank_fast.lib
+BANK_LIB_TYPICAL ?= $(TOP_VIEWS)/eresma_bank_typical.lib
 BANK_GDS ?= $(CURDIR)/build/bank/$(VARIANT)/results/6_final.gds
 
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 is added here. It has no scan twin.
@@ -29,6 +34,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	BANK_LEF=$(BANK_LEF) \
 	BANK_LIB_SLOW=$(BANK_LIB_SLOW) \
 	BANK_LIB_FAST=$(BANK_LIB_FAST) \
+	BANK_LIB_TYPICAL=$(BANK_LIB_TYPICAL) \
 	BANK_GDS=$(BANK_GDS) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -52,7 +58,17 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 top-check: $(TOP_RESULTS)/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py top $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) constraints/eresma_btb.func.sdc flow/top/config.mk | bank-abstract
+$(TOP_VIEWS)/eresma_bank.lef: | bank-abstract
+	mkdir -p $(TOP_VIEWS)
+	cp -p $(addprefix $(BANK_VIEWS)/,eresma_bank.lef eresma_bank_slow.lib eresma_bank_typical.lib \
+		eresma_bank_fast.lib) $(TOP_VIEWS)/
+
+.PHONY: top-views
+top-views: bank-abstract
+	rm -rf $(TOP_VIEWS)
+	$(MAKE) --no-print-directory VARIANT=$(VARIANT) $(TOP_VIEWS)/eresma_bank.lef
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) constraints/eresma_btb.func.sdc flow/top/config.mk | $(TOP_VIEWS)/eresma_bank.lef
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
@@ -98,9 +114,16 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/6_final_images.log 2>&1
 
 top-signoff: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/eresma_btb.toml -D variant=$(VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/eresma_btb$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(NUM_CORES) \
 		--out build/signoff/top-$(VARIANT)
+
+# Scan shift through the four chains of the routed top and the banks' routed netlists
+.PHONY: top-scan-sim
+top-scan-sim: $(TOP_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.gds
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/reports/scan_chains.txt \
+		$(TOP_BUILD)/scan_shift $(or $(BANK_NETLIST),$(BANK_RESULTS)/6_final.v) $(BANK_BUILD)/reports/scan_chains.txt
 
 # Both levels of one revision, the bank first, since the top reads its views and its verdict
 signoff: bank-signoff
 	$(MAKE) top-signoff
+	$(MAKE) bank-scan-sim top-scan-sim
