@@ -34,11 +34,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
-# The scan chains run between the banks and out of u_bank3 through the banks' scan pins. A bank's
-# timing view keeps their arcs whatever scan_en holds, while in this mode scan_en keeps every scan
-# mux on its functional input, so nothing launched on a chain is captured. The scan_out ports
-# follow u_bank3's chain ends and are read only in shift. Setup on all of these is timed in shift
-# at 100 MHz, and their hold stays checked here.
+# The scan chains run from the scan_in ports through the banks' scan pins, bank to bank, and out
+# of u_bank3 into the top's own flops. A bank's timing view keeps their arcs whatever scan_en
+# holds, while in this mode scan_en keeps every scan mux on its functional input, so nothing
+# launched on a chain is captured. Setup on these is timed in shift at 100 MHz, and their hold
+# stays checked here.
 set_false_path -setup -through [get_pins -of_objects [get_cells u_bank*] -filter "name =~ scan_out*"]
 set_false_path -setup -to [get_pins -of_objects [get_cells u_bank*] -filter "name =~ scan_in*"]
 

@@ -531,10 +531,19 @@ parts:
   with a ``BUFx16f`` driver of its own at each bank pin;
 * the builder's tree over the west column and its clock gates;
 * small trees of our own for the nets at the notch and in the strips, one
-  ``BUFx12`` for each 30 um square of sinks;
+  ``BUFx12`` for each 30 um square of registers, with the clock gates left on
+  the net itself (behind a cluster buffer a gate clocked its registers about
+  100 ps after the free registers beside them);
 * delay buffers (``BUFx4f``) ahead of each tree's root and each bank's
   driver, added until every tree's mean register arrival at SS matches the
   latest one, which is P2's flops at about 540 ps.
+
+The router keeps every clock net on M4 to M7. The trees are built and
+balanced for M5's resistance, and on M2 and M3, where the router first put
+them, a wire has about twice that. Wire delay does not scale with the corner,
+so a branch that was balanced at SS with more wire than its neighbours came
+up to 130 ps late at FF, which was most of the top's hold misses in
+top-base-route-1.
 
 Inside the west column's tree a gate whose registers come more than 25 ps
 after the mean takes its clock from an earlier net of the tree, and a gate
@@ -546,29 +555,41 @@ too.
 
 Counters count in the ``clk`` domain and configuration sits in the
 ``clk_axi`` domain. Because both clocks come from one source with known
-edges, all paths between them are ordinary synchronous paths and need no
-exception. The only asynchronous inputs are ``rst_n`` and ``axi_aresetn``,
-each bounded by a maximum delay to its synchronizer.
+edges, the paths between them are ordinary synchronous paths. The only
+asynchronous inputs are ``rst_n`` and ``axi_aresetn``, each bounded by a
+maximum delay to its synchronizer.
+
+The top's ``func`` constraints give the paths from ``clk_axi`` into the
+banks' AXI input pins, and from their AXI output pins to ``clk_axi``
+registers, two ``clk`` periods (a multicycle path of 2, with hold at the
+launch edge). A bank's timing view cannot hold its own ``clk_axi``, so its
+AXI arcs count from every ``clk`` edge, while inside the bank those registers
+are clocked only on ``clk_axi`` edges. That holds as long as every bank's
+gate is enabled in exactly the cycles in which the top's is.
+``make axi-phase-check`` simulates the top RTL of a revision over about 5,000
+cycles, with ``rst_n`` and ``axi_aresetn`` pulsed alone and overlapping and a
+stretch of scan shift, from an unknown and from a random start state, and
+fails if any bank's gate enable differs from the top's in any cycle after
+both are known. On the routed base top of top-base-route-1 the write address
+into ``u_bank3`` went from -29.0 ps to +1082 ps with these paths.
 
 In ``shift`` the clock gates are held open by ``scan_en``, so ``clk_axi`` is
 ``clk`` and the mode has one clock at 100 MHz.
 
 The top's ``func`` constraints have two false paths inside ``clk``, for setup
 only: through the banks' ``scan_out`` pins and to their ``scan_in`` pins. The
-proof is structural. Every net from the ``scan_out`` of ``u_bank0`` to
-``u_bank2`` reaches only a lockup latch and then the SI pin of a scan flop or
-the next bank's ``scan_in``, and every net into a bank's ``scan_in`` starts at
-such a latch. Inside the bank the chain again ends at SI pins. Each SI pin
+proof is structural. The net into ``u_bank0``'s ``scan_in`` comes from the
+``scan_in`` port, each net from the ``scan_out`` of ``u_bank0`` to ``u_bank2``
+reaches only the next bank's ``scan_in``, and the ``scan_out`` of ``u_bank3``
+reaches only the SI pin of the first top flop of its chain. Inside the bank
+the chain again starts and ends at SI pins and lockup latches. Each SI pin
 passes to Q only while its SE pin is high, and every SE pin is driven from
 ``scan_en``, which ``func`` holds at 0, so no value launched along a chain is
-captured in that mode. The ``scan_out`` of ``u_bank3`` drives the top's
-``scan_out`` port alone, and the chip reads that port only in shift (see the
-interface's scan ports). In ``func`` the port follows the last flop of each
-chain and carries no data, and its bank's lockup latch launches it on the
-falling edge, which no ``func`` budget could meet. The chain check of ``scripts/check_floorplan.py`` traces each chain
-from port to port through its buffers, which confirms the first part of this
-on every placed top. The same paths are timed for setup in ``shift``, and
-their hold is checked in both modes.
+captured in that mode. The chain check of ``scripts/check_floorplan.py``
+traces each chain from port to port through its buffers and inverters and
+fails unless every bank is entered from the port or from the previous bank,
+which confirms the first part of this on every placed top. The same paths
+are timed for setup in ``shift``, and their hold is checked in both modes.
 
 
 Resets
@@ -617,20 +638,31 @@ Scan and clock gating
 
 The design has full scan with muxed scan flops (SDFH cells), enabled by
 ``scan_en``. Each level has four chains (``scan_in[3:0]`` and
-``scan_out[3:0]``). Chain k enters the top on ``scan_in[k]``, runs through the
-top's share of its flops, then through chain k of ``u_bank0``, ``u_bank1``,
-``u_bank2`` and ``u_bank3`` in that order, and leaves on ``scan_out[k]``. The
-flops of each level are split evenly over its four chains. Synthesis maps the
-flops to plain flops, and the flow swaps them to scan flops and stitches the
-chains after placement. Both levels run on one clock in ``shift``, but the
-``clk_axi`` branch arrives later than the rest of the tree, and the bank's
-chain ends cross a level. A lockup latch (DLLx1, open while the clock is low)
-therefore stands wherever a chain steps from ``clk_axi`` flops to ``clk``
-flops, at the end of each bank chain, and at each chain's way into a bank.
-The top's chains end on ``scan_out`` without a latch, since a latch there
-would launch on the falling edge and miss the output budget. No chain ends on
-a synchronizer's first stage. ``make bank-scan-sim`` shifts a pattern through
-every chain of the bank's routed netlist.
+``scan_out[3:0]``), and the flops of each level are split evenly over them.
+Synthesis maps the flops to plain flops, and the flow swaps them to scan flops
+and stitches the chains after placement.
+
+Chain k enters the top on ``scan_in[k]`` and goes straight into chain k of
+``u_bank0``, then ``u_bank1``, ``u_bank2`` and ``u_bank3``, exactly as the RTL
+connects them. From the ``scan_out[k]`` pin of ``u_bank3`` it runs through the
+top's share of its own flops and leaves on ``scan_out[k]``. Each bank chain
+ends on a lockup latch of its own (DLLx1, open while the clock is low), so no
+latch is needed between the banks or after ``u_bank3``. The top's flops are
+stitched in lanes that run from ``u_bank3``'s pins down the west column to the
+scan ports in the south-west corner, one clock net after another. Each chain
+ends on a ``clk`` flop next to its port, never on a synchronizer, so
+``scan_out`` launches on the rising edge and has the whole shift budget. All
+``clk_axi`` flops sit on chain 3 between two lockup latches (into ``clk_axi``
+and back to ``clk``), so the top has two latches in all. Every SDFH inverts,
+so a chain with an odd number of top flops ends on an inverter.
+
+The stitch writes every chain in shift order to the reports folder.
+``make bank-scan-sim`` shifts a pattern through every chain of the bank's
+routed netlist, and ``make top-scan-sim`` shifts a random stream through all
+four chains of the routed top together with the banks' routed netlists and
+checks that each comes out after exactly its length (a base chain is 839 or
+840 top flops plus four times 822 bank flops, and a latch adds no cycle). Both
+run in Icarus, so an unknown value on ``scan_out`` fails them.
 
 Each group of eight or more registers with a common enable (queue entries,
 filter entries, groups of pseudo-LRU sets, configuration registers, the fill

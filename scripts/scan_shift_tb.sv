@@ -1,8 +1,9 @@
-// Scan shift through every chain of a bank netlist
+// Scan shift through every chain of a bank netlist, or of the top with SCAN_TOP defined
 //
 // With scan_en high a random stream is driven into each scan_in and scan_out is sampled just
 // before every rising edge. A chain of L flops must return the stream exactly L samples later,
-// and no other delay may do so. Expected lengths come in as +length0= to +length3=.
+// no other delay may do so, and no sample may be unknown. Expected lengths come in as +length0=
+// to +length3=.
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -11,16 +12,12 @@ module scan_shift_tb;
   localparam int WINDOW = 512;
   localparam int SAMPLES = 16384;
 
+  // Every input but the clock and scan is held, as in the shift constraints.
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        axi_aresetn = 1'b0;
-  logic        clk_axi_phase = 1'b0;
+  logic        clk_axi_phase;
   logic        fill_valid = 1'b0;
-  logic [8:0]  fill_set = '0;
-  logic [13:0] fill_tag = '0;
-  logic [29:0] fill_target = '0;
-  logic [1:0]  fill_type = '0;
-  logic        fill_credit;
   logic        lookup_valid = 1'b0;
   logic [47:0] lookup_addr = '0;
   logic        lookup_hit;
@@ -28,7 +25,6 @@ module scan_shift_tb;
   logic [47:0] lookup_target;
   logic        axi_awvalid = 1'b0;
   logic        axi_awready;
-  logic [7:0]  axi_awaddr = '0;
   logic        axi_wvalid = 1'b0;
   logic        axi_wready;
   logic [31:0] axi_wdata = '0;
@@ -38,7 +34,6 @@ module scan_shift_tb;
   logic [1:0]  axi_bresp;
   logic        axi_arvalid = 1'b0;
   logic        axi_arready;
-  logic [7:0]  axi_araddr = '0;
   logic        axi_rvalid;
   logic        axi_rready = 1'b0;
   logic [31:0] axi_rdata;
@@ -47,7 +42,28 @@ module scan_shift_tb;
   logic [3:0]  scan_in = '0;
   logic [3:0]  scan_out;
 
+`ifdef SCAN_TOP
+  logic         fill_ready;
+  logic [47:0]  fill_addr = '0;
+  logic [511:0] fill_data = '0;
+  logic         lookup_resp_valid;
+  logic [11:0]  axi_awaddr = '0;
+  logic [11:0]  axi_araddr = '0;
+
+  eresma_btb dut (.*);
+`else
+  logic [8:0]  fill_set = '0;
+  logic [13:0] fill_tag = '0;
+  logic [29:0] fill_target = '0;
+  logic [1:0]  fill_type = '0;
+  logic        fill_credit;
+  logic [7:0]  axi_awaddr = '0;
+  logic [7:0]  axi_araddr = '0;
+
+  initial clk_axi_phase = 1'b0;
+
   eresma_bank dut (.*);
+`endif
 
   // 100 MHz shift clock
   always #5 clk = !clk;
@@ -55,31 +71,49 @@ module scan_shift_tb;
   int lengths[CHAINS];
   int samples;
   bit sent[CHAINS][SAMPLES];
-  bit received[CHAINS][SAMPLES];
+  logic received[CHAINS][SAMPLES];
 
   // True if the last WINDOW samples of a chain equal the stream sent delay samples earlier
-  function automatic bit reproduces(int chain, int delay);
-    bit same = 1'b1;
+  function automatic bit reproduces(int chain, int delay, bit inverted);
+    bit same;
+    same = 1'b1;
     for (int sample = samples - WINDOW; sample < samples; sample++) begin
-      if (received[chain][sample] != sent[chain][sample - delay]) same = 1'b0;
+      if (received[chain][sample] !== (sent[chain][sample - delay] ^ inverted)) begin
+        same = 1'b0;
+        break;
+      end
     end
     return same;
   endfunction
 
-  initial begin
-    int longest = 0;
-    int failures = 0;
+  // Unknown samples after the chain has been filled once
+  function automatic int unknowns(int chain);
+    int count;
+    count = 0;
+    for (int sample = lengths[chain]; sample < samples; sample++) begin
+      if (received[chain][sample] !== 1'b0 && received[chain][sample] !== 1'b1) count++;
+    end
+    return count;
+  endfunction
 
-    foreach (lengths[chain]) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), lengths[chain])) begin
-        $display("scan_shift: no +length%0d", chain);
+  initial begin
+    int longest;
+    int failures;
+    int length;
+
+    longest = 0;
+    failures = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length)) begin
+        $display("SCAN SHIFT FAIL: no +length%0d", chain);
         $finish;
       end
-      longest = lengths[chain] > longest ? lengths[chain] : longest;
+      lengths[chain] = length;
+      longest = length > longest ? length : longest;
     end
 
     if (longest + WINDOW + 16 > SAMPLES) begin
-      $display("scan_shift: chains longer than %0d", SAMPLES - WINDOW - 16);
+      $display("SCAN SHIFT FAIL: chains longer than %0d", SAMPLES - WINDOW - 16);
       $finish;
     end
 
@@ -87,7 +121,7 @@ module scan_shift_tb;
     for (samples = 0; samples < longest + WINDOW + 16; samples++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = 1'($urandom);
+        scan_in[chain] = $urandom % 2;
         sent[chain][samples] = scan_in[chain];
       end
       #4;
@@ -98,23 +132,33 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       int found;
+      int inverted;
+      int unknown;
       found = -1;
+      inverted = -1;
       for (int delay = 0; delay <= longest + 16; delay++) begin
-        if (reproduces(chain, delay)) begin
+        if (reproduces(chain, delay, 1'b0)) begin
           found = delay;
           break;
         end
+        if (inverted < 0 && reproduces(chain, delay, 1'b1)) inverted = delay;
       end
-      if (found == lengths[chain]) begin
-        $display("chain %0d: %0d flops, scan_out reproduces scan_in after %0d cycles", chain,
-                 lengths[chain], found);
+      unknown = unknowns(chain);
+      if (unknown > 0) begin
+        $display("chain %0d: %0d flops, %0d unknown samples on scan_out", chain, lengths[chain],
+                 unknown);
+        failures++;
+      end else if (found < 0 && inverted >= 0) begin
+        $display("chain %0d: %0d flops, scan_out reproduces scan_in inverted after %0d cycles",
+                 chain, lengths[chain], inverted);
+        failures++;
       end else if (found < 0) begin
         $display("chain %0d: %0d flops, scan_out never reproduces scan_in", chain, lengths[chain]);
         failures++;
       end else begin
         $display("chain %0d: %0d flops, scan_out reproduces scan_in after %0d cycles", chain,
                  lengths[chain], found);
-        failures++;
+        if (found != lengths[chain]) failures++;
       end
     end
 
