@@ -538,12 +538,13 @@ parts:
   driver, added until every tree's mean register arrival at SS matches the
   latest one, which is P2's flops at about 540 ps.
 
-The router keeps every clock net on M4 to M7. The trees are built and
-balanced for M5's resistance, and on M2 and M3, where the router first put
-them, a wire has about twice that. Wire delay does not scale with the corner,
-so a branch that was balanced at SS with more wire than its neighbours came
-up to 130 ps late at FF, which was most of the top's hold misses in
-top-base-route-1.
+The router keeps every clock net on M4 to M7 (the platform's setting), the
+layers whose resistance the tree is built and balanced for. Wire delay does
+not scale with the corner, so a branch that was balanced at SS with more wire
+than its neighbours still comes late at FF: in top-base-route-1 the
+dispatch port registers behind a gate at the notch were clocked 128 ps after
+their source registers at SS and 110 ps at FF, and with the faster data path
+that was -38.3 ps of hold at FF.
 
 Inside the west column's tree a gate whose registers come more than 25 ps
 after the mean takes its clock from an earlier net of the tree, and a gate

@@ -113,15 +113,56 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 	TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/6_final_images.log 2>&1
 
-top-signoff: $(TOP_RESULTS)/6_final.gds
+# ECO on the routed top
+# As the bank's: slew, setup and hold in both modes on extracted wires, then the changed nets are
+# routed again. It reads the banks as they are signed off, the views of their ECO included, and
+# the merged GDS takes their ECO's layout.
+BANK_SIGNOFF_GDS = $(CURDIR)/$(BANK_RESULTS)/7_eco.gds
+BANK_NETLIST = $(BANK_RESULTS)/7_eco.v
+TOP_ECO_ORFS = $(subst BANK_GDS=$(BANK_GDS),BANK_GDS=$(BANK_SIGNOFF_GDS),$(subst $(TOP_VIEWS),$(BANK_VIEWS),$(TOP_ORFS)))
+top_setting = $$($(TOP_ECO_ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
+
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/7_eco.gds
+
+$(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/abstract/views.stamp flow/common/eco.tcl \
+		constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
+	mkdir -p $(TOP_BUILD)/eco
+	ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(TOP_RESULTS)/7_eco.odb ECO_WORK=$(TOP_BUILD)/eco \
+		ECO_MODES="func shift" \
+		ECO_SDC_func=constraints/eresma_btb.func.sdc ECO_SDC_shift=constraints/eresma_btb.shift.sdc \
+		ECO_FREE_PORTS_shift=scan_en \
+		ECO_CORNERS="SS FF TT" ECO_LIBS_SS="$(call top_setting,SLOW_LIB_FILES)" \
+		ECO_LIBS_FF="$(call top_setting,FAST_LIB_FILES)" ECO_LIBS_TT="$(call top_setting,TYPICAL_LIB_FILES)" \
+		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+		ECO_CLOCK_SLEW=60 ECO_DONT_USE='$(TOP_DONT_USE)' ECO_HOLD_CELLS='HB*xp67_ASAP7*' \
+		ECO_RCX_RULES=$(call top_setting,RCX_RULES) ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		ECO_SIGNAL_LAYERS=$(call top_setting,MIN_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
+		ECO_CLOCK_LAYERS=$(call top_setting,MIN_CLK_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
+		ECO_LAYER_ADJUSTMENT=0.10 ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1
+	grep -A100 '^ECO: summary' $(TOP_BUILD)/eco/eco.log
+
+$(TOP_RESULTS)/7_eco.v: $(TOP_RESULTS)/7_eco.odb ; @test -f $@
+
+$(TOP_RESULTS)/7_eco.gds: $(TOP_RESULTS)/7_eco.odb $(BANK_SIGNOFF_GDS)
+	KLAYOUT_CMD=$(call top_setting,KLAYOUT_CMD) GDS_ALLOW_EMPTY='$(call top_setting,GDS_ALLOW_EMPTY)' \
+		$(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=eresma_btb \
+		-rd in_def=$(TOP_RESULTS)/7_eco.def -rd in_files="$(call top_setting,GDS_FILES)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/objects/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/7_eco_merge.log 2>&1
+	TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/7_eco_images.log 2>&1
+
+top-signoff: $(TOP_RESULTS)/7_eco.gds
 	signoff run signoff/eresma_btb$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(NUM_CORES) \
 		--out build/signoff/top-$(VARIANT)
 
-# Scan shift through the four chains of the routed top and the banks' routed netlists
+# Scan shift through the four chains of the top and the banks, as they are signed off
 .PHONY: top-scan-sim
-top-scan-sim: $(TOP_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.gds
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/reports/scan_chains.txt \
-		$(TOP_BUILD)/scan_shift $(or $(BANK_NETLIST),$(BANK_RESULTS)/6_final.v) $(BANK_BUILD)/reports/scan_chains.txt
+top-scan-sim: $(TOP_RESULTS)/7_eco.v $(BANK_NETLIST)
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(TOP_RESULTS)/7_eco.v $(TOP_BUILD)/reports/scan_chains.txt \
+		$(TOP_BUILD)/scan_shift $(BANK_NETLIST) $(BANK_BUILD)/reports/scan_chains.txt
 
 # Both levels of one revision, the bank first, since the top reads its views and its verdict
 signoff: bank-signoff
