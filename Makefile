@@ -9,6 +9,10 @@ export TMPDIR ?= /tmp
 all: bank-abstract bank-check
 
 # Bank partition
+# The stage that sign-off, the views and the scan simulation read. The ECO stage (make bank-eco)
+# is built but not yet read: on the final bank it fixed hold and most of the slew and left setup
+# at -27.6 ps, worse than the routed bank (see runs/, bank-final-eco-1).
+BANK_SIGNOFF_STAGE ?= 6_final
 BANK_BUILD = build/bank/$(VARIANT)
 BANK_RESULTS = $(BANK_BUILD)/results
 BANK_RTL = $(wildcard rtl/common/*.sv rtl/rev/$(VARIANT)/*.sv rtl/macros/*.sv rtl/bank/*.sv)
@@ -27,13 +31,15 @@ BANK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	REPORTS_DIR=$(CURDIR)/$(BANK_BUILD)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(BANK_BUILD)/objects \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+	DONT_USE_CELLS='$(BANK_DONT_USE)'
+BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Libraries of one corner, as the flow reads them
+# Libraries of one corner, and any other setting, as the flow reads them
 corner_libs = $$($(BANK_ORFS) -s print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
+bank_setting = $$($(BANK_ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
 
 .PHONY: bank-synth bank-floorplan bank-place bank-abstract bank-check
-.PHONY: bank-cts bank-grt bank-route bank-gds bank-scan-sim bank-signoff
+.PHONY: bank-cts bank-grt bank-route bank-gds bank-eco bank-scan-sim bank-signoff
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-place: $(BANK_BUILD)/place_report.txt $(BANK_BUILD)/images/placed_cells.png
@@ -42,6 +48,7 @@ bank-cts: $(BANK_RESULTS)/4_cts.odb
 bank-grt: $(BANK_RESULTS)/5_1_grt.odb
 bank-route: $(BANK_RESULTS)/5_route.odb
 bank-gds: $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/images/routed.png
+bank-eco: $(BANK_RESULTS)/7_eco.gds $(BANK_RESULTS)/7_eco.v
 
 # ORFS tracks the RTL and the SDC but not its configuration or our hooks, so a change to
 # either cleans the stages that read it.
@@ -66,11 +73,11 @@ $(BANK_BUILD)/images/placed_cells.png: $(BANK_RESULTS)/3_place.odb flow/bank/pla
 	QT_QPA_PLATFORM=offscreen VARIANT=$(VARIANT) \
 		openroad -gui -no_splash flow/bank/place_images.tcl > $(BANK_BUILD)/logs/place_images.log 2>&1
 
-# Views for the top, each corner in a session of its own. They come from the routed bank unless
+# Views for the top, each corner in a session of its own. They come from the bank after its ECO unless
 # BANK_ABSTRACT_STAGE = 3_place asks for early views of the placed one.
 # The views are written aside and copied over only where their content changed, so that a
 # rebuilt bank with the same views leaves the top's stages as they are.
-BANK_ABSTRACT_STAGE ?= 6_final
+BANK_ABSTRACT_STAGE ?= $(BANK_SIGNOFF_STAGE)
 $(BANK_BUILD)/abstract/eresma_bank.lef: $(BANK_BUILD)/abstract/views.stamp ; @test -f $@
 $(BANK_BUILD)/abstract/views.stamp: $(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb flow/bank/abstract.tcl \
 		constraints/eresma_bank.func.sdc
@@ -111,16 +118,53 @@ $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_ima
 	QT_QPA_PLATFORM=offscreen VARIANT=$(VARIANT) IMAGE_ODB=$(BANK_RESULTS)/6_final.odb \
 		openroad -gui -no_splash flow/bank/route_images.tcl > $(BANK_BUILD)/logs/route_images.log 2>&1
 
-# Scan shift through the four chains of the routed netlist
-bank-scan-sim: $(BANK_RESULTS)/6_final.gds
-	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(BANK_RESULTS)/6_final.v \
+# ECO on the routed bank
+# Repairs slew, setup and hold in both modes on extracted wires, and gives slow clock leaves a
+# second driver, then routes the changed nets. Setup keeps 20 ps and hold 10 ps, as in the flow.
+# The slew margin stands in for the wires of the new nets, which the repair sees only as pin loads.
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so shift is
+# repaired and checked with scan_en free (and launching nothing), which times every gated register
+# on both its inputs.
+$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/bank/eco.tcl \
+		constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
+	mkdir -p $(BANK_BUILD)/eco
+	adjustment=$(call bank_setting,BANK_LAYER_ADJUSTMENT); \
+	ECO_INPUT=$(BANK_RESULTS)/6_final.odb ECO_OUTPUT=$(BANK_RESULTS)/7_eco.odb ECO_WORK=$(BANK_BUILD)/eco \
+		ECO_MODES="func shift" \
+		ECO_SDC_func=constraints/eresma_bank.func.sdc ECO_SDC_shift=constraints/eresma_bank.shift.sdc \
+		ECO_FREE_PORTS_shift=scan_en \
+		ECO_CORNERS="SS FF TT" ECO_LIBS_SS="$(call corner_libs,SLOW)" \
+		ECO_LIBS_FF="$(call corner_libs,FAST)" ECO_LIBS_TT="$(call corner_libs,TYPICAL)" \
+		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+		ECO_CLOCK_SLEW=60 ECO_DONT_USE='$(BANK_DONT_USE)' ECO_HOLD_CELLS='HB*xp67_ASAP7*' \
+		ECO_RCX_RULES=$(call bank_setting,RCX_RULES) ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		ECO_SIGNAL_LAYERS=$(call bank_setting,MIN_ROUTING_LAYER)-$(call bank_setting,MAX_ROUTING_LAYER) \
+		ECO_CLOCK_LAYERS=$(call bank_setting,MIN_CLK_ROUTING_LAYER)-$(call bank_setting,MAX_ROUTING_LAYER) \
+		ECO_LAYER_ADJUSTMENT=$${adjustment:-0.25} ECO_FILL_CELLS="$(call bank_setting,FILL_CELLS)" \
+		ECO_EDIT_TCL=flow/bank/eco.tcl \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(BANK_BUILD)/eco/eco.log 2>&1
+	grep -A100 '^ECO: summary' $(BANK_BUILD)/eco/eco.log
+
+$(BANK_RESULTS)/7_eco.v: $(BANK_RESULTS)/7_eco.odb ; @test -f $@
+
+# GDS as the flow's finish merges it, from the ECO's DEF beside the flow's own
+$(BANK_RESULTS)/7_eco.gds: $(BANK_RESULTS)/7_eco.odb $(BANK_RESULTS)/6_final.gds
+	KLAYOUT_CMD=$(call bank_setting,KLAYOUT_CMD) GDS_ALLOW_EMPTY="$(call bank_setting,GDS_ALLOW_EMPTY)" \
+		$(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=eresma_bank \
+		-rd in_def=$(CURDIR)/$(BANK_RESULTS)/7_eco.def -rd in_files="$(call bank_setting,GDS_FILES)" \
+		-rd seal_file="" -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(BANK_BUILD)/objects/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BANK_BUILD)/logs/7_eco_merge.log 2>&1
+
+# Scan shift through the four chains of the netlist that sign-off reads
+bank-scan-sim: $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
+	NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).v \
 		$(BANK_BUILD)/reports/scan_chains.txt $(BANK_BUILD)/scan_shift
 
 # The final revision's configuration adds the frozen check against the routed base.
 SIGNOFF_SUFFIX = $(if $(filter final,$(VARIANT)),.final)
 
-bank-signoff: $(BANK_RESULTS)/6_final.gds
-	signoff run signoff/eresma_bank$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(NUM_CORES) \
+bank-signoff: $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
+	signoff run signoff/eresma_bank$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -D stage=$(BANK_SIGNOFF_STAGE) -j $(NUM_CORES) \
 		--out build/signoff/bank-$(VARIANT)
 
 # Top level

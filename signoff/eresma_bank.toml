@@ -6,11 +6,12 @@ patience = 3
 
 [vars]
 variant = "base"
+stage = "6_final"
 
 [files]
 synth = "build/bank/$variant/results/1_2_yosys.v"
-odb = "build/bank/$variant/results/6_final.odb"
-gds = "build/bank/$variant/results/6_final.gds"
+odb = "build/bank/$variant/results/$stage.odb"
+gds = "build/bank/$variant/results/$stage.gds"
 
 # Port budgets of the bank, from the specification's timing budgets
 # The AXI-domain reset comes from the top's reset register on clk

@@ -6,11 +6,13 @@ patience = 4
 
 [vars]
 variant = "base"
+top_stage = "6_final"
+bank_stage = "6_final"
 
 [files]
 synth = "build/top/$variant/results/1_2_yosys.v"
-odb = "build/top/$variant/results/6_final.odb"
-gds = "build/top/$variant/results/6_final.gds"
+odb = "build/top/$variant/results/$top_stage.odb"
+gds = "build/top/$variant/results/$top_stage.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -27,7 +29,7 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "eresma_bank"
 lef = "build/bank/$variant/abstract/eresma_bank.lef"
-gds = "build/bank/$variant/results/6_final.gds"
+gds = "build/bank/$variant/results/$bank_stage.gds"
 lib = { slow = "build/bank/$variant/abstract/eresma_bank_slow.lib", typical = "build/bank/$variant/abstract/eresma_bank_typical.lib", fast = "build/bank/$variant/abstract/eresma_bank_fast.lib" }
 
 [[mode]]

@@ -12,10 +12,10 @@ read_db $results/$stage.odb
 
 # A routed bank is timed through its own tree and extracted wires, a placed one with ideal clocks.
 set timing_views 1
-if {$stage eq "6_final"} {
+if {$stage in {6_final 7_eco}} {
     set ::clock_tree_built 1
     read_sdc constraints/eresma_bank.func.sdc
-    read_spef $results/6_final.spef
+    read_spef $results/$stage.spef
     set_propagated_clock [all_clocks]
 } else {
     read_sdc constraints/eresma_bank.func.sdc

@@ -117,8 +117,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # As the bank's: slew, setup and hold in both modes on extracted wires, then the changed nets are
 # routed again. It reads the banks as they are signed off, the views of their ECO included, and
 # the merged GDS takes their ECO's layout.
-BANK_SIGNOFF_GDS = $(CURDIR)/$(BANK_RESULTS)/7_eco.gds
-BANK_NETLIST = $(BANK_RESULTS)/7_eco.v
+# The stage of the top that sign-off reads. TOP_SIGNOFF_STAGE=7_eco reads the ECO's result,
+# which has not been run on the top yet.
+TOP_SIGNOFF_STAGE ?= 6_final
+BANK_SIGNOFF_GDS = $(CURDIR)/$(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
+BANK_NETLIST = $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).v
 TOP_ECO_ORFS = $(subst BANK_GDS=$(BANK_GDS),BANK_GDS=$(BANK_SIGNOFF_GDS),$(subst $(TOP_VIEWS),$(BANK_VIEWS),$(TOP_ORFS)))
 top_setting = $$($(TOP_ECO_ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
 
@@ -154,14 +157,14 @@ $(TOP_RESULTS)/7_eco.gds: $(TOP_RESULTS)/7_eco.odb $(BANK_SIGNOFF_GDS)
 	TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/7_eco_images.log 2>&1
 
-top-signoff: $(TOP_RESULTS)/7_eco.gds
-	signoff run signoff/eresma_btb$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -j $(NUM_CORES) \
-		--out build/signoff/top-$(VARIANT)
+top-signoff: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds
+	signoff run signoff/eresma_btb$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -D top_stage=$(TOP_SIGNOFF_STAGE) \
+		-D bank_stage=$(BANK_SIGNOFF_STAGE) -j $(NUM_CORES) --out build/signoff/top-$(VARIANT)
 
 # Scan shift through the four chains of the top and the banks, as they are signed off
 .PHONY: top-scan-sim
-top-scan-sim: $(TOP_RESULTS)/7_eco.v $(BANK_NETLIST)
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(TOP_RESULTS)/7_eco.v $(TOP_BUILD)/reports/scan_chains.txt \
+top-scan-sim: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds $(BANK_NETLIST)
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).v $(TOP_BUILD)/reports/scan_chains.txt \
 		$(TOP_BUILD)/scan_shift $(BANK_NETLIST) $(BANK_BUILD)/reports/scan_chains.txt
 
 # Both levels of one revision, the bank first, since the top reads its views and its verdict

@@ -1,0 +1,121 @@
+# Bank ECO edits: a second driver for clock leaves with slow sinks
+
+# Some leaves of the routed bank reach their clock pins through long wires: a gated-clock leaf
+# whose buffer stands 30 um from 11 of its 12 registers, and the register leaves that the macro
+# clock pins were hung on after the tree was built. Their pins see up to 97 ps where 60 ps are
+# allowed. Each leaf with a pin over the limit at any corner gets a second buffer of the same
+# size, fed from the same net as the first. A macro clock pin moves alone to a buffer placed at
+# the pin. Otherwise the sinks are split in two groups by location, and the group farther from
+# the old buffer moves to the new one, placed at the group's centre.
+
+set limit [expr {$::env(ECO_CLOCK_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc centre {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Leaves with a clock pin over the limit
+set slow_leaves [dict create]
+set clock_pins [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+            lappend clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+foreach pin $clock_pins {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set slow_leaves [$net getName] $net
+}
+
+set added 0
+dict for {name net} $slow_leaves {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+        utl::warn FLW 970 "clock leaf $name has no buffer to share its load, left as it is"
+        continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    set driver_location [$driver getLocation]
+
+    set moved {}
+    foreach iterm $sinks {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set moved [list $iterm]
+            set place [pin_location $iterm]
+            break
+        }
+    }
+    if {![llength $moved]} {
+        # Two groups by location, seeded with the two sinks farthest apart
+        set points [lmap iterm $sinks {pin_location $iterm}]
+        set seeds {}
+        set widest -1
+        foreach a $points {
+            foreach b $points {
+                if {[distance $a $b] > $widest} {
+                    set widest [distance $a $b]
+                    set seeds [list $a $b]
+                }
+            }
+        }
+        for {set pass 0} {$pass < 8} {incr pass} {
+            set groups {{} {}}
+            foreach point $points index [lsearch -all $points *] {
+                set side [expr {[distance $point [lindex $seeds 0]] > [distance $point [lindex $seeds 1]]}]
+                lset groups $side [concat [lindex $groups $side] $index]
+            }
+            if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} break
+            set seeds [lmap group $groups {centre [lmap index $group {lindex $points $index}]}]
+        }
+        if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+            utl::warn FLW 971 "clock leaf $name does not split by location, left as it is"
+            continue
+        }
+        set far [expr {[distance [lindex $seeds 0] $driver_location] < [distance [lindex $seeds 1] $driver_location]}]
+        set moved [lmap index [lindex $groups $far] {lindex $sinks $index}]
+        set place [lindex $seeds $far]
+    }
+
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$added]
+    set output [odb::dbNet_create $block clock_split_net_$added]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 972 "clock leaf $name: [llength $moved] of [llength $sinks] sinks moved to\
+clock_split_$added at [lmap value $place {ord::dbu_to_microns $value}]"
+    incr added
+}
+utl::info FLW 973 "[dict size $slow_leaves] clock leaves over [format %.1f $limit] ps, $added buffers added"
