@@ -151,6 +151,141 @@ macro is an estimate.
 Records
 -------
 
+top-base-route-2
+   The base top again from synthesis, with the chains stitched in the RTL's
+   order, the AXI multicycle paths at the banks, hold repaired at SS, TT and
+   FF and in shift, the kit's HB cells free for hold repair, a 20% slew
+   margin, and the clock gates at the notch left on their net instead of
+   behind a cluster buffer. The banks are the routed ones of
+   bank-base-route-2 and bank-final-route-1, read through a copy of their
+   views.
+
+   The cause of the old hold misses was read from top-base-route-1 before
+   the run: the dispatch port registers behind ``u_dispatcher.port[1]``'s
+   gate were clocked 128 ps after their source registers at SS and 110 ps at
+   FF, because the gate hung on a cluster buffer and drove two clusters over
+   long wires (95 ps of wire at FF ahead of one of them), and the lookup
+   front end's port registers came through two cluster buffers and a gate,
+   about 100 ps after the mean. The AXI address into ``u_bank3`` was timed
+   one ``clk`` period where the design has two, since the bank's view cannot
+   hold its own ``clk_axi``. With the multicycle paths, the same routed
+   database read +1082 ps on that path.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - top-base-route-1
+        - top-base-route-2
+      * - top registers' clock arrival at SS after the tree
+        - 525 to 540 ps mean per tree
+        - 488 to 597 ps, means 526 to 539 ps per tree and bank
+      * - hold buffers after the tree
+        - 4,764
+        - 2,004
+      * - hold buffers at global route
+        - 4,926
+        - 2,097
+      * - worst setup at global route, SS
+        - 
+        - +1.08 ps
+      * - worst hold at global route, SS / TT / FF
+        - 
+        - +28.5 / +17.4 / +10.1 ps
+      * - global-route overflow
+        - 0
+        - 0
+
+   Hold left after the tree's repair was -20.4 ps at FF on the AXI read
+   data registers (RSZ-0064), and the repair at global route took it to the
+   10 ps margin. The 2,097 hold buffers sit mostly at the inputs: one on
+   about 1,100 on the 555 fill inputs (one ahead of each input buffer of
+   ``fill_data`` and one after it), about 90 on the lookup address and
+   valid, and about 400 on the AXI inputs and registers, which in shift
+   count from the mean ``clk`` arrival (counted by chain from the
+   global-route database). The
+   congestion map is ``runs/img/top_base_congestion.png``.
+
+   Detailed routing (6 threads) came to 52 violations after about 80
+   minutes and stayed between 46 and 53 through every further iteration.
+   They sit where port pins meet the supply: M5 port pins on the south edge
+   against VSS (``axi_araddr[4]``, ``axi_rdata[27]``, ``scan_out[1]`` and six
+   more, 0.227 to 0.248 um from the die's edge) and ``lookup_target`` pins
+   and bank obstructions at the notch's inner corner near (223.6, 111.8) um.
+   The same pins held the last 80 violations of top-base-route-1 for 45
+   minutes before they cleared.
+
+top-final-groute-1
+   The final top on the final bank's views, with the same flow as
+   top-base-route-2: 2,014 hold buffers after the tree, 2,226 at global
+   route, 0 overflow, setup +1.42 ps and hold met at every corner with the
+   10 ps margin. Detailed routing was started at 3 threads and had not ended
+   when this record was written.
+
+bank-final-eco-1
+   ``make VARIANT=final bank-eco``: the ECO round on the routed final bank
+   (bank-final-route-1). Before any change the misses were read from the
+   routed database with the sign-off parasitics. Base and final setup and
+   slew share one cause: the flow repaired on placement estimates, and a
+   far pin estimated at 159 ps of slew reads 370 to 392 ps once extracted
+   (the INVx13 net with 104 loads in the base, a BUFx24 net with 99 loads in
+   the final). The final's hold miss is a bare scan hop whose capture gate
+   comes 34 ps after the launch, and its clock-pin slew is a gated leaf whose
+   buffer the builder put 30 um from 11 of its 12 registers. In the base,
+   the chosen way's fan-out to the group decoders, clock-gate enables and
+   the 256 sets is 354 ps of the 1032 ps path (34%), 265 ps of it pure
+   distribution.
+
+   The round ran func, shift and func again in sessions of its own (OpenSTA
+   in this build crashed when modes were switched in one session), added 20
+   clock buffers, 14 repair buffers and 145 hold buffers, and routed to 0
+   violations in about 105 minutes at 4 threads, since the router's first
+   iteration covers the whole die. A whole sign-off run of the result was
+   stopped at the end of the session. The checks that had ended::
+
+      slack setup/func/SS: -0.027561 ns, check_row[0] to u_plru set_bits, 106 of 8588 endpoints (was +2.3 ps)
+      slack hold: pass in both modes (was -3.1 ps at FF)
+      clocks slew/func/TT: 65.458 ps (at most 60), 5 of 4032 pins (was 92.9 ps on 13)
+      electrical slew/func/SS: 7 pins, place2597/A 0.4178 ns (was 20 at SS, 12 at TT, 35 at FF; TT and FF pass)
+
+   Setup got worse because ``repair_design`` put one repeater in series with
+   the 99-load net, which then still drove all 99 loads. Inside the repair
+   session the new net had no wire, so one stage looked enough. The next
+   try should estimate the new nets' wires before repair and split the loads
+   by place. Sign-off therefore still reads the routed bank (the stage named
+   by ``BANK_SIGNOFF_STAGE``). The ECO summary's count of removed cells is
+   wrong (29,176, where none were removed), and the "before shift" lines were
+   taken with ``scan_en`` not yet set false as a launch point.
+
+bank-base-eco-1
+   The same round on the routed base bank. The repair passes split the
+   INVx13 net and estimated setup at +28.4 ps with 65 hold buffers, but the
+   router stopped twice with DRT-1231 on ``u_lookup.input_key[22]``'s SI pin,
+   about 50 minutes in each time, and the third try was stopped at the end
+   of the session. The retry now keeps such pins and rebuilds their nets from
+   the start. An earlier ECO try had grown to 337,798 violations; its script
+   set no routing layers in its session, which is the likely cause, not a
+   proven one.
+
+scan-top-1
+   The new stitch on a scratch placement of the base top: chains of 839,
+   839, 839 and 840 top flops, 2 lockup latches and 3 inverters, every flop
+   on a chain, each chain crossing ``u_bank0`` to ``u_bank3`` in order, and
+   ``check_floorplan.py top`` passing (it fails with 20 chain errors on the
+   old placement). A shift simulation of that netlist with the base banks'
+   routed netlists brought every chain out after exactly its length (4127,
+   4127, 4127, 4128) in 12 minutes. The routed top of top-base-route-1 fails
+   the same bench, with chains 1 to 3 returning ``scan_in`` inverted, because
+   the old stitch left an odd count of flops there and no inverter.
+
+axi-phase-1
+   ``make VARIANT=base axi-phase-check`` and the final: 5,447 and 5,638
+   cycles checked (unknown and random start) with every bank's ``clk_axi``
+   gate enable equal to the top's, through 18 reset episodes and a stretch
+   of shift. The bench failed on four mutants, among them the banks' phase
+   taken one register late and a phase that is wrong only after an
+   ``axi_aresetn`` restart.
+
 flat-base-1
    ``make VARIANT=base flat-timing`` on the routed base top and the rebuilt
    base bank: each corner in an sta session of its own, once flat (both

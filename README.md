@@ -8,7 +8,9 @@ fetch block and answers in five cycles. It is built in ASAP7 for 900 MHz at
 the slow corner as a top level (`eresma_btb`) with four hardened, identical
 bank partitions (`eresma_bank`), in two revisions (`base` and `final`).
 
-![Routed base top level](runs/img/top_base_routed.png)
+![Base top level at global routing: cells, banks, ring macros and the clock tree (top-base-route-2)](runs/img/top_base_groute_clock.png)
+
+![Routing congestion of the base top at global routing (top-base-route-2)](runs/img/top_base_congestion.png)
 
 ![Routed base bank partition](runs/img/bank_base_routed.png)
 
@@ -20,40 +22,50 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-Not signed off. Both levels of the base revision are routed to GDS and have
-had whole `signoff run`s in both modes (`func`, `shift`); so has the final
-bank. The banks' runs ended SIGNOFF FAIL and the top's last run SIGNOFF
-OPEN, on the misses below, which stand in
-[signoff/pending](signoff/pending). The final top has not been built past
-placement. The RTL is frozen (see the specification's "RTL freeze"). The
-figures come from builds and runs of the files in commit `633a703`; the top's
-whole run used its sign-off configuration from before three fixes, and the
-fixed checks ran again alone (see runs/runs.rst, top-base-route-1).
+Not signed off. The routed figures below are still those of the last whole
+`signoff run`s, from builds of commit `633a703`: both levels of the base
+revision and the final bank were routed to GDS and ended SIGNOFF FAIL (banks)
+and SIGNOFF OPEN (base top), on the misses in
+[signoff/pending](signoff/pending).
+
+Since then the top has been rebuilt with the scan chains in the RTL's order,
+the AXI paths at the banks timed over their whole `clk_axi` period, and hold
+repaired at every corner and in shift. At global routing both revisions of
+the top meet setup and hold at every corner with 0 overflow (top-base-route-2,
+top-final-groute-1), but the base top's detailed routing stopped converging
+at 46 to 53 violations where port pins meet the supply, and no new top has
+been signed off. An ECO stage for a routed level is built and was tried on
+the final bank, where it fixed hold and most of the slew but made setup worse
+(bank-final-eco-1), so sign-off still reads the routed banks. The runs are in
+[runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base -29.0 ps (2 endpoints, AXI address into u_bank3) | bank-base-route-2, bank-final-route-1, top-base-route-1 |
-| hold, 8 ps | 0 ps | bank base +2.1 ps; bank final -3.1 ps (7 endpoints); top base -38.3 ps at FF (71 endpoints) | bank-base-route-2, bank-final-route-1, top-base-route-1 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base -29.0 ps routed on the old constraints, +1.08 ps at global route now (final top +1.42 ps) | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-route-2, top-final-groute-1 |
+| hold, 8 ps | 0 ps | bank base +2.1 ps; bank final -3.1 ps (7 endpoints); top base -38.3 ps at FF routed, +10.1 ps at FF at global route now | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-route-2 |
+| hold buffers, top | derived in the plan (not yet) | 2,097 at global route (4,926 in top-base-route-1) | top-base-route-2 |
 | flat timing across the hierarchy | as the top | base, SS: setup -8.1 ps flat (inside the banks) against -29.0 ps on the views; FF: hold -38.3 ps both ways | flat-base-1 |
 | insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bench |
 | lookup latency | at most 5 cycles | 5, both revisions | bench |
 | bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | bank-final-place-q8 |
-| bank starting utilization, base | near 51% | 43.8% in the final outline (miss) | bank-final-place-q8 |
+| bank starting utilization, base | near 51% | 43.8% in the final outline (miss; the final logic is 24% larger, see sizes-1) | bank-final-place-q8, sizes-1 |
 | SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 10.1% | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
-| plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-route-1 |
+| plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-route-2 |
 | static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS | bank-base-route-2, bank-final-route-1, top-base-route-1 |
-| DRC, LVS | clean | banks: 0 DRC, LVS pass; top base: 0 DRC, LVS pass | bank-base-route-2, bank-final-route-1, top-base-route-1 |
+| DRC, LVS | clean | banks: 0 DRC, LVS pass; top base: 0 DRC, LVS pass (top-base-route-1); top-base-route-2 not routed clean | bank-base-route-2, bank-final-route-1, top-base-route-1 |
+| scan shift through every chain | each chain out after its length | bank: pass; top: new stitch passes placed (scan-top-1), the old routed top fails (3 chains inverted) | scan-top-1 |
 | coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions (final bank 27 of 30) | Verification |
-| bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts |
+| bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
 | top's own size | about 17,000 cells | 15,481 (base) | top-base-route-1 |
 | sign-off | SIGNOFF PASS at both levels | bank base and bank final SIGNOFF FAIL, top base SIGNOFF OPEN (all misses pending); top final not run | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 Our own checks are `scripts/check_floorplan.py` (utilization, channel,
 SLVT share, pin sides, macro orientation, layers, chains),
-`make bank-scan-sim` (scan shift through the bank's chains),
+`make bank-scan-sim` and `make top-scan-sim` (scan shift through every chain),
+`make axi-phase-check` (the banks' `clk_axi` gates against the top's),
 `make four-state` (Icarus, no unknown control output after reset) and
 `make flat-timing` (flat timing across the hierarchy, each corner).
 
@@ -61,7 +73,7 @@ SLVT share, pin sides, macro orientation, layers, chains),
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the
-ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator and
+ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, KLayout, Verilator and
 Icarus Verilog.
 
 ## Use
@@ -71,10 +83,16 @@ Icarus Verilog.
 | `make ci` | the landing checks, as CI runs them (`.ci/run`) |
 | `make VARIANT=base bank-gds` | the bank from RTL through routing and GDS, each stage restartable |
 | `make VARIANT=base bank-abstract` | the bank's LEF and Liberty (slow, typical, fast), one session a corner |
-| `make VARIANT=base bank-scan-sim` | scan shift simulation through the routed bank's four chains |
+| `make VARIANT=base bank-eco` | the ECO round on the routed bank (slew, setup and hold in both modes on extracted wires), then its GDS |
+| `make VARIANT=base bank-scan-sim` | scan shift simulation through the bank's four chains after its ECO |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
-| `make VARIANT=base signoff` | both levels of a revision to GDS, then `signoff run` whole on the bank and on the top |
+| `make VARIANT=base top-eco` | the same ECO round on the routed top, against the banks' signed-off views |
+| `make VARIANT=base top-scan-sim` | scan shift through the top's four chains with the banks' netlists |
+| `make VARIANT=base axi-phase-check` | RTL check that every bank's clk_axi gate is enabled with the top's |
+| `make handoff` | the hand-off views of every level and revision, with a manifest |
+| `make floorplan-compare` | the final revision's macros and banks against the base's |
+| `make VARIANT=base signoff` | both levels of a revision to GDS and ECO, `signoff run` whole on the bank and on the top, then both scan shift simulations |
 | `make four-state` | the four-state reset simulation of both revisions |
 | `make VARIANT=base flat-timing` | flat timing of both levels' routed netlists, each corner |
 | `signoff run signoff/eresma_btb.toml -D variant=final` | sign-off of one level and revision |
