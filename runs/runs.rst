@@ -215,6 +215,18 @@ top-base-route-2
    The same pins held the last 80 violations of top-base-route-1 for 45
    minutes before they cleared.
 
+   Read from the global-route database, the cause is the floorplan. The
+   south pins are M5 shapes from the die's edge up to 0.192 um, and the
+   top's M5 VSS and VDD straps (0.12 um wide, every 2.16 um) run down to
+   0.248 um. Where the pin pitch (0.48 to 0.528 um) puts a pin under a strap,
+   as at ``axi_araddr[4]`` (x 40.368 um, strap 40.32 to 40.44 um), the pin's
+   end faces the strap's end 0.056 um away on the same layer, and every
+   access to it breaks an end-of-line or spacing rule. The notch's
+   ``lookup_target`` pins meet the straps the same way. The fix is in the
+   floorplan: place the pins clear of the strap columns, or end the straps
+   above the pins' reach. Either needs a new floorplan of both revisions,
+   which did not fit in this session. The run was stopped.
+
 top-final-groute-1
    The final top on the final bank's views, with the same flow as
    top-base-route-2: 2,014 hold buffers after the tree, 2,226 at global

@@ -289,6 +289,38 @@ for net in block.getNets():
 for name, layer in sorted(above.items()):
     fail("signal net %s has wire on %s" % (name, layer))
 
+# Pins clear of the supply straps on their own layer, within 1 um of the pin's reach
+straps = []
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.getTechLayer() is not None:
+                straps.append((sbox.getTechLayer().getName(), bounds(sbox)))
+reach = int(1.0 * dbu)
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            layer = box.getTechLayer()
+            clearance = layer.getSpacing()
+            x0, y0, x1, y1 = bounds(box)
+            for strap_layer, (sx0, sy0, sx1, sy1) in straps:
+                if strap_layer != layer.getName():
+                    continue
+                if sx0 - x1 >= reach or x0 - sx1 >= reach or sy0 - y1 >= reach or y0 - sy1 >= reach:
+                    continue
+                if layer.getDirection() == "VERTICAL":
+                    gap = max(sx0 - x1, x0 - sx1)
+                else:
+                    gap = max(sy0 - y1, y0 - sy1)
+                if gap < clearance:
+                    fail("pin %s on %s stands %.3f um beside a supply strap"
+                         % (bterm.getName(), layer.getName(), gap / dbu))
+                    break
+
 
 
 def chain_step(net, chain, depth=0):

@@ -31,6 +31,17 @@ set margin [ord::microns_to_dbu 1.0]
 set corner_offset [ord::microns_to_dbu 1.0]
 set lookup_pitch [ord::microns_to_dbu 0.192]
 
+# The M5 pins keep clear of the M5 supply straps, which run to the die's south edge and to the
+# notch's edge. A pin under a strap faced the strap's end 0.056 um away on the same layer, and the
+# router could not reach it without breaking the end-of-line and spacing rules.
+source $::env(TOP_FLOW)/straps.tcl
+set strap_start [expr {[dict get $m5_straps offset] - [dict get $m5_straps width] / 2.0}]
+set strap_end [expr {$strap_start + 2 * [dict get $m5_straps width] + [dict get $m5_straps spacing]}]
+set strap_clearance [expr {[dict get $m5_straps spacing] + 0.012}]
+set m5_avoid [list [ord::microns_to_dbu [dict get $m5_straps pitch]] \
+    [ord::microns_to_dbu [expr {$strap_start - $strap_clearance}]] \
+    [ord::microns_to_dbu [expr {$strap_end + $strap_clearance}]]]
+
 foreach {edge ports} $pin_order {
     set ports [expand_ports $ports]
     set count [llength $ports]
@@ -41,7 +52,7 @@ foreach {edge ports} $pin_order {
         }
         south {
             set pitch [expr {double($column_width - 2 * $margin) / ($count - 1)}]
-            place_edge_pins $ports M5 $margin 0 $pitch 0 0 1
+            place_edge_pins $ports M5 $margin 0 $pitch 0 0 1 $m5_avoid
         }
         notch_vertical {
             place_edge_pins $ports M4 [lindex $notch 0] [expr {[lindex $notch 1] + $corner_offset}] \
@@ -49,7 +60,7 @@ foreach {edge ports} $pin_order {
         }
         notch_horizontal {
             place_edge_pins $ports M5 [expr {[lindex $notch 0] + $corner_offset}] [lindex $notch 1] \
-                $lookup_pitch 0 0 -1
+                $lookup_pitch 0 0 -1 $m5_avoid
         }
     }
 }

@@ -65,7 +65,9 @@ proc expand_ports {names} {
 
 # Place ports from (x, y) in steps of (step_x, step_y), each on the nearest track of its layer.
 # A pin reaches into the die from the edge that it sits on, in the direction (inward_x, inward_y).
-proc place_edge_pins {ports layer_name x y step_x step_y inward_x inward_y} {
+# A pin whose track falls in a keep-out of the avoid list ({period start end} in dbu along the
+# edge) moves on to the next free track, and the pins after it keep at least the step from it.
+proc place_edge_pins {ports layer_name x y step_x step_y inward_x inward_y {avoid {}}} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
@@ -76,14 +78,28 @@ proc place_edge_pins {ports layer_name x y step_x step_y inward_x inward_y} {
     } else {
         lassign [$grid getGridPatternX 0] origin count pitch
     }
+    set step [expr {abs($step_x) + abs($step_y)}]
+    set direction [expr {$step_x + $step_y < 0 ? -1 : 1}]
+    set previous ""
     foreach port $ports {
+        set along [expr {[$layer getDirection] eq "HORIZONTAL" ? $y : $x}]
+        set track [expr {$origin + round(double($along - $origin) / $pitch) * $pitch}]
+        while 1 {
+            set blocked [expr {$previous ne "" && $direction * ($track - $previous) < $step - $pitch / 2}]
+            foreach {period start end} $avoid {
+                if {($track - $start) - floor(double($track - $start) / $period) * $period < $end - $start} {
+                    set blocked 1
+                }
+            }
+            if {!$blocked} break
+            set track [expr {$track + $direction * $pitch}]
+        }
+        set previous $track
         if {[$layer getDirection] eq "HORIZONTAL"} {
-            set track [expr {$origin + round(double($y - $origin) / $pitch) * $pitch}]
             set center_x [expr {$x + $inward_x * $length / 2}]
             set location [list $center_x $track]
             set size [list $length $width]
         } else {
-            set track [expr {$origin + round(double($x - $origin) / $pitch) * $pitch}]
             set center_y [expr {$y + $inward_y * $length / 2}]
             set location [list $track $center_y]
             set size [list $width $length]

@@ -41,7 +41,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 # Our hooks by the stage that reads them. ORFS tracks the RTL, the SDC and the hooks that it
 # names itself, but not these or its configuration, so a change cleans the stage that reads them.
-TOP_FLOORPLAN_HOOKS = flow/top/floorplan.tcl flow/top/outline.tcl flow/top/pin_order.tcl \
+TOP_FLOORPLAN_HOOKS = flow/top/floorplan.tcl flow/top/outline.tcl flow/top/pin_order.tcl flow/top/straps.tcl \
 	flow/top/macro_place.tcl flow/top/pdn.tcl flow/top/pdn_channels.tcl flow/common/scan_swap.tcl
 TOP_PLACE_HOOKS = flow/top/global_place_post.tcl flow/top/axi_pull.tcl flow/top/scan_stitch.tcl
 TOP_CTS_HOOKS = flow/top/cts_prepare.tcl flow/top/cts_repair.tcl
