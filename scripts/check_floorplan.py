@@ -289,7 +289,11 @@ for net in block.getNets():
 for name, layer in sorted(above.items()):
     fail("signal net %s has wire on %s" % (name, layer))
 
-# Pins clear of the supply straps on their own layer, within 1 um of the pin's reach
+# Pins clear of the supply straps on their own layer
+# A strap that runs on in the pin's own track and ends short of it leaves the pin no room to be
+# reached on that layer: at the top, M5 pins under the M5 straps, end to end 0.056 um apart,
+# held detailed routing at about 50 violations. Such a strap must end at least 0.5 um away, and
+# a strap beside a pin must keep the layer's spacing.
 straps = []
 for net in block.getNets():
     if net.getSigType() not in ("POWER", "GROUND"):
@@ -298,27 +302,24 @@ for net in block.getNets():
         for sbox in swire.getWires():
             if sbox.getTechLayer() is not None:
                 straps.append((sbox.getTechLayer().getName(), bounds(sbox)))
-reach = int(1.0 * dbu)
+end_clearance = int(0.5 * dbu)
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
             layer = box.getTechLayer()
-            clearance = layer.getSpacing()
             x0, y0, x1, y1 = bounds(box)
             for strap_layer, (sx0, sy0, sx1, sy1) in straps:
                 if strap_layer != layer.getName():
                     continue
-                if sx0 - x1 >= reach or x0 - sx1 >= reach or sy0 - y1 >= reach or y0 - sy1 >= reach:
-                    continue
                 if layer.getDirection() == "VERTICAL":
-                    gap = max(sx0 - x1, x0 - sx1)
+                    across, along = max(sx0 - x1, x0 - sx1), max(sy0 - y1, y0 - sy1)
                 else:
-                    gap = max(sy0 - y1, y0 - sy1)
-                if gap < clearance:
-                    fail("pin %s on %s stands %.3f um beside a supply strap"
-                         % (bterm.getName(), layer.getName(), gap / dbu))
+                    across, along = max(sy0 - y1, y0 - sy1), max(sx0 - x1, x0 - sx1)
+                if (across < 0 and along < end_clearance) or (along < 0 and across < layer.getSpacing()):
+                    fail("pin %s on %s stands %.3f um from the end of a supply strap"
+                         % (bterm.getName(), layer.getName(), along / dbu))
                     break
 
 
