@@ -222,10 +222,12 @@ top-base-route-2
    as at ``axi_araddr[4]`` (x 40.368 um, strap 40.32 to 40.44 um), the pin's
    end faces the strap's end 0.056 um away on the same layer, and every
    access to it breaks an end-of-line or spacing rule. The notch's
-   ``lookup_target`` pins meet the straps the same way. The fix is in the
-   floorplan: place the pins clear of the strap columns, or end the straps
-   above the pins' reach. Either needs a new floorplan of both revisions,
-   which did not fit in this session. The run was stopped.
+   ``lookup_target`` pins meet the straps the same way. The run was
+   stopped, and the pin placement now skips the strap columns (commit
+   ``ecc0909``): on the new floorplan no M5 pin stands closer than 0.072 um
+   to a strap, and ``check_floorplan.py`` fails a pin whose own track holds
+   a strap that ends less than 0.5 um from it (23 pins on the old placed
+   final top, none on the banks or the new floorplan).
 
 top-final-groute-1
    The final top on the final bank's views, with the same flow as
