@@ -68,8 +68,11 @@ Pin order
 
 The fetch and fill neighbours route against the pin order of the top's
 pin-order file (``flow/top/pin_order.tcl``). Each pin is a 0.024 um wide
-rectangle, 0.192 um long into the die, on the nearest track of its layer. The
-positions below are pin centres in the routed base top (top-base-route-1).
+rectangle, 0.192 um long into the die, on the nearest track of its layer. An M5
+pin skips the columns of the top's M5 supply straps (a pair every 2.16 um),
+so the pitch on those edges opens where a strap stands. The positions below
+are pin centres of the base top's floorplan in top-base-route-2, whose M5
+pins moved off the straps after top-base-route-1.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -93,18 +96,18 @@ positions below are pin centres in the routed base top (top-base-route-1).
      - 0.192 um
    * - lookup result
      - notch inner horizontal edge (y = 111.78 um), west to east,
-       x 224.556 to 234.348 um
+       x 224.556 to 236.460 um
      - ``lookup_resp_valid``, ``lookup_hit``, ``lookup_type[0:1]``,
        ``lookup_target[0:47]``
      - M5
-     - 0.192 um
+     - 0.192 um, 0.624 um across a strap pair
    * - scan, clock, resets, AXI4-Lite
-     - south, west to east under the west column, x 1.020 to 62.988 um
+     - south, west to east under the west column, x 1.020 to 65.004 um
      - ``scan_in[0:3]``, ``scan_out[0:3]``, ``scan_en``, ``rst_n``, ``clk``,
        ``axi_aresetn``, ``clk_axi_phase``, then the AXI4-Lite channels in the
        order AW, W, B, AR, R
      - M5
-     - 0.480 to 0.528 um
+     - 0.528 um, up to 0.816 um across a strap pair
 
 The lookup request and result start 1 um from the notch's inner corner, so
 the two groups meet the micro-op cache at one corner.

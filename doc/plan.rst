@@ -849,6 +849,14 @@ both revisions, gives their order along each edge.
        ``scan_*``
      - south, under the west column
 
+The pins on the south edge and the notch's horizontal edge are on M5, the
+layer of the top's vertical supply straps, which run to both edges. A pin
+never stands in a strap's column: one that did faced the strap's end 0.056 um
+away and could not be reached without breaking the end-of-line rule, which
+held the routing of top-base-route-2 at about 50 violations. The pin
+placement skips those columns, and ``check_floorplan.py`` fails a pin whose
+track holds a strap that ends less than 0.5 um from it.
+
 Layers, power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
