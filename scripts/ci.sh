@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: lock, design, bench, coverage and mutants of both levels and revisions, the
-# four-state reset simulation, the bank through global placement with the floorplan checks, and
-# early constraint checks at both levels.
+# four-state reset simulation and the clk_axi phase check of both revisions, the bank through
+# global placement with the floorplan checks, and early constraint checks at both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
