@@ -21,6 +21,42 @@ macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - top-base-groute-2
+     - top, base
+     - global route, new pins
+     - +0.04
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 
+     - 
+   * - top-final-groute-1
+     - top, final
+     - global route
+     - +1.42
+     - 0
+     - met (10 ps margin)
+     - 0
+     - 
+     - 
+   * - top-base-route-2
+     - top, base
+     - detailed route stopped
+     - +1.08 (global route)
+     - 0
+     - +10.1 (FF, global route)
+     - 0
+     - 46 to 53
+     - 
+   * - bank-final-eco-1
+     - bank, final
+     - ECO routed, sign-off stopped
+     - -27.6
+     - -1424
+     - pass
+     - 
+     - 0
+     - 
    * - flat-base-1
      - both, base
      - flat timing
@@ -151,6 +187,20 @@ macro is an estimate.
 Records
 -------
 
+top-base-groute-2
+   The base top from a new floorplan whose M5 pins skip the supply strap
+   columns (see top-base-route-2), through placement, the clock tree and
+   global routing with the flow of top-base-route-2. The stitch again gave
+   chains of 839, 839, 839 and 840 top flops with 2 lockup latches. After the
+   tree the clock pins arrive at 284 to 599 ps at SS (the bank pins first,
+   as the tree plans), with 2,022 hold buffers
+   and -42.9 ps of hold left for global route. At global route: 0 overflow,
+   setup +0.04 ps at SS (``u_fill_port.reserved[6]``, from ``fill_valid``),
+   hold +31.6 / +16.9 / +9.4 ps at SS / TT / FF, and 2,173 hold buffers.
+   Detailed routing was not started, since it could not end before the
+   session's landing. The pictures ``runs/img/top_base_groute_clock.png``
+   and ``runs/img/top_base_congestion.png`` are of this run.
+
 top-base-route-2
    The base top again from synthesis, with the chains stitched in the RTL's
    order, the AXI multicycle paths at the banks, hold repaired at SS, TT and
@@ -233,8 +283,9 @@ top-final-groute-1
    The final top on the final bank's views, with the same flow as
    top-base-route-2: 2,014 hold buffers after the tree, 2,226 at global
    route, 0 overflow, setup +1.42 ps and hold met at every corner with the
-   10 ps margin. Detailed routing was started at 3 threads and had not ended
-   when this record was written.
+   10 ps margin. Its detailed routing was started at 3 threads and stopped
+   after 90 minutes at 133 violations, once the pin fix made its floorplan
+   old.
 
 bank-final-eco-1
    ``make VARIANT=final bank-eco``: the ECO round on the routed final bank

@@ -8,9 +8,9 @@ fetch block and answers in five cycles. It is built in ASAP7 for 900 MHz at
 the slow corner as a top level (`eresma_btb`) with four hardened, identical
 bank partitions (`eresma_bank`), in two revisions (`base` and `final`).
 
-![Base top level at global routing: cells, banks, ring macros and the clock tree (top-base-route-2)](runs/img/top_base_groute_clock.png)
+![Base top level at global routing: cells, banks, ring macros and the clock tree (top-base-groute-2)](runs/img/top_base_groute_clock.png)
 
-![Routing congestion of the base top at global routing (top-base-route-2)](runs/img/top_base_congestion.png)
+![Routing congestion of the base top at global routing (top-base-groute-2)](runs/img/top_base_congestion.png)
 
 ![Routed base bank partition](runs/img/bank_base_routed.png)
 
@@ -32,18 +32,20 @@ Since then the top has been rebuilt with the scan chains in the RTL's order,
 the AXI paths at the banks timed over their whole `clk_axi` period, and hold
 repaired at every corner and in shift. At global routing both revisions of
 the top meet setup and hold at every corner with 0 overflow (top-base-route-2,
-top-final-groute-1), but the base top's detailed routing stopped converging
-at 46 to 53 violations where port pins meet the supply, and no new top has
-been signed off. An ECO stage for a routed level is built and was tried on
+top-final-groute-1). The base top's detailed routing then stopped converging
+at 46 to 53 violations, where M5 port pins stood under the M5 supply straps.
+The pins now skip the strap columns, and the base top from that floorplan
+again meets setup (+0.04 ps) and hold at every corner at global routing
+(top-base-groute-2). No new top has been routed or signed off. An ECO stage for a routed level is built and was tried on
 the final bank, where it fixed hold and most of the slew but made setup worse
 (bank-final-eco-1), so sign-off still reads the routed banks. The runs are in
 [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base -29.0 ps routed on the old constraints, +1.08 ps at global route now (final top +1.42 ps) | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-route-2, top-final-groute-1 |
-| hold, 8 ps | 0 ps | bank base +2.1 ps; bank final -3.1 ps (7 endpoints); top base -38.3 ps at FF routed, +10.1 ps at FF at global route now | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-route-2 |
-| hold buffers, top | derived in the plan (not yet) | 2,097 at global route (4,926 in top-base-route-1) | top-base-route-2 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base -29.0 ps routed on the old constraints, +0.04 ps at global route now (final top +1.42 ps) | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-groute-2, top-final-groute-1 |
+| hold, 8 ps | 0 ps | bank base +2.1 ps; bank final -3.1 ps (7 endpoints); top base -38.3 ps at FF routed, +9.4 ps at FF at global route now | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-groute-2 |
+| hold buffers, top | derived in the plan (not yet) | 2,173 at global route (4,926 in top-base-route-1) | top-base-groute-2 |
 | flat timing across the hierarchy | as the top | base, SS: setup -8.1 ps flat (inside the banks) against -29.0 ps on the views; FF: hold -38.3 ps both ways | flat-base-1 |
 | insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bench |
 | lookup latency | at most 5 cycles | 5, both revisions | bench |
@@ -51,7 +53,7 @@ the final bank, where it fixed hold and most of the slew but made setup worse
 | bank starting utilization, base | near 51% | 43.8% in the final outline (miss; the final logic is 24% larger, see sizes-1) | bank-final-place-q8, sizes-1 |
 | SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 10.1% | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
-| plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-route-2 |
+| plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-groute-2 |
 | static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | DRC, LVS | clean | banks: 0 DRC, LVS pass; top base: 0 DRC, LVS pass (top-base-route-1); top-base-route-2 not routed clean | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | scan shift through every chain | each chain out after its length | bank: pass; top: new stitch passes placed (scan-top-1), the old routed top fails (3 chains inverted) | scan-top-1 |
@@ -100,5 +102,6 @@ Icarus Verilog.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
-and `signoff run --early` on the top's synthesized netlist. From a clean clone of `633a703` it passed
-in 23 minutes, with an empty HOME, on 15 cores shared with a sign-off run. Build results go to `build/`.
+and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
+phase check of both revisions. From a clean clone of `3dd7e2c` it passed in
+32 minutes, with an empty HOME, on 15 cores shared with a top build. Build results go to `build/`.
