@@ -30,6 +30,15 @@ macro is an estimate.
      - 0
      - 
      - 
+   * - top-final-groute-2
+     - top, final
+     - global route, new pins
+     - +4.58
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 
+     - 
    * - top-final-groute-1
      - top, final
      - global route
@@ -186,6 +195,17 @@ macro is an estimate.
 
 Records
 -------
+
+top-final-groute-2
+   The final top on the final bank's views from the new pin placement,
+   through global routing: 2,070 hold buffers after the tree, 2,138 at
+   global route, 0 overflow, setup +4.58 ps at SS and hold +31.0 / +17.7 /
+   +10.0 ps at SS / TT / FF. Its floorplan and placement were compared with
+   the base's: ``check_floorplan.py compare`` passes on all eight macros and
+   banks at both stages, and the 2,814 pin shapes of the two floorplans are
+   identical (a listing of each, compared line by line). The frozen check of
+   sign-off needs the routed base and was not run. The picture is
+   ``runs/img/top_final_groute_clock.png``.
 
 top-base-groute-2
    The base top from a new floorplan whose M5 pins skip the supply strap

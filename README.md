@@ -36,14 +36,16 @@ top-final-groute-1). The base top's detailed routing then stopped converging
 at 46 to 53 violations, where M5 port pins stood under the M5 supply straps.
 The pins now skip the strap columns, and the base top from that floorplan
 again meets setup (+0.04 ps) and hold at every corner at global routing
-(top-base-groute-2). No new top has been routed or signed off. An ECO stage for a routed level is built and was tried on
+(top-base-groute-2), as does the final top (+4.58 ps, top-final-groute-2), with
+the same pins and macro places as the base. No new top has been routed or
+signed off. An ECO stage for a routed level is built and was tried on
 the final bank, where it fixed hold and most of the slew but made setup worse
 (bank-final-eco-1), so sign-off still reads the routed banks. The runs are in
 [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base -29.0 ps routed on the old constraints, +0.04 ps at global route now (final top +1.42 ps) | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-groute-2, top-final-groute-1 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base -29.0 ps routed on the old constraints, +0.04 ps at global route now (final top +4.58 ps) | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-groute-2, top-final-groute-2 |
 | hold, 8 ps | 0 ps | bank base +2.1 ps; bank final -3.1 ps (7 endpoints); top base -38.3 ps at FF routed, +9.4 ps at FF at global route now | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-groute-2 |
 | hold buffers, top | derived in the plan (not yet) | 2,173 at global route (4,926 in top-base-route-1) | top-base-groute-2 |
 | flat timing across the hierarchy | as the top | base, SS: setup -8.1 ps flat (inside the banks) against -29.0 ps on the views; FF: hold -38.3 ps both ways | flat-base-1 |
