@@ -592,6 +592,129 @@ fails unless every bank is entered from the port or from the previous bank,
 which confirms the first part of this on every placed top. The same paths
 are timed for setup in ``shift``, and their hold is checked in both modes.
 
+Hold buffers of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the top's hold buffers are there by design, and their count follows
+from where the tree puts each group's clock. An endpoint needs
+
+   D = capture clock + hold time + 8 ps + 10 ps - launch - data path
+
+of added delay, where 8 ps is the hold uncertainty, 10 ps the flow's repair
+margin, and launch the time at which the data leave their startpoint. The
+clocks carry the 5% OCV, early at launch and late at capture. FF binds: the
+clock offsets are about as large as at SS, while one ``HB4xp67`` gives only
+42 ps at FF against 93 ps at SS (``BUFx2``: 16 and 37 ps). A group of N
+endpoints then needs about N x ceil(D / 42 ps) buffers.
+
+The groups, with the clock at FF as the tree of top-base-groute-2 gives it
+(measured in hold-count-1, with OCV):
+
+* The fill and lookup inputs have 0 ps of minimum input delay, counted from
+  the register clock pin nearest the mean arrival (332 ps at FF). Their port
+  registers sit under gates of their own and are clocked at 399 ps (fill)
+  and 414 ps (lookup). About 35 ps of that is OCV, which no common-path
+  credit takes back, because the reference pin and the register meet only in
+  the constraints. The hold time is 5 ps, and the pin-to-register path 40 to
+  45 ps on global routes. So a fill input needs 49 ps and a lookup input
+  59 ps, two buffers each.
+* The ring macros need 50 ps of hold, so their data must arrive 68 ps after
+  the macro's clock edge. The data leave the compactor's registers at
+  351 ps, 8 ps before the macros' clock (359 ps), and take 22 ps to get
+  there. The common clock path gives back about 35 ps, which leaves about
+  20 ps, one buffer. At SS the same inputs have 35 ps to spare, so the ring
+  needs its buffers for FF only.
+* The dispatch port registers, most of them those of ``u_dispatcher.port[1]``,
+  are clocked 100 ps after the slot registers that feed them (487 against
+  387 ps), since that port's gate is the latest at the notch. Three buffers
+  each.
+* The scan links between top flops are short by about 4 ps, one buffer each.
+* The bank input pins need none. Each bank's clock pin is driven about
+  250 ps early, so that the bank's flops run with the top's mean, and
+  without any hold buffer the worst hold slack at these pins is +41 ps at FF.
+* The AXI registers are clocked at 385 ps at FF, 53 ps after the reference
+  of their inputs, and about half of them need one or two buffers.
+
+.. list-table:: Hold buffers of the base top, derived and measured
+   :header-rows: 1
+
+   * - group
+     - endpoints short at FF
+     - D at FF
+     - buffers each
+     - derived
+     - measured (top-base-groute-2)
+   * - fill port registers
+     - 554
+     - 49 ps
+     - 2
+     - 1,108
+     - 1,083
+   * - lookup port registers
+     - 51
+     - 59 ps
+     - 2
+     - 102
+     - 94
+   * - ring macro inputs
+     - 140
+     - 20 ps
+     - 1
+     - 140
+     - 128
+   * - dispatch port registers
+     - 21
+     - 100 ps
+     - 3
+     - 63
+     - 64
+   * - scan links
+     - 38
+     - 4 ps
+     - 1
+     - 38
+     - 41
+   * - AXI inputs and registers
+     - 73
+     - 6 ps (worst 69 ps)
+     - 1 or 2
+     - 133
+     - 746
+   * - bank input pins
+     - 0
+     -
+     - 0
+     - 0
+     - 0
+   * - other (13 predecode bits, 4 control nets)
+     - 4 (67 at SS)
+     -
+     - 1 per net
+     - 17
+     - 17
+   * - total
+     -
+     -
+     -
+     - about 1,600
+     - 2,173
+
+The groups that the design sets match the measurement within 10%. The ring
+and lookup groups come out a little lower than derived, because a buffer
+ahead of a compactor output serves more than one macro pin, and because some
+lookup paths are slower than the median.
+
+The difference lies in the AXI group, with 746 buffers where the design needs
+about 130. The flow repairs hold with the three corners in one timing
+session, and in such a session the timer takes the source latency of the
+generated ``clk_axi`` from the slow corner, at FF as well. At FF the AXI
+registers then read 535 ps instead of 385 ps, so the repair adds about 150 ps
+to every ``clk_axi`` endpoint that no real corner asks for, four or five
+buffers each. With that offset the derivation gives 120 x 5 = 600 for the
+group and about 2,070 in all, close to the 2,173 measured. A hold repair
+that times FF in a session of its own should need about 1,600 buffers. This
+has not been tried.
+
 
 Resets
 ------

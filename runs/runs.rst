@@ -21,6 +21,15 @@ macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - hold-count-1
+     - top, base
+     - hold buffers by group, on top-base-groute-2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - top-base-groute-2
      - top, base
      - global route, new pins
@@ -195,6 +204,106 @@ macro is an estimate.
 
 Records
 -------
+
+hold-count-1
+   ``scripts/hold_buffers.tcl`` on the databases of top-base-groute-2, one
+   openroad session of one thread each: the global-route database with the
+   three corners as the flow reads them (1 min 46 s), the database after the
+   tree (1 min 55 s), the global-route database at FF alone (1 min 2 s) and
+   with the ``shift`` constraints (1 min 19 s). The script follows every
+   hold buffer forward to the endpoints that it feeds and back to its
+   startpoints, groups it, then takes all hold buffers out and reads each
+   group's hold again on the same tree. Wires are estimated from placement
+   throughout. The global-route database gives::
+
+      group                        endpoints  buffers  per endpoint     HB    BUF
+      ring macro inputs                  159      128          0.81    118     10
+      fill port input registers          554     1083          1.95   1083      0
+      lookup input registers              52       94          1.81     93      1
+      bank input pins                      0        0             -      0      0
+      AXI inputs and registers           126      746          5.92    631    115
+      dispatch registers                  21       64          3.05     42     22
+      scan links                          41       41          1.00     32      9
+      other                              247       17          0.07     17      0
+      total                             1200     2173          1.81   2016    157
+
+      without hold buffers at FF, deficit = 10 ps - slack, one HB 42.1 ps (ps)
+      group                        endpoints  short  launch    path  capture   hold  deficit   worst     HB
+      ring macro inputs                  159    140     351      22      359     50     20.5    36.1    140
+      fill port input registers          554    554     332      11      399      5     78.8   103.4   1354
+      lookup input registers              52     51     332      12      414      5     92.7    94.9    147
+      AXI inputs and registers           126    120     332      20      535      4    176.3   219.1    572
+      dispatch registers                  21     21     387      12      487      6     99.7   121.5     63
+      scan links                          41     38     357       0      374      5      3.9    28.9     38
+      other                              247      4     352      19      364      5    -33.7     0.8      4
+      bank input pins with a hold check: 516, worst slack 41.1 ps
+
+   The database after the tree has the same groups with 2,022 buffers (637
+   on the AXI group, 118 on the ring) and the same deficits within 1 ps. The
+   derivation and its table are in the plan, under the top's clocks: about
+   1,600 buffers, against 2,173.
+
+   Nearly all of the difference is on the AXI group. The flow's first hold
+   repair after the tree started from ``-207.433 | -51164.773 |
+   u_axi_slave.bank_wdata[14]$_DFF_P_/D`` and found 992 endpoints short
+   (RSZ-0046), while at FF timed on its own no AXI endpoint needs more than
+   69 ps. In a session with three corners the FF path of that endpoint shows
+   the capture clock through ``clk_core_root`` at 323.78 ps, the SS value,
+   where the launch clock passes the same buffer at 184.53 ps, and the
+   ``clk_axi`` gate's output at 438.52 ps, also as at SS. Defining FF first
+   changes nothing. So the generated clock's source latency is taken from the
+   slow corner at every corner, and the repair pads every ``clk_axi``
+   endpoint by about 150 ps at FF. The figures of the AXI group:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - figure
+        - three corners, one session
+        - FF alone
+      * - ``u_clocking.u_axi_clock_gate`` output at FF
+        - 438.5 ps
+        - 288.5 ps
+      * - AXI registers' clock at FF, median with OCV
+        - 535 ps
+        - 385 ps
+      * - endpoints short without buffers
+        - 120 of 126
+        - 73 of 126
+      * - median and worst deficit at FF
+        - 176.3 and 219.1 ps
+        - 5.8 and 69.1 ps
+      * - HB4xp67 needed, summed by endpoint
+        - 572
+        - 133
+      * - ``bank_wdata[14]`` with its six buffers, at FF
+        - +3.9 ps
+        - +168.7 ps
+
+   Placement estimates read the short port paths faster than the global
+   routes. With all buffers in place, in the same session, the fill
+   registers' median hold slack at FF is -3.5 ps on placement estimates and
+   +26.8 ps on global routes, and the lookup registers' -15.6 and +18.3 ps.
+   The worst endpoint is at -34.8 ps on placement estimates
+   (``u_dispatcher.port[1].tag[10]``) and at +6.7 ps on global routes. The plan therefore takes the pin-to-register paths from
+   the global routes.
+
+   With the ``shift`` constraints, ``scan_en`` at 1 turns off the hold checks
+   of the scan flops' D pins, so none of the fill, AXI or dispatch endpoints
+   has a hold check there. What shift checks among the buffered endpoints is
+   44 ring inputs, 6 lookup endpoints, 8 scan links and 10 others, and with
+   the buffers in place placement estimates read -15.9 ps at FF in shift
+   (``u_lookup_front.request_valid``). How much of the AXI group's 133 at FF
+   comes from the shift budget that the flow adds to the AXI inputs was not
+   measured.
+
+   The script stops with ``HOLD ERROR: no hold buffers (hold*) in
+   .../3_place.odb`` on the placed database, and with ``HOLD ERROR:
+   162 hold buffers left unclassified, more than 49`` on a scratch copy of
+   the global-route database in which 300 repair buffers were renamed
+   ``hold_*``, exiting 1 both times. No repair was tried with FF in a session
+   of its own, TT is not reported, and the sign-off's reading of ``clk_axi``
+   at FF was not examined.
 
 top-final-groute-2
    The final top on the final bank's views from the new pin placement,

@@ -44,7 +44,7 @@ if {![info exists ::env(ECO_STEP)]} {
         set ::env(ECO_TAG) $tag
         set ::env(ECO_SESSION_LOG) [file join $work $kind-$mode-$tag.log]
         if {[catch {exec openroad -exit -no_splash -threads $::env(ECO_THREADS) $script \
-                2>@1 | tee $::env(ECO_SESSION_LOG) >@ stdout} message]} {
+                |& tee $::env(ECO_SESSION_LOG) >@ stdout} message]} {
             puts "ECO ERROR: session $kind $mode $tag failed: $message"
             exit 1
         }
@@ -94,7 +94,11 @@ proc extract {spef} {
     write_spef $spef
 }
 
+# Placement estimates first, then the extracted wires over them: every net of the input keeps its
+# extracted parasitics, and a net that a repair or an edit makes or changes gets an estimate from
+# the placement, where it would otherwise have only its pins' load until it is routed.
 proc read_parasitics {spef} {
+    estimate_parasitics -placement
     foreach corner $::env(ECO_CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -210,12 +214,17 @@ if {$step eq "repair"} {
     unset_dont_use $::env(ECO_HOLD_CELLS)
 
     set inserted_before [rsz::repair_design_buffer_count]
-    if {$tag eq "pass0" && [info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
-        source $::env(ECO_EDIT_TCL)
+    if {$tag eq "pass0" && [info exists ::env(ECO_EDIT_TCL)]} {
+        foreach edit $::env(ECO_EDIT_TCL) {
+            source $edit
+        }
+        # Nets made in odb leave the estimator inconsistent (EST-0104 in the repair), so the
+        # parasitics are read again: estimates for the new nets, the extracted wire for the rest.
+        read_parasitics $input_spef
     }
 
-    # Repaired nets lose their extracted parasitics and have only pin loads from then on, so
-    # the slew margin also stands for the wire of the new nets.
+    # Repaired nets lose their extracted parasitics and take placement estimates from then on,
+    # which are shorter than the routed wire, so the slew margin also stands for that.
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
     note "$tag $mode repair_design inserted [expr {[rsz::repair_design_buffer_count] - $inserted_before}] buffers"
 
@@ -269,9 +278,12 @@ if {$step eq "route"} {
         $inst setPlacementStatus PLACED
     }
     check_placement
+    # Fillers were taken out for the legalization and come back after routing
     set removed 0
     dict for {name before} $cells {
-        if {[$block findInst $name] eq "NULL" && [lindex $before 0] ni $::env(ECO_FILL_CELLS)} {
+        if {[$block findInst $name] ne "NULL"} continue
+        set master [[ord::get_db] findMaster [lindex $before 0]]
+        if {$master ne "NULL" && ![$master isFiller] && [$master getType] ne "CORE_SPACER"} {
             incr removed
         }
     }

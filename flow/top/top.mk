@@ -129,6 +129,7 @@ top_setting = $$($(TOP_ECO_ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
 top-eco: $(TOP_RESULTS)/7_eco.gds
 
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/abstract/views.stamp flow/common/eco.tcl \
+		flow/common/eco_fanout.tcl flow/top/eco.tcl \
 		constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
 	mkdir -p $(TOP_BUILD)/eco
 	ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(TOP_RESULTS)/7_eco.odb ECO_WORK=$(TOP_BUILD)/eco \
@@ -143,6 +144,10 @@ $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/abstract/view
 		ECO_SIGNAL_LAYERS=$(call top_setting,MIN_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_CLOCK_LAYERS=$(call top_setting,MIN_CLK_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_LAYER_ADJUSTMENT=0.10 ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
+		ECO_EDIT_TCL="flow/top/eco.tcl flow/common/eco_fanout.tcl" \
+		ECO_PORT_SKEW=55.5 ECO_PORT_REACH=150 ECO_PORT_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
+		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=40 ECO_FANOUT_SLEW=256 \
+		ECO_FANOUT_BUFFER=BUFx6f_ASAP7_75t_L \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1
 	grep -A100 '^ECO: summary' $(TOP_BUILD)/eco/eco.log
 
