@@ -21,6 +21,15 @@ macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - top-base-route-3
+     - top, base
+     - detailed route, sign-off without drc and the bench checks
+     - +11.9
+     - 0
+     - -30.0 (FF, 28 endpoints)
+     - 0
+     - 0
+     - 
    * - hold-count-1
      - top, base
      - hold buffers by group, on top-base-groute-2
@@ -204,6 +213,56 @@ macro is an estimate.
 
 Records
 -------
+
+top-base-route-3
+   The base top of top-base-groute-2 routed in detail: 0 violations after 44
+   minutes at 5 threads, where top-base-route-2 had stopped at 46 to 53 on
+   pins under the M5 straps. A ``signoff run --only`` of every check but
+   drc, lock and the bench, coverage, mutant and gate-level checks (out
+   folder top-base-r3) gave:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - item
+        - top-base-route-1
+        - top-base-route-3
+      * - setup, func, SS
+        - -29.0 ps
+        - +11.9 ps
+      * - output setup, shift, SS (``scan_out``)
+        - -625 ps
+        - met
+      * - hold, FF
+        - -38.3 ps, 71 endpoints
+        - -30.0 ps, 28 endpoints
+      * - port skew, SS / FF
+        - 62 / 72 ps on 58 registers
+        - 58.2 / 56.9 ps on 3 / 1 registers
+      * - clock pin slew, TT
+        - 60.5 ps
+        - met
+      * - data slew, SS
+        - 148 pins, 584 ps
+        - 47 pins, 431 ps
+      * - equiv and rtl (16 bank scan_in pins, 8 compactor counters)
+        - open
+        - pass
+
+   The scan chains in the RTL's order settled both ``equiv`` and ``rtl``,
+   including the eight compactor counters that ``rtl`` had left undecided:
+   they were undecided because of the mismatched scan pins elsewhere, not
+   because of the counters themselves. ``make top-scan-sim`` passes on the
+   routed netlist through all four chains (``SCAN SHIFT PASS``).
+
+   The hold misses are all ``u_dispatcher.slot[1]`` to ``port[1]``: the
+   cluster buffer behind the port[1] gate (``clk_cluster_4``, 21 loads) takes
+   96 ps at FF, nearly all of it the wire from the gate, which global routing
+   had read shorter. The slew misses are repeaters on long nets. The port
+   skew misses are single registers: ``bank_lookup_valid[0]`` and ``[2]``
+   hang on two of four leaves 104 ps apart at SS, and a few staging ring and
+   fill port registers sit on short early leaves at the west edge. These
+   three are the targets of the top's ECO.
 
 hold-count-1
    ``scripts/hold_buffers.tcl`` on the databases of top-base-groute-2, one
