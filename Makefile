@@ -145,6 +145,7 @@ $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/
 		ECO_EDIT_TCL="flow/bank/eco.tcl flow/common/eco_fanout.tcl" \
 		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=60 ECO_FANOUT_SLEW=256 \
 		ECO_FANOUT_BUFFER=BUFx6f_ASAP7_75t_L \
+		ECO_INPUT_DRC=$(BANK_BUILD)/reports/5_route_drc.rpt ECO_ROUTE_END_ITERATION=20 \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(BANK_BUILD)/eco/eco.log 2>&1
 	grep -A100 '^ECO: summary' $(BANK_BUILD)/eco/eco.log
 

@@ -336,6 +336,18 @@ if {$step eq "route"} {
         close $file
     }
 
+    # Nets in the input's own routing violations are routed afresh as well
+    if {[info exists ::env(ECO_INPUT_DRC)] && [file exists $::env(ECO_INPUT_DRC)]} {
+        set file [open $::env(ECO_INPUT_DRC)]
+        foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+            if {[$block findNet $name] ne "NULL"} {
+                dict set retried $name 1
+            }
+        }
+        close $file
+        note "route nets in the input's violations [dict size $retried]"
+    }
+
     # Nets whose pins changed or moved lose their wires and are routed again
     set touched {}
     foreach net [$block getNets] {
@@ -387,7 +399,8 @@ if {$step eq "route"} {
     set report [file rootname $::env(ECO_OUTPUT)]_drc.rpt
     set attempts 0
     set seen {}
-    while {[catch {detailed_route -output_drc $report -verbose 1} message]} {
+    while {[catch {detailed_route -output_drc $report -verbose 1 \
+            -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)} message]} {
         incr attempts
         if {$attempts > 3 || ![string match *DRT-1231* $message]} {
             puts "ECO ERROR: detailed_route: $message"

@@ -91,5 +91,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_prepare.tcl
 
+# The final top's router kept one short at the notch from the 16th iteration on, at 20 minutes an
+# iteration. It stops at 20, and the ECO routes the nets of what is left afresh.
+export DETAILED_ROUTE_END_ITERATION ?= 20
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_prepare.tcl

@@ -2,17 +2,19 @@
 
 # Every register on a port path must be clocked within ECO_PORT_SKEW ps of the mean of all of them.
 # On the routed top the bank_lookup_valid registers at the notch hang on four different leaves,
-# 104 ps apart at SS, and the earliest and latest stand just outside the window, as do a few fill
-# port registers at the west edge. A late register (over 60% of the window at SS) moves to the
-# leaf within ECO_PORT_REACH um whose port registers sit closest to the mean, if that leaf lies
-# behind the same clock gates. The early registers of one leaf (under -70% at SS) that find no
-# such leaf get one clock buffer of their own, fed from their leaf, which delays them by about
-# 20 ps at SS and 10 ps at FF.
+# 104 ps apart at SS, and the earliest and latest stand just outside the window, as do a few
+# staging ring and fill port registers on short leaves at the west edge. Arrivals here are the
+# latest of the loaded corners, which reads a few ps wider than sign-off's, one corner at a time.
+# A late register (over 70% of the window) moves to a leaf of at least eight sinks within
+# ECO_PORT_REACH um whose port registers sit closest to the mean, behind the same clock gates,
+# and no leaf takes more than three. Early registers (under -90%) that find no such leaf get a
+# clock buffer of their own, fed from their leaf, which delays them by about 20 ps at SS.
 
-set late_window [expr {0.6 * $::env(ECO_PORT_SKEW)}]
-set early_window [expr {0.7 * $::env(ECO_PORT_SKEW)}]
-set port_window $late_window
+set late_window [expr {0.7 * $::env(ECO_PORT_SKEW)}]
+set early_window [expr {0.9 * $::env(ECO_PORT_SKEW)}]
 set port_reach [expr {$::env(ECO_PORT_REACH) * [$block getDbUnitsPerMicron]}]
+set leaf_sinks 8
+set leaf_takes 3
 
 # Clock gates between a clock pin and the root
 proc gates_above {iterm} {
@@ -47,8 +49,21 @@ proc clock_arrival {iterm} {
 
 # Port registers and their clock pins
 set port_registers [dict create]
-# The input side only: the lookup and fill ports feed most of them.
-foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+# The input side only, from the ports with a budget: scan and reset ports reach every flop.
+set budget_ports {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set ignored 0
+    foreach pattern $::env(ECO_PORT_IGNORE) {
+        if {[string match $pattern $name]} {
+            set ignored 1
+        }
+    }
+    if {!$ignored} {
+        lappend budget_ports $port
+    }
+}
+foreach pin [get_fanout -from $budget_ports -endpoints_only -flat] {
     if {[$pin is_top_level_port]} continue
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set clock [$inst findITerm CLK]
@@ -73,6 +88,7 @@ dict for {name arrival} $arrivals {
 }
 
 set moved 0
+set taken [dict create]
 set early [dict create]
 dict for {name arrival} $arrivals {
     set deviation [expr {$arrival - $mean}]
@@ -87,7 +103,8 @@ dict for {name arrival} $arrivals {
         if {$leaf eq [[$clock getNet] getName]} continue
         set net [$block findNet $leaf]
         set leaf_deviation [expr {[tcl::mathop::+ {*}$deviations] / [llength $deviations]}]
-        if {abs($leaf_deviation) > $port_window / 2} continue
+        if {abs($leaf_deviation) > $late_window / 2} continue
+        if {[llength [$net getITerms]] <= $leaf_sinks || [dict exists $taken $leaf] && [dict get $taken $leaf] >= $leaf_takes} continue
         set near 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -123,6 +140,7 @@ dict for {name arrival} $arrivals {
     set old [[$clock getNet] getName]
     $clock disconnect
     $clock connect [$block findNet $best]
+    dict incr taken $best
     utl::info FLW 992 [format "%s: %+.1f ps from the mean, moved from %s to %s (%+.1f ps)" \
         $name $deviation $old $best $best_deviation]
     incr moved

@@ -145,7 +145,9 @@ $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/abstract/view
 		ECO_CLOCK_LAYERS=$(call top_setting,MIN_CLK_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_LAYER_ADJUSTMENT=0.10 ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
 		ECO_EDIT_TCL="flow/top/eco.tcl flow/common/eco_fanout.tcl" \
+		ECO_INPUT_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt ECO_ROUTE_END_ITERATION=20 \
 		ECO_PORT_SKEW=55.5 ECO_PORT_REACH=150 ECO_PORT_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
+		ECO_PORT_IGNORE='scan_en scan_in* rst_n axi_aresetn' \
 		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=40 ECO_FANOUT_SLEW=256 \
 		ECO_FANOUT_BUFFER=BUFx6f_ASAP7_75t_L \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1
