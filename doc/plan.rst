@@ -1282,6 +1282,38 @@ the bank and then on the top. Our own checks run as ``make bank-scan-sim``,
 both revisions give SIGNOFF PASS at both levels and our checks pass. Until
 then, each miss stands in the pending list with its figure.
 
+ECO
+~~~
+
+Each routed level goes through one scripted ECO round before sign-off
+(``make bank-eco``, ``make top-eco``). It reads the routed database with its
+own extraction, checks both modes at SS, TT and FF, makes a few edits, and
+repairs slew, setup and hold in ``func``, then ``shift``, then ``func`` again.
+Unchanged cells stay locked in place while the new and resized ones are
+legalized, and only the nets whose pins changed, with their neighbours in the
+row, are routed again. The router stops at 20 iterations.
+
+The edits are:
+
+* Bank: a clock leaf with a pin over the clock slew limit gets a second
+  buffer of the same size, fed from the same net, for the far half of its
+  sinks or for a macro clock pin alone.
+* Both levels: a data net of at least 24 loads whose far loads arrive 40 ps
+  or more after its driver, and that is either within 60 ps (top 40 ps) of
+  failing setup or over 256 ps of slew, is split by location into groups of
+  about 20 loads, each with a ``BUFx6f`` at its centre. The worst bank path
+  (``check_row`` to the pseudo-LRU) ends on such nets of 36 to 104 loads,
+  whose wire alone took 70 to 120 ps.
+* Top: a port register more than 70% of the port skew window late, or 90%
+  early, moves to a nearby leaf behind the same clock gates whose port
+  registers sit near the mean, three to a leaf at most. Early registers
+  with no such leaf get a ``BUFx4f`` of their own.
+
+A repaired or new net has no extracted wire until it is routed. The round
+therefore reads placement estimates first and the extraction over them, so
+that every new net has at least an estimate. The slew margin of 20% covers
+the difference between estimate and route.
+
 CI runs the lock, design, bench, coverage and mutants checks at both levels
 and revisions, the bank's flow through placement with ``signoff run
 --early`` on it, ``signoff run --early`` on the top's synthesized netlist,
