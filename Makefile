@@ -126,7 +126,7 @@ $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_ima
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so shift is
 # repaired and checked with scan_en free (and launching nothing), which times every gated register
 # on both its inputs.
-$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/bank/eco.tcl flow/common/eco_fanout.tcl \
+$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl \
 		constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
 	mkdir -p $(BANK_BUILD)/eco
 	adjustment=$(call bank_setting,BANK_LAYER_ADJUSTMENT); \
@@ -142,7 +142,7 @@ $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/
 		ECO_SIGNAL_LAYERS=$(call bank_setting,MIN_ROUTING_LAYER)-$(call bank_setting,MAX_ROUTING_LAYER) \
 		ECO_CLOCK_LAYERS=$(call bank_setting,MIN_CLK_ROUTING_LAYER)-$(call bank_setting,MAX_ROUTING_LAYER) \
 		ECO_LAYER_ADJUSTMENT=$${adjustment:-0.25} ECO_FILL_CELLS="$(call bank_setting,FILL_CELLS)" \
-		ECO_EDIT_TCL="flow/bank/eco.tcl flow/common/eco_fanout.tcl" \
+		ECO_EDIT_TCL="flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl" \
 		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=60 ECO_FANOUT_SLEW=256 \
 		ECO_FANOUT_BUFFER=BUFx6f_ASAP7_75t_L \
 		ECO_INPUT_DRC=$(BANK_BUILD)/reports/5_route_drc.rpt ECO_ROUTE_END_ITERATION=20 \

@@ -129,7 +129,7 @@ top_setting = $$($(TOP_ECO_ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
 top-eco: $(TOP_RESULTS)/7_eco.gds
 
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/abstract/views.stamp flow/common/eco.tcl \
-		flow/common/eco_fanout.tcl flow/top/eco.tcl \
+		flow/common/eco_fanout.tcl flow/common/eco_clock_split.tcl flow/top/eco.tcl \
 		constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
 	mkdir -p $(TOP_BUILD)/eco
 	ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(TOP_RESULTS)/7_eco.odb ECO_WORK=$(TOP_BUILD)/eco \
@@ -138,15 +138,15 @@ $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/abstract/view
 		ECO_FREE_PORTS_shift=scan_en \
 		ECO_CORNERS="SS FF TT" ECO_LIBS_SS="$(call top_setting,SLOW_LIB_FILES)" \
 		ECO_LIBS_FF="$(call top_setting,FAST_LIB_FILES)" ECO_LIBS_TT="$(call top_setting,TYPICAL_LIB_FILES)" \
-		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 \
 		ECO_CLOCK_SLEW=60 ECO_DONT_USE='$(TOP_DONT_USE)' ECO_HOLD_CELLS='HB*xp67_ASAP7*' \
 		ECO_RCX_RULES=$(call top_setting,RCX_RULES) ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 		ECO_SIGNAL_LAYERS=$(call top_setting,MIN_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_CLOCK_LAYERS=$(call top_setting,MIN_CLK_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_LAYER_ADJUSTMENT=0.10 ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
-		ECO_EDIT_TCL="flow/top/eco.tcl flow/common/eco_fanout.tcl" \
+		ECO_EDIT_TCL="flow/top/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl" \
 		ECO_INPUT_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt ECO_ROUTE_END_ITERATION=20 \
-		ECO_PORT_SKEW=55.5 ECO_PORT_REACH=150 ECO_PORT_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
+		ECO_PORT_SKEW=55.5 ECO_PORT_REACH=25 ECO_PORT_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
 		ECO_PORT_IGNORE='scan_en scan_in* rst_n axi_aresetn' \
 		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=40 ECO_FANOUT_SLEW=256 \
 		ECO_FANOUT_BUFFER=BUFx6f_ASAP7_75t_L \

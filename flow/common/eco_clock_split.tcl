@@ -1,9 +1,10 @@
-# Bank ECO edits: a second driver for clock leaves with slow sinks
+# ECO edit: a second driver for clock leaves with slow sinks
 
-# Some leaves of the routed bank reach their clock pins through long wires: a gated-clock leaf
-# whose buffer stands 30 um from 11 of its 12 registers, and the register leaves that the macro
-# clock pins were hung on after the tree was built. Their pins see up to 97 ps where 60 ps are
-# allowed. Each leaf with a pin over the limit at any corner gets a second buffer of the same
+# Some leaves of a routed level reach their clock pins through long wires: in the bank a
+# gated-clock leaf whose buffer stands 30 um from 11 of its 12 registers, and the register leaves
+# that the macro clock pins were hung on after the tree was built; at the final top a leaf whose
+# buffer stands 75 um from the dispatcher's credit counters. Their pins see up to 97 ps where
+# 60 ps are allowed. Each leaf with a pin over the limit at any corner gets a second buffer of the same
 # size, fed from the same net as the first. A macro clock pin moves alone to a buffer placed at
 # the pin. Otherwise the sinks are split in two groups by location, and the group farther from
 # the old buffer moves to the new one, placed at the group's centre.
