@@ -21,6 +21,15 @@ macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - top-base-eco-1
+     - top, base
+     - ECO on top-base-route-3, dropped
+     - +5.9
+     - 0
+     - -29.7 (FF)
+     - 
+     - 0
+     - 
    * - top-base-route-3
      - top, base
      - detailed route, sign-off without drc and the bench checks
@@ -213,6 +222,44 @@ macro is an estimate.
 
 Records
 -------
+
+top-base-eco-1
+   The first ECO round on the routed base top (``make top-eco``), with the
+   port register edit reaching 150 um, the long-net split and hold repair
+   at a 10 ps margin. It added 392 cells, resized 55, routed 1,925 nets again
+   and ended with 0 violations after 13 iterations.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - at SS / FF, func
+        - before (extracted)
+        - after repair (estimated)
+        - after routing (extracted)
+      * - setup
+        - +11.1 / +246 ps
+        - +10.3 / +246 ps
+        - +5.9 / +247 ps
+      * - hold
+        - +28.8 / -30.0 ps
+        - +25.1 / +10.3 ps
+        - +21.6 / -29.7 ps
+      * - slew violations
+        - 47 / 9
+        - 0 / 0
+        - 10 / 4
+      * - worst clock pin slew
+        - 55.4 ps
+        - 53.6 ps
+        - 327.3 ps
+
+   The edit moved ``u_lookup_front.bank_lookup_valid[0]`` onto the leaf of
+   ``bank_lookup_valid[1]``, whose nearest sink stood 132 um away. That leaf
+   then reached the register over 130 um of wire, with 327 ps of slew at its
+   clock pin, and its new clock (447 ps at FF) is what fails hold by 29.7 ps.
+   The edit was given a reach of 25 um, and hold repair a margin of 20 ps, to
+   cover the difference between estimated and routed wire on new nets. This
+   result was not signed off.
 
 top-base-route-3
    The base top of top-base-groute-2 routed in detail: 0 violations after 44
