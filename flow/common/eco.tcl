@@ -273,7 +273,9 @@ if {$step eq "route"} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    # New cells may stand where the rows are full (a repeater at a channel's mouth found no site
+    # within the default reach on the final top), and every other cell is locked.
+    detailed_placement -max_displacement {150 60}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
