@@ -22,32 +22,38 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-Not signed off. The routed figures below are still those of the last whole
-`signoff run`s, from builds of commit `633a703`: both levels of the base
-revision and the final bank were routed to GDS and ended SIGNOFF FAIL (banks)
-and SIGNOFF OPEN (base top), on the misses in
-[signoff/pending](signoff/pending).
+Not signed off. The last whole `signoff run`s are still those of commit
+`633a703` (bank-base-route-2, bank-final-route-1, top-base-route-1), which
+ended SIGNOFF FAIL (banks) and SIGNOFF OPEN (base top) on the misses in
+[signoff/pending](signoff/pending). Later figures come from partial runs
+(`signoff run --only`) and from the flow's own reports, and each row names
+its run.
 
-Since then the top has been rebuilt with the scan chains in the RTL's order,
-the AXI paths at the banks timed over their whole `clk_axi` period, and hold
-repaired at every corner and in shift. At global routing both revisions of
-the top meet setup and hold at every corner with 0 overflow (top-base-route-2,
-top-final-groute-1). The base top's detailed routing then stopped converging
-at 46 to 53 violations, where M5 port pins stood under the M5 supply straps.
-The pins now skip the strap columns, and the base top from that floorplan
-again meets setup (+0.04 ps) and hold at every corner at global routing
-(top-base-groute-2), as does the final top (+4.58 ps, top-final-groute-2), with
-the same pins and macro places as the base. No new top has been routed or
-signed off. An ECO stage for a routed level is built and was tried on
-the final bank, where it fixed hold and most of the slew but made setup worse
-(bank-final-eco-1), so sign-off still reads the routed banks. The runs are in
+The base top was routed from the floorplan whose M5 pins skip the supply
+straps, with 0 violations (top-base-route-3). Its sign-off without drc and
+the RTL-level checks meets setup (+11.9 ps), the `scan_out` timing in shift,
+clock pin slew, `equiv` and `rtl`, and its scan chains shift through all
+four chains in simulation. It misses hold at FF on 28 dispatch registers
+(-30.0 ps), data slew on repeaters of long nets, and port skew on 3
+registers by up to 2.6 ps. These are what the ECO round is for
+(`make top-eco`); its first try moved a register onto a leaf 130 um away and
+was dropped (top-base-eco-1), and a second is running. The final top is
+routed (4 violations left, for the ECO to route again) and is in its ECO.
+
+The banks' ECO now splits long high-fanout nets by location, which the
+worst bank path (`check_row` to the pseudo-LRU) ends on, and estimates every
+new net from the placement. Before routing, it reads +38.3 ps of setup on the
+base bank (from -8.2 ps) and +20.5 ps on the final, with slew and hold met.
+Its routing stopped twice on one pin without access, and once at 665
+violations on clock nets that kept the tree's double spacing; both causes
+are handled now, and the rounds run again. The runs are in
 [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base -29.0 ps routed on the old constraints, +0.04 ps at global route now (final top +4.58 ps) | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-groute-2, top-final-groute-2 |
-| hold, 8 ps | 0 ps | bank base +2.1 ps; bank final -3.1 ps (7 endpoints); top base -38.3 ps at FF routed, +9.4 ps at FF at global route now | bank-base-route-2, bank-final-route-1, top-base-route-1, top-base-groute-2 |
-| hold buffers, top | derived in the plan (not yet) | 2,173 at global route (4,926 in top-base-route-1) | top-base-groute-2 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base +11.9 ps routed | bank-base-route-2, bank-final-route-1, top-base-route-3 |
+| hold, 8 ps | 0 ps | bank base +2.1 ps; bank final -3.1 ps (7 endpoints); top base -30.0 ps at FF routed (28 endpoints) | bank-base-route-2, bank-final-route-1, top-base-route-3 |
+| hold buffers, top | about 1,600, derived in the plan | 2,173 at global route; the 570 over the derivation are AXI endpoints that the flow repairs with clk_axi's SS latency at FF | top-base-groute-2, hold-count-1 |
 | flat timing across the hierarchy | as the top | base, SS: setup -8.1 ps flat (inside the banks) against -29.0 ps on the views; FF: hold -38.3 ps both ways | flat-base-1 |
 | insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bench |
 | lookup latency | at most 5 cycles | 5, both revisions | bench |
@@ -57,8 +63,8 @@ the final bank, where it fixed hold and most of the slew but made setup worse
 | channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
 | plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-groute-2 |
 | static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS | bank-base-route-2, bank-final-route-1, top-base-route-1 |
-| DRC, LVS | clean | banks: 0 DRC, LVS pass; top base: 0 DRC, LVS pass (top-base-route-1); top-base-route-2 not routed clean | bank-base-route-2, bank-final-route-1, top-base-route-1 |
-| scan shift through every chain | each chain out after its length | bank: pass; top: new stitch passes placed (scan-top-1), the old routed top fails (3 chains inverted) | scan-top-1 |
+| DRC, LVS | clean | banks: 0 DRC, LVS pass; top base: 0 router violations and LVS pass (drc not yet run on it) | bank-base-route-2, bank-final-route-1, top-base-route-3 |
+| scan shift through every chain | each chain out after its length | bank: pass; top base: pass on the routed netlist | scan-top-1, top-base-route-3 |
 | coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions (final bank 27 of 30) | Verification |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
