@@ -111,5 +111,5 @@ Icarus Verilog.
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
-phase check of both revisions. From a clean clone of `3dd7e2c` it passed in
-32 minutes, with an empty HOME, on 15 cores shared with a top build. Build results go to `build/`.
+phase check of both revisions. From a clean clone of `fac784f` it passed in
+30 minutes, with an empty HOME, on 15 cores shared with four ECO rounds. Build results go to `build/`.
