@@ -21,6 +21,24 @@ macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - bank-base-eco-1
+     - bank, base
+     - ECO on bank-base-route-2, routing stopped
+     - +38.3 (estimated)
+     - 0
+     - +10.0 (FF, estimated)
+     - 
+     - 665
+     - 
+   * - bank-final-eco-2
+     - bank, final
+     - ECO on bank-final-route-1, stopped
+     - +20.5 (estimated)
+     - 0
+     - +10.0 (FF, estimated)
+     - 
+     - 
+     - 
    * - top-base-eco-1
      - top, base
      - ECO on top-base-route-3, dropped
@@ -222,6 +240,55 @@ macro is an estimate.
 
 Records
 -------
+
+bank-base-eco-1 and bank-final-eco-2
+   ECO rounds on the routed banks with the long-net split, placement
+   estimates under the extraction, and the clock leaf split. The worst
+   paths of both banks end on nets that fan a chosen way out to the
+   pseudo-LRU's set groups: 36 to 104 loads, whose far loads arrived 70 to
+   120 ps after the driver with up to 370 ps of slew (base ``_08045_``, 104
+   loads, 119 ps; final ``net2477``, 99 loads, 107 ps). The edit split 12
+   such nets on the base (40 buffers) and 18 on the final (56 buffers).
+
+   .. list-table::
+      :header-rows: 1
+
+      * - at SS, func
+        - base before
+        - base after repair
+        - final before
+        - final after repair
+      * - setup
+        - -8.2 ps
+        - +38.3 ps
+        - +2.3 ps
+        - +20.5 ps
+      * - hold at FF
+        - +2.2 ps (shift -0.6)
+        - +10.0 ps
+        - -3.1 ps
+        - +10.0 ps
+      * - slew violations
+        - 37
+        - 0
+        - 20
+        - 0
+
+   The "after repair" figures are estimates: the changed nets are not yet
+   routed. The first try of this repair on the final (without estimates for
+   new nets) had read +21.0 ps and routed to -27.6 ps, so only a routed
+   result counts.
+
+   Routing did not finish. On both banks the router stopped at its second
+   iteration on a scan input without an access point
+   (``u_lookup.input_key[22]/SI``, ``u_lookup.result_high[5]/SI``), and the
+   round then destroyed that net's wire and routed again from the start. On
+   the base, the second try stayed at 665 violations from its fourth to its
+   64th iteration: 528 of them were clock nets that the round had rebuilt
+   with the tree's double-spacing rule, against the rails at their pins. The
+   final's second try was stopped for the same reason. Rebuilt nets now drop
+   that rule, routing stops at 20 iterations, pins without access from an
+   earlier try are routed afresh from the start, and both rounds run again.
 
 top-base-eco-1
    The first ECO round on the routed base top (``make top-eco``), with the
