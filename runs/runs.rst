@@ -21,6 +21,33 @@ macro is an estimate.
      - overflow
      - DRC
      - area (um2)
+   * - top-final-eco-1
+     - top, final
+     - ECO on top-final-route-2, routing not finished
+     - +10.5 (estimated)
+     - 0
+     - +20.0 (FF, estimated)
+     - 
+     - 118 at iteration 12
+     - 
+   * - top-base-eco-2
+     - top, base
+     - ECO on top-base-route-3, routing not finished
+     - +2.4 (estimated)
+     - 0
+     - +20.0 (FF, estimated)
+     - 
+     - 73 at iteration 10
+     - 
+   * - top-final-route-2
+     - top, final
+     - detailed route, stopped at 20 iterations
+     - -4.4 (ECO's extraction)
+     - 
+     - -20.2 (FF)
+     - 0
+     - 4
+     - 
    * - bank-base-eco-1
      - bank, base
      - ECO on bank-base-route-2, routing stopped
@@ -240,6 +267,75 @@ macro is an estimate.
 
 Records
 -------
+
+top-base-eco-2 and top-final-eco-1
+   The second ECO round on the base top and the first on the final, with
+   the port register edit limited to leaves within 25 um, the clock leaf
+   split, the long-net split, and hold repaired to a 20 ps margin.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - func
+        - base before
+        - base after repair
+        - final before
+        - final after repair
+      * - setup, SS
+        - +11.1 ps
+        - +2.4 ps
+        - -4.4 ps
+        - +10.5 ps
+      * - hold, FF
+        - -30.0 ps
+        - +20.0 ps
+        - -20.2 ps (shift -30.3)
+        - +20.0 ps
+      * - slew violations, SS
+        - 47
+        - 0
+        - 41
+        - 1
+      * - cells added / nets routed again
+        - 
+        - 2,331 / 8,994
+        - 
+        - 2,108 / 8,294
+
+   The port edit moved no register on either top. It gave 7 early port
+   registers on the base (5 leaves) and 11 on the final (3 leaves) a
+   ``BUFx4f`` of their own. The clock leaf split added 5 buffers on the base
+   and 10 on the final, among them one for the dispatcher's credit counters,
+   whose leaf buffer stands 75 um away (83 ps of clock slew at SS). The
+   20 ps hold margin found 1,627 endpoints short on the base, and cost about
+   2,200 hold buffers there and 2,000 on the final (the cells added, less
+   those of repair_design and the edits), about as many as the flow had put
+   in. It took the base's estimated setup down to +2.4 ps. The round's
+   summary line for hold buffers reads the resizer's counter, which gave 78
+   and 135 here, and is wrong. That margin is too wide, and the next round should go back to
+   10 ps with the repair of FF in a session of its own (see hold-count-1).
+
+   Neither round finished routing before the session ended: the base stood
+   at 73 violations in its tenth iteration and the final at 118 in its
+   twelfth, each iteration taking up to 20 minutes. No sign-off has read
+   either result.
+
+top-final-route-2
+   The final top's first detailed route (from top-final-groute-2) kept one
+   to five violations from its 16th iteration on, at 20 minutes an
+   iteration: a short and spacing at (223.6, 111.8) at the notch, among the
+   lookup response's output buffers and port pins, on ``_03665_``,
+   ``_03506_`` and ``bank_lookup_addr[6]``. It was stopped at the 43rd
+   iteration and run again with ``DETAILED_ROUTE_END_ITERATION = 20``, which
+   left 4 violations at the same place. The ECO round routes those nets
+   afresh. Its own extraction reads setup -4.4 ps at SS, hold -20.2 ps at FF
+   (shift -30.3 ps), 41 slew violations, and 83.1 ps of clock slew at the
+   credit counters.
+
+   Changing ``flow/top/config.mk`` for that setting made a later ``make`` of
+   the final top run synthesis again, which removed ``1_2_yosys.v`` before
+   it was stopped. The netlist was written again by ``make top-synth`` with
+   the same script and inputs. Later stages were kept.
 
 bank-base-eco-1 and bank-final-eco-2
    ECO rounds on the routed banks with the long-net split, placement

@@ -36,18 +36,21 @@ clock pin slew, `equiv` and `rtl`, and its scan chains shift through all
 four chains in simulation. It misses hold at FF on 28 dispatch registers
 (-30.0 ps), data slew on repeaters of long nets, and port skew on 3
 registers by up to 2.6 ps. These are what the ECO round is for
-(`make top-eco`); its first try moved a register onto a leaf 130 um away and
-was dropped (top-base-eco-1), and a second is running. The final top is
-routed (4 violations left, for the ECO to route again) and is in its ECO.
+(`make top-eco`). Its first try moved a register onto a leaf 130 um away
+and was dropped (top-base-eco-1). The second meets every miss on estimates
+but had not finished routing when the session ended (top-base-eco-2). The
+final top is routed with 4 violations at the notch (top-final-route-2), and
+its ECO round had not finished routing either (top-final-eco-1).
 
 The banks' ECO now splits long high-fanout nets by location, which the
 worst bank path (`check_row` to the pseudo-LRU) ends on, and estimates every
 new net from the placement. Before routing, it reads +38.3 ps of setup on the
 base bank (from -8.2 ps) and +20.5 ps on the final, with slew and hold met.
-Its routing stopped twice on one pin without access, and once at 665
-violations on clock nets that kept the tree's double spacing; both causes
-are handled now, and the rounds run again. The runs are in
-[runs/runs.rst](runs/runs.rst).
+Its routing has not yet ended clean: it stopped on a pin without access and
+then stayed at about 650 violations on the base, most of them metal spacing
+on M1 and M2 at the pins of rebuilt clock nets (bank-base-eco-1). Sign-off
+therefore still reads the routed banks (`BANK_SIGNOFF_STAGE = 6_final`). The
+runs are in [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
