@@ -373,13 +373,14 @@ if {$step eq "route"} {
     }
     # The global router of a fresh session routes only nets created inside its incremental
     # window, so every touched net is rebuilt there under its own name, and loses its old wire
-    # and guides with it. A rebuilt clock net also drops the tree's double-spacing rule: with it,
-    # 528 of the 665 violations that the base bank's first round left were such nets against the
-    # rails at their pins, and the router made no progress on them in 60 iterations.
+    # and guides with it.
     foreach net $touched {
         set name [$net getName]
         set fresh [odb::dbNet_create $block eco_rebuilt_net]
         $fresh setSigType [$net getSigType]
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $fresh setNonDefaultRule [$net getNonDefaultRule]
+        }
         foreach iterm [$net getITerms] {
             $iterm disconnect
             $iterm connect $fresh
