@@ -47,8 +47,8 @@ worst bank path (`check_row` to the pseudo-LRU) ends on, and estimates every
 new net from the placement. Before routing, it reads +38.3 ps of setup on the
 base bank (from -8.2 ps) and +20.5 ps on the final, with slew and hold met.
 Its routing has not yet ended clean: it stopped on a pin without access and
-then stayed at about 650 violations on the base, most of them metal spacing
-on M1 and M2 at the pins of rebuilt clock nets (bank-base-eco-1). Sign-off
+then stayed at 631 to 665 violations on the base, most of them metal
+spacing on M1 and M2 (bank-base-eco-1); the cause is not yet found. Sign-off
 therefore still reads the routed banks (`BANK_SIGNOFF_STAGE = 6_final`). The
 runs are in [runs/runs.rst](runs/runs.rst).
 
