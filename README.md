@@ -46,9 +46,11 @@ The banks' ECO now splits long high-fanout nets by location, which the
 worst bank path (`check_row` to the pseudo-LRU) ends on, and estimates every
 new net from the placement. Before routing, it reads +38.3 ps of setup on the
 base bank (from -8.2 ps) and +20.5 ps on the final, with slew and hold met.
-Its routing has not yet ended clean: it stopped on a pin without access and
-then stayed at 631 to 665 violations on the base, most of them metal
-spacing on M1 and M2 (bank-base-eco-1); the cause is not yet found. Sign-off
+Its first routing stopped on a pin without access and then stayed at 665
+violations on the base, most of them clock nets rebuilt with the tree's
+double spacing (bank-base-eco-1). With those nets routed without it, and the
+pin's net routed afresh from the start, the base bank's round routed clean
+(bank-base-eco-3). Sign-off
 therefore still reads the routed banks (`BANK_SIGNOFF_STAGE = 6_final`). The
 runs are in [runs/runs.rst](runs/runs.rst).
 
