@@ -9,10 +9,8 @@ export TMPDIR ?= /tmp
 all: bank-abstract bank-check
 
 # Bank partition
-# The stage that sign-off, the views and the scan simulation read. The ECO stage (make bank-eco)
-# is built but not yet read: on the final bank it fixed hold and most of the slew and left setup
-# at -27.6 ps, worse than the routed bank (see runs/, bank-final-eco-1).
-BANK_SIGNOFF_STAGE ?= 6_final
+# The stage that sign-off, the views and the scan simulation read: the ECO's result
+BANK_SIGNOFF_STAGE ?= 7_eco
 BANK_BUILD = build/bank/$(VARIANT)
 BANK_RESULTS = $(BANK_BUILD)/results
 BANK_RTL = $(wildcard rtl/common/*.sv rtl/rev/$(VARIANT)/*.sv rtl/macros/*.sv rtl/bank/*.sv)

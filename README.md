@@ -50,14 +50,15 @@ Its first routing stopped on a pin without access and then stayed at 665
 violations on the base, most of them clock nets rebuilt with the tree's
 double spacing (bank-base-eco-1). With those nets routed without it, and the
 pin's net routed afresh from the start, the base bank's round routed clean
-(bank-base-eco-3). Sign-off
-therefore still reads the routed banks (`BANK_SIGNOFF_STAGE = 6_final`). The
-runs are in [runs/runs.rst](runs/runs.rst).
+(bank-base-eco-3). Its whole `signoff run` gives **SIGNOFF PASS** on
+`eresma_bank-base` (setup +38.4 ps, hold +3.0 ps, run bank-base-eco), and
+its scan chains shift in simulation. Sign-off now reads the ECO's result of
+each bank (`BANK_SIGNOFF_STAGE = 7_eco`). The runs are in [runs/runs.rst](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base -8.2 ps (13 endpoints); bank final +2.3 ps; top base +11.9 ps routed | bank-base-route-2, bank-final-route-1, top-base-route-3 |
-| hold, 8 ps | 0 ps | bank base +2.1 ps; bank final -3.1 ps (7 endpoints); top base -30.0 ps at FF routed (28 endpoints) | bank-base-route-2, bank-final-route-1, top-base-route-3 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps (signed off); bank final +2.3 ps; top base +11.9 ps routed | bank-base-eco, bank-final-route-1, top-base-route-3 |
+| hold, 8 ps | 0 ps | bank base +3.0 ps (signed off); bank final -3.1 ps (7 endpoints); top base -30.0 ps at FF routed (28 endpoints) | bank-base-eco, bank-final-route-1, top-base-route-3 |
 | hold buffers, top | about 1,600, derived in the plan | 2,173 at global route; the 570 over the derivation are AXI endpoints that the flow repairs with clk_axi's SS latency at FF | top-base-groute-2, hold-count-1 |
 | flat timing across the hierarchy | as the top | base, SS: setup -8.1 ps flat (inside the banks) against -29.0 ps on the views; FF: hold -38.3 ps both ways | flat-base-1 |
 | insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bench |
@@ -74,7 +75,7 @@ runs are in [runs/runs.rst](runs/runs.rst).
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions (final bank 27 of 30) | Verification |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
 | top's own size | about 17,000 cells | 15,481 (base) | top-base-route-1 |
-| sign-off | SIGNOFF PASS at both levels | bank base and bank final SIGNOFF FAIL, top base SIGNOFF OPEN (all misses pending); top final not run | bank-base-route-2, bank-final-route-1, top-base-route-1 |
+| sign-off | SIGNOFF PASS at both levels | bank base SIGNOFF PASS; bank final SIGNOFF FAIL and top base SIGNOFF OPEN (all misses pending, older runs); top final not run | bank-base-eco, bank-final-route-1, top-base-route-1 |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 Our own checks are `scripts/check_floorplan.py` (utilization, channel,
