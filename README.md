@@ -22,9 +22,10 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is in
 
 ## Status
 
-Not signed off. The last whole `signoff run`s are still those of commit
-`633a703` (bank-base-route-2, bank-final-route-1, top-base-route-1), which
-ended SIGNOFF FAIL (banks) and SIGNOFF OPEN (base top) on the misses in
+Signed off: the base bank (SIGNOFF PASS, run bank-base-eco). Not yet signed
+off: the final bank and both tops. Their last whole `signoff run`s are still
+those of commit `633a703` (bank-final-route-1, top-base-route-1), which ended
+SIGNOFF FAIL and SIGNOFF OPEN on the misses in
 [signoff/pending](signoff/pending). Later figures come from partial runs
 (`signoff run --only`) and from the flow's own reports, and each row names
 its run.
