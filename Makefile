@@ -9,8 +9,12 @@ export TMPDIR ?= /tmp
 all: bank-abstract bank-check
 
 # Bank partition
-# The stage that sign-off, the views and the scan simulation read: the ECO's result
-BANK_SIGNOFF_STAGE ?= 7_eco
+# The stage that sign-off, the views and the scan simulation read. The base reads its ECO's
+# result, which passes. The final's ECO routed clean but came out worse than the routed bank
+# (setup -36.1 ps, bank-final-eco-3), so the final still reads the routed bank.
+BANK_SIGNOFF_STAGE_base = 7_eco
+BANK_SIGNOFF_STAGE_final = 6_final
+BANK_SIGNOFF_STAGE ?= $(BANK_SIGNOFF_STAGE_$(VARIANT))
 BANK_BUILD = build/bank/$(VARIANT)
 BANK_RESULTS = $(BANK_BUILD)/results
 BANK_RTL = $(wildcard rtl/common/*.sv rtl/rev/$(VARIANT)/*.sv rtl/macros/*.sv rtl/bank/*.sv)
