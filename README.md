@@ -38,10 +38,13 @@ four chains in simulation. It misses hold at FF on 28 dispatch registers
 (-30.0 ps), data slew on repeaters of long nets, and port skew on 3
 registers by up to 2.6 ps. These are what the ECO round is for
 (`make top-eco`). Its first try moved a register onto a leaf 130 um away
-and was dropped (top-base-eco-1). The second meets every miss on estimates
-but had not finished routing when the session ended (top-base-eco-2). The
-final top is routed with 4 violations at the notch (top-final-route-2), and
-its ECO round had not finished routing either (top-final-eco-1).
+and was dropped (top-base-eco-1). The second routed with 4 violations left and,
+on its own extraction, meets hold (+8.3 ps at FF) and clock slew, keeps
+setup (+3.6 ps), and still has 15 slew violations at SS (top-base-eco-2).
+Its 20 ps hold margin doubled the hold buffers to 4,407, which is too many.
+The final top is routed with 4 violations at the notch
+(top-final-route-2), and its ECO round was stopped in routing
+(top-final-eco-1).
 
 The banks' ECO now splits long high-fanout nets by location, which the
 worst bank path (`check_row` to the pseudo-LRU) ends on, and estimates every
