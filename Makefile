@@ -128,6 +128,12 @@ $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_ima
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so shift is
 # repaired and checked with scan_en free (and launching nothing), which times every gated register
 # on both its inputs.
+# A clock leaf is split where a pin is within the clock margin of the 60 ps limit. The base's round
+# took 20%, as for data (48 ps: five leaves, bank-base-eco-3). On the final, 48 ps caught 20 leaves,
+# 19 of them under the limit, and the moved arrivals cost setup and hold in u_lookup
+# (bank-final-eco-3), so the final splits only leaves within 5% of the limit (57 ps).
+BANK_ECO_CLOCK_MARGIN_base = 20
+BANK_ECO_CLOCK_MARGIN_final = 5
 $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl \
 		constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
 	mkdir -p $(BANK_BUILD)/eco
@@ -139,7 +145,8 @@ $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/
 		ECO_CORNERS="SS FF TT" ECO_LIBS_SS="$(call corner_libs,SLOW)" \
 		ECO_LIBS_FF="$(call corner_libs,FAST)" ECO_LIBS_TT="$(call corner_libs,TYPICAL)" \
 		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
-		ECO_CLOCK_SLEW=60 ECO_DONT_USE='$(BANK_DONT_USE)' ECO_HOLD_CELLS='HB*xp67_ASAP7*' \
+		ECO_CLOCK_SLEW=60 ECO_CLOCK_MARGIN=$(BANK_ECO_CLOCK_MARGIN_$(VARIANT)) \
+		ECO_DONT_USE='$(BANK_DONT_USE)' ECO_HOLD_CELLS='HB*xp67_ASAP7*' \
 		ECO_RCX_RULES=$(call bank_setting,RCX_RULES) ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 		ECO_SIGNAL_LAYERS=$(call bank_setting,MIN_ROUTING_LAYER)-$(call bank_setting,MAX_ROUTING_LAYER) \
 		ECO_CLOCK_LAYERS=$(call bank_setting,MIN_CLK_ROUTING_LAYER)-$(call bank_setting,MAX_ROUTING_LAYER) \
@@ -170,7 +177,7 @@ bank-scan-sim: $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
 SIGNOFF_SUFFIX = $(if $(filter final,$(VARIANT)),.final)
 
 bank-signoff: $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
-	signoff run signoff/eresma_bank$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -D stage=$(BANK_SIGNOFF_STAGE) -j $(NUM_CORES) \
+	signoff run signoff/eresma_bank$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -D stage=$(BANK_SIGNOFF_STAGE) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
 		--out build/signoff/bank-$(VARIANT)
 
 # Top level
@@ -178,6 +185,7 @@ include flow/top/top.mk
 include mk/flat.mk
 include mk/verif.mk
 include mk/handoff.mk
+include mk/signoff.mk
 
 # Landing checks, as CI runs them
 .PHONY: ci

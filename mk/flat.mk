@@ -5,7 +5,11 @@ FLAT_BANK = build/bank/$(VARIANT)/results
 FLAT_TOP = build/top/$(VARIANT)/results
 FLAT_VIEWS = build/bank/$(VARIANT)/abstract
 FLAT_RING_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-FLAT_INPUTS = $(FLAT_BANK)/6_final.v $(FLAT_BANK)/6_final.spef $(FLAT_TOP)/6_final.v $(FLAT_TOP)/6_final.spef \
+# Both levels as they are signed off
+FLAT_BANK_STAGE = $(BANK_SIGNOFF_STAGE)
+FLAT_TOP_STAGE = $(TOP_SIGNOFF_STAGE)
+FLAT_INPUTS = $(FLAT_BANK)/$(FLAT_BANK_STAGE).v $(FLAT_BANK)/$(FLAT_BANK_STAGE).spef $(FLAT_TOP)/$(FLAT_TOP_STAGE).v \
+	$(FLAT_TOP)/$(FLAT_TOP_STAGE).spef \
 	constraints/eresma_btb.func.sdc scripts/flat_timing.tcl
 
 .PHONY: flat-timing
@@ -18,9 +22,9 @@ $(FLAT_BUILD)/summary.txt: $(FLAT_INPUTS) $(FLAT_VIEWS)/eresma_bank_slow.lib
 		libs="$(call corner_libs,$${corner}) $(FLAT_RING_LIB)"; \
 		for views in 0 1; do \
 			FLAT_CORNER=$$name FLAT_VIEWS=$$views FLAT_LIBS="$$libs" \
-			FLAT_BANK_NETLIST=$(FLAT_BANK)/6_final.v FLAT_BANK_SPEF=$(FLAT_BANK)/6_final.spef \
+			FLAT_BANK_NETLIST=$(FLAT_BANK)/$(FLAT_BANK_STAGE).v FLAT_BANK_SPEF=$(FLAT_BANK)/$(FLAT_BANK_STAGE).spef \
 			FLAT_BANK_VIEW=$(FLAT_VIEWS)/eresma_bank_$$name.lib \
-			FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
+			FLAT_TOP_NETLIST=$(FLAT_TOP)/$(FLAT_TOP_STAGE).v FLAT_TOP_SPEF=$(FLAT_TOP)/$(FLAT_TOP_STAGE).spef \
 			FLAT_SDC=constraints/eresma_btb.func.sdc \
 				sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$$name.views$$views.log 2>&1 || exit 1; \
 			grep -q '^FLAT RESULT' $(FLAT_BUILD)/$$name.views$$views.log || \

@@ -17,7 +17,7 @@ HANDOFF_BANK_VIEWS = $(BANK_BUILD)/abstract/eresma_bank.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(BANK_BUILD)/abstract/eresma_bank_$(corner).lib)
 HANDOFF_BANK_SOURCES = $(HANDOFF_BANK_DB).odb $(HANDOFF_BANK_DB).gds $(HANDOFF_BANK_DB).v $(HANDOFF_BANK_VIEWS)
 
-HANDOFF_TOP_DB = $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/6_final
+HANDOFF_TOP_DB = $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))/$(TOP_SIGNOFF_STAGE)
 HANDOFF_TOP_SOURCES = $(HANDOFF_TOP_DB).odb $(HANDOFF_TOP_DB).gds $(HANDOFF_TOP_DB).v
 
 # Fails naming the first missing file of a level
@@ -76,11 +76,11 @@ handoff-top:
 	@$(call handoff_timing_views,eresma_btb,$(HANDOFF_TOP_DB),$(HANDOFF_TOP),$(call corner_libs,SLOW) $(BANK_LIB_SLOW) $(HANDOFF_RING_LIB),top-$(VARIANT))
 	scripts/manifest.py record $(HANDOFF_TOP) "make VARIANT=$(VARIANT) handoff-top" $(HANDOFF_TOP_SOURCES) $(BANK_LIB_SLOW)
 
-# The final revision's macros and banks against the base's: same names, places and orientations.
-# The final top is compared at FLOORPLAN_COMPARE_TOP_STAGE, which a placed-only top can lower.
-FLOORPLAN_COMPARE_TOP_STAGE ?= 6_final
+# The final revision's macros and banks against the base's: same names, places and orientations,
+# each level and revision at the stage that it is signed off from.
+FLOORPLAN_COMPARE_TOP_STAGE ?= $(TOP_SIGNOFF_STAGE_final)
 floorplan-compare:
 	openroad -python -exit -no_splash scripts/check_floorplan.py compare \
-		build/bank/base/results/$(BANK_ABSTRACT_STAGE).odb build/bank/final/results/$(BANK_ABSTRACT_STAGE).odb
+		build/bank/base/results/$(BANK_SIGNOFF_STAGE_base).odb build/bank/final/results/$(BANK_SIGNOFF_STAGE_final).odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py compare \
-		build/top/base/results/6_final.odb build/top/final/results/$(FLOORPLAN_COMPARE_TOP_STAGE).odb
+		build/top/base/results/$(TOP_SIGNOFF_STAGE_base).odb build/top/final/results/$(FLOORPLAN_COMPARE_TOP_STAGE).odb

@@ -457,7 +457,13 @@ if {$step eq "route"} {
     write_verilog [file rootname $::env(ECO_OUTPUT)].v -remove_cells $physical_only
     write_def [file rootname $::env(ECO_OUTPUT)].def
     extract $output_spef
+    # A round that a later round follows may leave violations: the next round reads this report
+    # (ECO_INPUT_DRC) and routes those nets afresh.
     if {$violations > 0} {
+        if {[info exists ::env(ECO_ALLOW_VIOLATIONS)] && $::env(ECO_ALLOW_VIOLATIONS)} {
+            note "route $violations routing violations left for the next round, see $report"
+            exit 0
+        }
         puts "ECO ERROR: $violations routing violations left, see $report"
         exit 1
     }

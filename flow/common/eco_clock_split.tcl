@@ -9,7 +9,14 @@
 # the pin. Otherwise the sinks are split in two groups by location, and the group farther from
 # the old buffer moves to the new one, placed at the group's centre.
 
-set limit [expr {$::env(ECO_CLOCK_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+# The margin is the clock's own (ECO_CLOCK_MARGIN, in percent): a split moves the leaf's arrival, so a
+# leaf that meets the limit is left alone. Without it, the data slew margin applies.
+if {[info exists ::env(ECO_CLOCK_MARGIN)]} {
+    set clock_margin $::env(ECO_CLOCK_MARGIN)
+} else {
+    set clock_margin $::env(ECO_SLEW_MARGIN)
+}
+set limit [expr {$::env(ECO_CLOCK_SLEW) * (1.0 - $clock_margin / 100.0)}]
 
 proc pin_location {iterm} {
     set box [$iterm getBBox]

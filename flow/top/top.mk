@@ -117,56 +117,75 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # As the bank's: slew, setup and hold in both modes on extracted wires, then the changed nets are
 # routed again. It reads the banks as they are signed off, the views of their ECO included, and
 # the merged GDS takes their ECO's layout.
-# The stage of the top that sign-off reads. TOP_SIGNOFF_STAGE=7_eco reads the ECO's result,
-# which has not been run on the top yet.
-TOP_SIGNOFF_STAGE ?= 6_final
+# Two rounds. The first (7_eco) takes the routed top's misses, and may leave routing violations:
+# on the base its hold buffers crowded the channel above u_bank1 at the dispatcher's port[1]
+# registers, and four violations stood there after 20 iterations (top-base-eco-2). The second
+# (8_eco) reads the first's result and its violation report, routes those nets afresh, and takes
+# the slew misses that the first round's placement estimates hid; it must route clean.
+# The first round's hold margin: 20 ps on the base, as its round was run (4,407 hold buffers after
+# it, most of them on scan links between 10 and 20 ps), and 10 ps on the final, as in the flow.
+TOP_SIGNOFF_STAGE_base = 8_eco
+TOP_SIGNOFF_STAGE_final = 8_eco
+TOP_SIGNOFF_STAGE ?= $(TOP_SIGNOFF_STAGE_$(VARIANT))
+TOP_ECO_HOLD_MARGIN_base = 20
+TOP_ECO_HOLD_MARGIN_final = 10
 BANK_SIGNOFF_GDS = $(CURDIR)/$(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
 BANK_NETLIST = $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).v
 TOP_ECO_ORFS = $(subst BANK_GDS=$(BANK_GDS),BANK_GDS=$(BANK_SIGNOFF_GDS),$(subst $(TOP_VIEWS),$(BANK_VIEWS),$(TOP_ORFS)))
 top_setting = $$($(TOP_ECO_ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
 
-.PHONY: top-eco
-top-eco: $(TOP_RESULTS)/7_eco.gds
-
-$(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/abstract/views.stamp flow/common/eco.tcl \
-		flow/common/eco_fanout.tcl flow/common/eco_clock_split.tcl flow/top/eco.tcl \
-		constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
-	mkdir -p $(TOP_BUILD)/eco
-	ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(TOP_RESULTS)/7_eco.odb ECO_WORK=$(TOP_BUILD)/eco \
+# One round: $(1) input stage, $(2) output stage, $(3) work folder, $(4) the input's violation
+# report, $(5) hold margin, $(6) 1 where a later round may take routing violations over
+define top_eco_round
+	mkdir -p $(TOP_BUILD)/$(3)
+	ECO_INPUT=$(TOP_RESULTS)/$(1).odb ECO_OUTPUT=$(TOP_RESULTS)/$(2).odb ECO_WORK=$(TOP_BUILD)/$(3) \
 		ECO_MODES="func shift" \
 		ECO_SDC_func=constraints/eresma_btb.func.sdc ECO_SDC_shift=constraints/eresma_btb.shift.sdc \
 		ECO_FREE_PORTS_shift=scan_en \
 		ECO_CORNERS="SS FF TT" ECO_LIBS_SS="$(call top_setting,SLOW_LIB_FILES)" \
 		ECO_LIBS_FF="$(call top_setting,FAST_LIB_FILES)" ECO_LIBS_TT="$(call top_setting,TYPICAL_LIB_FILES)" \
-		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=20 \
+		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=$(5) \
 		ECO_CLOCK_SLEW=60 ECO_DONT_USE='$(TOP_DONT_USE)' ECO_HOLD_CELLS='HB*xp67_ASAP7*' \
 		ECO_RCX_RULES=$(call top_setting,RCX_RULES) ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 		ECO_SIGNAL_LAYERS=$(call top_setting,MIN_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_CLOCK_LAYERS=$(call top_setting,MIN_CLK_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_LAYER_ADJUSTMENT=0.10 ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
 		ECO_EDIT_TCL="flow/top/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl" \
-		ECO_INPUT_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt ECO_ROUTE_END_ITERATION=20 \
+		ECO_INPUT_DRC=$(4) ECO_ROUTE_END_ITERATION=20 ECO_ALLOW_VIOLATIONS=$(6) \
 		ECO_PORT_SKEW=55.5 ECO_PORT_REACH=25 ECO_PORT_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
 		ECO_PORT_IGNORE='scan_en scan_in* rst_n axi_aresetn' \
 		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=40 ECO_FANOUT_SLEW=256 \
 		ECO_FANOUT_BUFFER=BUFx6f_ASAP7_75t_L \
-		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1
-	grep -A100 '^ECO: summary' $(TOP_BUILD)/eco/eco.log
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_BUILD)/$(3)/eco.log 2>&1
+	grep -A100 '^ECO: summary' $(TOP_BUILD)/$(3)/eco.log
+endef
 
-$(TOP_RESULTS)/7_eco.v: $(TOP_RESULTS)/7_eco.odb ; @test -f $@
+TOP_ECO_INPUTS = $(BANK_BUILD)/abstract/views.stamp flow/common/eco.tcl flow/common/eco_fanout.tcl \
+	flow/common/eco_clock_split.tcl flow/top/eco.tcl constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
 
-$(TOP_RESULTS)/7_eco.gds: $(TOP_RESULTS)/7_eco.odb $(BANK_SIGNOFF_GDS)
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds
+
+$(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
+	$(call top_eco_round,6_final,7_eco,eco,$(TOP_BUILD)/reports/5_route_drc.rpt,$(TOP_ECO_HOLD_MARGIN_$(VARIANT)),1)
+
+$(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
+	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,5,0)
+
+$(TOP_RESULTS)/%_eco.v: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
+
+$(TOP_RESULTS)/%_eco.gds: $(TOP_RESULTS)/%_eco.odb $(BANK_SIGNOFF_GDS)
 	KLAYOUT_CMD=$(call top_setting,KLAYOUT_CMD) GDS_ALLOW_EMPTY='$(call top_setting,GDS_ALLOW_EMPTY)' \
 		$(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=eresma_btb \
-		-rd in_def=$(TOP_RESULTS)/7_eco.def -rd in_files="$(call top_setting,GDS_FILES)" \
+		-rd in_def=$(TOP_RESULTS)/$*_eco.def -rd in_files="$(call top_setting,GDS_FILES)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/objects/klayout.lyt \
-		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/7_eco_merge.log 2>&1
-	TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=7_eco QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/7_eco_images.log 2>&1
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/$*_eco_merge.log 2>&1
+	TOP_BUILD=$(TOP_BUILD) IMAGE_STAGE=$*_eco QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/$*_eco_images.log 2>&1
 
 top-signoff: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds
 	signoff run signoff/eresma_btb$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -D top_stage=$(TOP_SIGNOFF_STAGE) \
-		-D bank_stage=$(BANK_SIGNOFF_STAGE) -j $(NUM_CORES) --out build/signoff/top-$(VARIANT)
+		-D bank_stage=$(BANK_SIGNOFF_STAGE) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/top-$(VARIANT)
 
 # Scan shift through the four chains of the top and the banks, as they are signed off
 .PHONY: top-scan-sim
@@ -174,7 +193,3 @@ top-scan-sim: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds $(BANK_NETLIST)
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).v $(TOP_BUILD)/reports/scan_chains.txt \
 		$(TOP_BUILD)/scan_shift $(BANK_NETLIST) $(BANK_BUILD)/reports/scan_chains.txt
 
-# Both levels of one revision, the bank first, since the top reads its views and its verdict
-signoff: bank-signoff
-	$(MAKE) top-signoff
-	$(MAKE) bank-scan-sim top-scan-sim

@@ -1,0 +1,54 @@
+# Sign-off of the whole design: both revisions, each level built to GDS through its ECO rounds,
+# `signoff run` whole on each, then the project's own checks (the scan shift simulations, flat
+# timing, the clk_axi phase check, the four-state simulation and the floorplan comparison).
+#
+#   make signoff                         both revisions, one after the other
+#   make -j2 signoff                     both revisions side by side (NUM_CORES each)
+#   make signoff SIGNOFF_FLAGS=--release the release bars, on which an open item fails
+#   make VARIANT=base signoff-revision   one revision
+#
+# Every step runs even when one before it failed, its log goes to build/signoff/steps/, and its
+# verdict is printed: the last SIGNOFF line of a `signoff run`, PASS or FAIL (the exit status) of
+# the project's own checks. The target fails when any step failed or a sign-off is not PASS.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS_DIR = build/signoff/steps
+
+# One step: $(1) name, $(2) command, $(3) the verdict file's suffix. Appends "name verdict minutes".
+define signoff_step
+	@mkdir -p $(SIGNOFF_STEPS_DIR); \
+	start=$$(date +%s); log=$(SIGNOFF_STEPS_DIR)/$(1).log; \
+	if $(2) > $$log 2>&1; then status=0; else status=1; fi; \
+	verdict=$$(grep -a -o '^SIGNOFF [A-Z]*' $$log | tail -1); \
+	case "$$verdict" in \
+		"") if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi ;; \
+		"SIGNOFF PASS") [ $$status -eq 0 ] || verdict="$$verdict (exit $$status)" ;; \
+	esac; \
+	line="$$(printf '%-28s %-24s %4d min' $(1) "$$verdict" $$(( ($$(date +%s) - start) / 60 )))"; \
+	echo "$$line"; echo "$$line" >> $(SIGNOFF_STEPS_DIR)/verdicts-$(3).txt
+endef
+
+.PHONY: signoff signoff-revision signoff-base signoff-final signoff-own
+signoff: signoff-base signoff-final
+	$(MAKE) --no-print-directory signoff-own
+	@echo "== verdicts"; cat $(SIGNOFF_STEPS_DIR)/verdicts-base.txt $(SIGNOFF_STEPS_DIR)/verdicts-final.txt \
+		$(SIGNOFF_STEPS_DIR)/verdicts-both.txt
+	@! grep -v -E ' (PASS|SIGNOFF PASS) +[0-9]+ min$$' $(SIGNOFF_STEPS_DIR)/verdicts-base.txt \
+		$(SIGNOFF_STEPS_DIR)/verdicts-final.txt $(SIGNOFF_STEPS_DIR)/verdicts-both.txt > /dev/null
+
+signoff-base signoff-final:
+	$(MAKE) --no-print-directory VARIANT=$(subst signoff-,,$@) signoff-revision
+
+# The bank first, since the top reads its views and its verdict
+signoff-revision:
+	@mkdir -p $(SIGNOFF_STEPS_DIR); rm -f $(SIGNOFF_STEPS_DIR)/verdicts-$(VARIANT).txt
+	$(call signoff_step,bank-signoff-$(VARIANT),$(MAKE) --no-print-directory bank-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS),$(VARIANT))
+	$(call signoff_step,top-signoff-$(VARIANT),$(MAKE) --no-print-directory top-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS),$(VARIANT))
+	$(call signoff_step,bank-scan-sim-$(VARIANT),$(MAKE) --no-print-directory bank-scan-sim,$(VARIANT))
+	$(call signoff_step,top-scan-sim-$(VARIANT),$(MAKE) --no-print-directory top-scan-sim,$(VARIANT))
+	$(call signoff_step,flat-timing-$(VARIANT),$(MAKE) --no-print-directory flat-timing,$(VARIANT))
+	$(call signoff_step,axi-phase-check-$(VARIANT),$(MAKE) --no-print-directory axi-phase-check,$(VARIANT))
+
+signoff-own:
+	@mkdir -p $(SIGNOFF_STEPS_DIR); rm -f $(SIGNOFF_STEPS_DIR)/verdicts-both.txt
+	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state,both)
+	$(call signoff_step,floorplan-compare,$(MAKE) --no-print-directory floorplan-compare,both)

@@ -107,12 +107,13 @@ Icarus Verilog.
 | `make VARIANT=base bank-scan-sim` | scan shift simulation through the bank's four chains after its ECO |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
-| `make VARIANT=base top-eco` | the same ECO round on the routed top, against the banks' signed-off views |
+| `make VARIANT=base top-eco` | two ECO rounds on the routed top, against the banks' signed-off views: the first (`7_eco`) may leave routing violations, the second (`8_eco`) routes them afresh with the slew misses left and must route clean |
 | `make VARIANT=base top-scan-sim` | scan shift through the top's four chains with the banks' netlists |
 | `make VARIANT=base axi-phase-check` | RTL check that every bank's clk_axi gate is enabled with the top's |
 | `make handoff` | the hand-off views of every level and revision, with a manifest |
 | `make floorplan-compare` | the final revision's macros and banks against the base's |
-| `make VARIANT=base signoff` | both levels of a revision to GDS and ECO, `signoff run` whole on the bank and on the top, then both scan shift simulations |
+| `make signoff` | both revisions, every level to GDS through its ECO rounds, `signoff run` whole on each level, then the scan shift simulations, flat timing, the `clk_axi` phase check, the four-state simulation and the floorplan comparison; prints each verdict (`make -j2 signoff` runs the revisions side by side, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make VARIANT=base signoff-revision` | the same for one revision |
 | `make four-state` | the four-state reset simulation of both revisions |
 | `make VARIANT=base flat-timing` | flat timing of both levels' routed netlists, each corner |
 | `signoff run signoff/eresma_btb.toml -D variant=final` | sign-off of one level and revision |
