@@ -131,9 +131,11 @@ $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_ima
 # A clock leaf is split where a pin is within the clock margin of the 60 ps limit. The base's round
 # took 20%, as for data (48 ps: five leaves, bank-base-eco-3). On the final, 48 ps caught 20 leaves,
 # 19 of them under the limit, and the moved arrivals cost setup and hold in u_lookup
-# (bank-final-eco-3), so the final splits only leaves within 5% of the limit (57 ps).
+# (bank-final-eco-3), so the final splits only leaves within 5% of the limit (57 ps), read at TT,
+# the corner that sign-off holds clock pins to the limit at.
 BANK_ECO_CLOCK_MARGIN_base = 20
 BANK_ECO_CLOCK_MARGIN_final = 5
+BANK_ECO_CLOCK_CORNER_final = ECO_CLOCK_CORNER=TT
 $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl \
 		constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
 	mkdir -p $(BANK_BUILD)/eco
@@ -145,7 +147,7 @@ $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/
 		ECO_CORNERS="SS FF TT" ECO_LIBS_SS="$(call corner_libs,SLOW)" \
 		ECO_LIBS_FF="$(call corner_libs,FAST)" ECO_LIBS_TT="$(call corner_libs,TYPICAL)" \
 		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
-		ECO_CLOCK_SLEW=60 ECO_CLOCK_MARGIN=$(BANK_ECO_CLOCK_MARGIN_$(VARIANT)) \
+		ECO_CLOCK_SLEW=60 ECO_CLOCK_MARGIN=$(BANK_ECO_CLOCK_MARGIN_$(VARIANT)) $(BANK_ECO_CLOCK_CORNER_$(VARIANT)) \
 		ECO_DONT_USE='$(BANK_DONT_USE)' ECO_HOLD_CELLS='HB*xp67_ASAP7*' \
 		ECO_RCX_RULES=$(call bank_setting,RCX_RULES) ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 		ECO_SIGNAL_LAYERS=$(call bank_setting,MIN_ROUTING_LAYER)-$(call bank_setting,MAX_ROUTING_LAYER) \

@@ -1285,8 +1285,12 @@ then, each miss stands in the pending list with its figure.
 ECO
 ~~~
 
-Each routed level goes through one scripted ECO round before sign-off
-(``make bank-eco``, ``make top-eco``). It reads the routed database with its
+Each routed level goes through scripted ECO rounds before sign-off
+(``make bank-eco``, ``make top-eco``): one on the bank, two on the top. The
+top's first round may leave routing violations, since its hold buffers
+crowd the channels. Its second round reads the first's result and violation
+report, routes those nets afresh, and repairs the slew that the first
+round's placement estimates hid. It must route clean. It reads the routed database with its
 own extraction, checks both modes at SS, TT and FF, makes a few edits, and
 repairs slew, setup and hold in ``func``, then ``shift``, then ``func`` again.
 Unchanged cells stay locked in place while the new and resized ones are
@@ -1295,9 +1299,13 @@ row, are routed again. The router stops at 20 iterations.
 
 The edits are:
 
-* Bank: a clock leaf with a pin over the clock slew limit gets a second
-  buffer of the same size, fed from the same net, for the far half of its
-  sinks or for a macro clock pin alone.
+* Both levels: a clock leaf with a pin within a margin of the clock slew
+  limit gets a second buffer of the same size, fed from the same net, for
+  the far half of its sinks or for a macro clock pin alone. On the base bank
+  and the top, a pin counts at its worst corner with a margin of 20%. On the
+  final bank that took in 20 leaves, most of which met the limit, and their
+  moved arrivals cost setup and hold, so there a pin counts at TT, the corner
+  that sign-off holds clock pins to, with a margin of 5% (four leaves).
 * Both levels: a data net of at least 24 loads whose far loads arrive 40 ps
   or more after its driver, and that is either within 60 ps (top 40 ps) of
   failing setup or over 256 ps of slew, is split by location into groups of

@@ -48,8 +48,26 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Sign-off holds clock pins to the limit at the typical corner. ECO_CLOCK_CORNER names the corner
+# that a pin is judged at; without it, the worst of all loaded corners counts, as on the base
+# bank and the top, where SS reads about 5% above TT.
+proc clock_pin_slew {pin} {
+    if {![info exists ::env(ECO_CLOCK_CORNER)]} {
+        return [get_property $pin slew_max]
+    }
+    sta::redirect_string_begin
+    report_slews -corner $::env(ECO_CLOCK_CORNER) -digits 3 $pin
+    set line [sta::redirect_string_end]
+    # "PIN ^ min:max v min:max"
+    if {![regexp {\^ [-0-9.e]+:([-0-9.e]+) v [-0-9.e]+:([-0-9.e]+)} $line -> rise fall]} {
+        utl::error FLW 974 "no slew read for [get_full_name $pin] from: $line"
+    }
+    # report_slews gives the library's time unit: ps in ASAP7
+    expr {max($rise, $fall)}
+}
+
 foreach pin $clock_pins {
-    if {[get_property $pin slew_max] <= $limit} continue
+    if {[clock_pin_slew $pin] <= $limit} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     dict set slow_leaves [$net getName] $net
 }
