@@ -24,13 +24,20 @@ if {![info exists ::env(ECO_STEP)]} {
     foreach mode $modes {
         lappend steps [list check $mode $::env(ECO_INPUT) before]
     }
-    set input $::env(ECO_INPUT)
-    set passes [concat $modes [lindex $modes 0]]
-    foreach mode $passes pass [lsearch -all $passes *] {
-        lappend steps [list repair $mode $input pass$pass]
-        set input $repaired
+    # A round with ECO_ROUTE_ONLY set repairs nothing: it routes the input's violations afresh
+    if {[info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY)} {
+        set steps {}
+        file delete [file join $work snapshot.txt]
+        lappend steps [list route [lindex $modes 0] $::env(ECO_INPUT) route]
+    } else {
+        set input $::env(ECO_INPUT)
+        set passes [concat $modes [lindex $modes 0]]
+        foreach mode $passes pass [lsearch -all $passes *] {
+            lappend steps [list repair $mode $input pass$pass]
+            set input $repaired
+        }
+        lappend steps [list route [lindex $modes 0] $repaired route]
     }
-    lappend steps [list route [lindex $modes 0] $repaired route]
     foreach mode $modes {
         lappend steps [list check $mode $::env(ECO_OUTPUT) after]
     }
@@ -193,20 +200,25 @@ if {$step eq "check"} {
     exit 0
 }
 
+# The input's cells and nets, against which the route step finds what changed
+proc write_snapshot {snapshot} {
+    set file [open $snapshot w]
+    foreach inst [$::block getInsts] {
+        puts $file [list inst [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+            [$inst getOrient]]
+    }
+    foreach net [$::block getNets] {
+        set pins [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+        puts $file [list net [$net getName] {*}$pins]
+    }
+    close $file
+}
+
 # Repair pass of one mode
 if {$step eq "repair"} {
     if {![file exists $snapshot] || $tag eq "pass0"} {
-        set file [open $snapshot w]
-        foreach inst [$block getInsts] {
-            puts $file [list inst [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
-                [$inst getOrient]]
-        }
-        foreach net [$block getNets] {
-            set pins [lsort [lmap iterm [$net getITerms] {
-                string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-            puts $file [list net [$net getName] {*}$pins]
-        }
-        close $file
+        write_snapshot $snapshot
     }
     read_parasitics $input_spef
     read_mode $mode
@@ -239,6 +251,9 @@ if {$step eq "repair"} {
 
 # Placement and routing of the changes
 if {$step eq "route"} {
+    if {![file exists $snapshot]} {
+        write_snapshot $snapshot
+    }
     set cells [dict create]
     set pins [dict create]
     set file [open $snapshot]

@@ -120,8 +120,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # Two rounds. The first (7_eco) takes the routed top's misses, and may leave routing violations:
 # on the base its hold buffers crowded the channel above u_bank1 at the dispatcher's port[1]
 # registers, and four violations stood there after 20 iterations (top-base-eco-2). The second
-# (8_eco) reads the first's result and its violation report, routes those nets afresh, and takes
-# the slew misses that the first round's placement estimates hid; it must route clean.
+# (8_eco) reads the first's result and its violation report, repairs nothing, and routes those
+# nets afresh; it must route clean. A second round that also repaired the slew misses (39
+# repeaters on long nets in the channel under the notch) rerouted 311 nets there and ended with
+# 367 violations (top-base-eco-3), so the slew misses that the first round's placement estimates
+# hid stay as they are.
 # The first round's hold margin: 20 ps on the base, as its round was run (4,407 hold buffers after
 # it, most of them on scan links between 10 and 20 ps), and 10 ps on the final, as in the flow.
 TOP_SIGNOFF_STAGE_base = 8_eco
@@ -135,7 +138,8 @@ TOP_ECO_ORFS = $(subst BANK_GDS=$(BANK_GDS),BANK_GDS=$(BANK_SIGNOFF_GDS),$(subst
 top_setting = $$($(TOP_ECO_ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
 
 # One round: $(1) input stage, $(2) output stage, $(3) work folder, $(4) the input's violation
-# report, $(5) hold margin, $(6) 1 where a later round may take routing violations over
+# report, $(5) hold margin, $(6) 1 where a later round may take routing violations over, $(7) 1 for
+# a round that only routes
 define top_eco_round
 	mkdir -p $(TOP_BUILD)/$(3)
 	ECO_INPUT=$(TOP_RESULTS)/$(1).odb ECO_OUTPUT=$(TOP_RESULTS)/$(2).odb ECO_WORK=$(TOP_BUILD)/$(3) \
@@ -151,7 +155,7 @@ define top_eco_round
 		ECO_CLOCK_LAYERS=$(call top_setting,MIN_CLK_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_LAYER_ADJUSTMENT=0.10 ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
 		ECO_EDIT_TCL="flow/top/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl" \
-		ECO_INPUT_DRC=$(4) ECO_ROUTE_END_ITERATION=20 ECO_ALLOW_VIOLATIONS=$(6) \
+		ECO_INPUT_DRC=$(4) ECO_ROUTE_END_ITERATION=20 ECO_ALLOW_VIOLATIONS=$(6) ECO_ROUTE_ONLY=$(7) \
 		ECO_PORT_SKEW=55.5 ECO_PORT_REACH=25 ECO_PORT_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
 		ECO_PORT_IGNORE='scan_en scan_in* rst_n axi_aresetn' \
 		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=40 ECO_FANOUT_SLEW=256 \
@@ -167,10 +171,10 @@ TOP_ECO_INPUTS = $(BANK_BUILD)/abstract/views.stamp flow/common/eco.tcl flow/com
 top-eco: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds
 
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
-	$(call top_eco_round,6_final,7_eco,eco,$(TOP_BUILD)/reports/5_route_drc.rpt,$(TOP_ECO_HOLD_MARGIN_$(VARIANT)),1)
+	$(call top_eco_round,6_final,7_eco,eco,$(TOP_BUILD)/reports/5_route_drc.rpt,$(TOP_ECO_HOLD_MARGIN_$(VARIANT)),1,0)
 
 $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
-	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,5,0)
+	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,0,1)
 
 $(TOP_RESULTS)/%_eco.v: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
 
