@@ -318,15 +318,29 @@ if {$step eq "route"} {
             lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+    # The router moves only the nets that it routes again: an unchanged net keeps its wire and has
+    # no guide. Where a round changes too few nets among crowded old wires, their violations stay
+    # (the final top's first round: 1,327 nets routed again, 5,200 violations from the 5th to the
+    # 11th iteration). ECO_NEIGHBOUR_REACH (um, default 0.5) and ECO_NEIGHBOUR_ROWS (default 0)
+    # widen the neighbourhood whose nets are routed again.
+    set reach_um 0.5
+    if {[info exists ::env(ECO_NEIGHBOUR_REACH)]} {
+        set reach_um $::env(ECO_NEIGHBOUR_REACH)
+    }
+    set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+    set rows 0
+    if {[info exists ::env(ECO_NEIGHBOUR_ROWS)]} {
+        set rows $::env(ECO_NEIGHBOUR_ROWS)
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set neighbours [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "CORE"} continue
         set box [$inst getBBox]
         set x0 [expr {[$box xMin] - $reach}]
         set x1 [expr {[$box xMax] + $reach}]
-        set y0 [$box yMin]
-        set y1 [$box yMax]
+        set y0 [expr {[$box yMin] - $rows * $row_height}]
+        set y1 [expr {[$box yMax] + $rows * $row_height}]
         foreach changed $changed_boxes {
             lassign $changed cx0 cy0 cx1 cy1
             if {$cx0 < $x1 && $cx1 > $x0 && $cy0 < $y1 && $cy1 > $y0} {

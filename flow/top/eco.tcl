@@ -63,7 +63,27 @@ foreach port [all_inputs -no_clocks] {
         lappend budget_ports $port
     }
 }
-foreach pin [get_fanout -from $budget_ports -endpoints_only -flat] {
+# With ECO_PORT_OUTPUTS set, the registers that launch onto the outputs count too, as in sign-off:
+# the base top's u_clocking.clk_axi_phase register, which drives its port alone, stood 60 ps
+# before the mean at SS there (top-base-eco-4), and the input side alone never saw it.
+set port_pins [get_fanout -from $budget_ports -endpoints_only -flat]
+if {[info exists ::env(ECO_PORT_OUTPUTS)] && $::env(ECO_PORT_OUTPUTS)} {
+    set budget_outputs {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set ignored 0
+        foreach pattern $::env(ECO_PORT_IGNORE) {
+            if {[string match $pattern $name]} {
+                set ignored 1
+            }
+        }
+        if {!$ignored} {
+            lappend budget_outputs $port
+        }
+    }
+    set port_pins [concat $port_pins [get_fanin -to $budget_outputs -startpoints_only -flat]]
+}
+foreach pin $port_pins {
     if {[$pin is_top_level_port]} continue
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set clock [$inst findITerm CLK]

@@ -132,6 +132,11 @@ TOP_SIGNOFF_STAGE_final = 8_eco
 TOP_SIGNOFF_STAGE ?= $(TOP_SIGNOFF_STAGE_$(VARIANT))
 TOP_ECO_HOLD_MARGIN_base = 20
 TOP_ECO_HOLD_MARGIN_final = 10
+# The nets routed again around each changed cell: on the base, those of the cells within 0.5 um in
+# its row. The final's first round with that routed 1,327 nets again and stayed at 5,200
+# violations (top-final-eco-2), so there the cells within 2 um and one row up and down count.
+TOP_ECO_NEIGHBOURS_base = ECO_NEIGHBOUR_REACH=0.5 ECO_NEIGHBOUR_ROWS=0
+TOP_ECO_NEIGHBOURS_final = ECO_NEIGHBOUR_REACH=2 ECO_NEIGHBOUR_ROWS=1
 BANK_SIGNOFF_GDS = $(CURDIR)/$(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
 BANK_NETLIST = $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).v
 TOP_ECO_ORFS = $(subst BANK_GDS=$(BANK_GDS),BANK_GDS=$(BANK_SIGNOFF_GDS),$(subst $(TOP_VIEWS),$(BANK_VIEWS),$(TOP_ORFS)))
@@ -139,7 +144,7 @@ top_setting = $$($(TOP_ECO_ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
 
 # One round: $(1) input stage, $(2) output stage, $(3) work folder, $(4) the input's violation
 # report, $(5) hold margin, $(6) 1 where a later round may take routing violations over, $(7) 1 for
-# a round that only routes
+# a round that only routes, $(8) settings that override the defaults
 define top_eco_round
 	mkdir -p $(TOP_BUILD)/$(3)
 	ECO_INPUT=$(TOP_RESULTS)/$(1).odb ECO_OUTPUT=$(TOP_RESULTS)/$(2).odb ECO_WORK=$(TOP_BUILD)/$(3) \
@@ -155,11 +160,11 @@ define top_eco_round
 		ECO_CLOCK_LAYERS=$(call top_setting,MIN_CLK_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_LAYER_ADJUSTMENT=0.10 ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
 		ECO_EDIT_TCL="flow/top/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl" \
-		ECO_INPUT_DRC=$(4) ECO_ROUTE_END_ITERATION=20 ECO_ALLOW_VIOLATIONS=$(6) ECO_ROUTE_ONLY=$(7) \
+		ECO_INPUT_DRC=$(4) ECO_ROUTE_END_ITERATION=20 ECO_ALLOW_VIOLATIONS=$(6) ECO_ROUTE_ONLY=$(7) $(TOP_ECO_NEIGHBOURS_$(VARIANT)) \
 		ECO_PORT_SKEW=55.5 ECO_PORT_REACH=25 ECO_PORT_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
 		ECO_PORT_IGNORE='scan_en scan_in* rst_n axi_aresetn' \
 		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=40 ECO_FANOUT_SLEW=256 \
-		ECO_FANOUT_BUFFER=BUFx6f_ASAP7_75t_L \
+		ECO_FANOUT_BUFFER=BUFx6f_ASAP7_75t_L $(8) \
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(TOP_BUILD)/$(3)/eco.log 2>&1
 	grep -A100 '^ECO: summary' $(TOP_BUILD)/$(3)/eco.log
 endef
@@ -176,10 +181,20 @@ $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,0,1)
 
+# The base's third round takes the misses that sign-off found on the second's result
+# (top-base-eco-4): 15 pins over the slew limit, on repeaters 150 um apart along the channel under
+# the notch and on a 300 um bank write-data net, and the clk_axi_phase register 60.4 ps before
+# the port registers' mean at SS. It repairs slew with a 10% margin and nothing else, and its
+# port edit counts the registers that launch onto outputs.
+TOP_ECO_ROUND3 = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_PORT_OUTPUTS=1 \
+	ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
+$(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS)
+	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,0,0,$(TOP_ECO_ROUND3))
+
 $(TOP_RESULTS)/%_eco.v: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
 
 $(TOP_RESULTS)/%_eco.gds: $(TOP_RESULTS)/%_eco.odb $(BANK_SIGNOFF_GDS)
-	KLAYOUT_CMD=$(call top_setting,KLAYOUT_CMD) GDS_ALLOW_EMPTY='$(call top_setting,GDS_ALLOW_EMPTY)' \
+	KLAYOUT_CMD=$(call top_setting,KLAYOUT_CMD) GDS_ALLOW_EMPTY="$(call top_setting,GDS_ALLOW_EMPTY)" \
 		$(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=eresma_btb \
 		-rd in_def=$(TOP_RESULTS)/$*_eco.def -rd in_files="$(call top_setting,GDS_FILES)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/objects/klayout.lyt \
