@@ -10,8 +10,10 @@ all: bank-abstract bank-check
 
 # Bank partition
 # The stage that sign-off, the views and the scan simulation read. The base reads its ECO's
-# result, which passes. The final's ECO routed clean but came out worse than the routed bank
-# (setup -36.1 ps, bank-final-eco-3), so the final still reads the routed bank.
+# result, which passes. The final's ECO routed clean twice but came out worse than the routed
+# bank both times: setup -36.1 ps with 20 clock leaves split (bank-final-eco-3), and -17.8 ps with
+# four, hold -8.7 ps at FF (bank-final-eco-5), each on u_lookup's compare_key paths, which the
+# routing of the changed nets lengthened. So the final still reads the routed bank.
 BANK_SIGNOFF_STAGE_base = 7_eco
 BANK_SIGNOFF_STAGE_final = 6_final
 BANK_SIGNOFF_STAGE ?= $(BANK_SIGNOFF_STAGE_$(VARIANT))

@@ -78,6 +78,14 @@ if {!$views} {
     }
     set_clock_uncertainty -setup 33 [get_clocks clk_axi_u_bank*]
     set_clock_uncertainty -hold 8 [get_clocks clk_axi_u_bank*]
+
+    # The SDC's false path to the banks' scan_in pins names them as endpoints, which they are on
+    # the views and not here, so OpenSTA drops it (STA-1551). The same exception is set through
+    # them. Without it, the scan_in ports' paths into u_bank0 read -296.6 ps at SS in func mode,
+    # through the bank's hold buffers on its scan input (flat-base-2). Those paths are timed in
+    # shift at 100 MHz. The AXI multicycles to the bank pins are dropped alike, and need no
+    # stand-in: flat, each bank's own clk_axi is a clock of its own (above).
+    set_false_path -setup -through [get_pins -of_objects [get_cells $banks] -filter "name =~ scan_in*"]
 }
 
 # Results
