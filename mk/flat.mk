@@ -32,5 +32,10 @@ $(FLAT_BUILD)/summary.txt: $(FLAT_INPUTS) $(FLAT_VIEWS)/eresma_bank_slow.lib
 		done; \
 	done
 	grep -h '^FLAT ' $(FLAT_BUILD)/*.log > $@.tmp
+	cat $@.tmp
+	@# Flat, both levels in place, every corner must meet setup and hold
+	@awk '/^FLAT RESULT/ && /views=0/ { n++; split($$0, f, /[ =]/); \
+		for (i = 1; i < length(f); i++) if (f[i] ~ /^(setup|hold)_wns_ps$$/ && f[i + 1] + 0 < 0) bad++ } \
+		END { if (n != 3) { print "FLAT FAIL: " n " flat corners read, expected 3"; exit 1 } \
+		if (bad) { print "FLAT FAIL: " bad " negative worst slacks"; exit 1 } print "FLAT PASS" }' $@.tmp
 	mv $@.tmp $@
-	cat $@

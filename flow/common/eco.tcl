@@ -215,6 +215,16 @@ proc write_snapshot {snapshot} {
     close $file
 }
 
+# Names for a new cell and its output net, the first index that no earlier round has taken:
+# a later round on an ECO's result finds the earlier round's cells already there.
+proc eco_names {inst_prefix net_prefix} {
+    for {set index 0} {1} {incr index} {
+        if {[$::block findInst $inst_prefix$index] eq "NULL" && [$::block findNet $net_prefix$index] eq "NULL"} {
+            return [list $inst_prefix$index $net_prefix$index]
+        }
+    }
+}
+
 # Repair pass of one mode
 if {$step eq "repair"} {
     if {![file exists $snapshot] || $tag eq "pass0"} {

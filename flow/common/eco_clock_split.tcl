@@ -129,8 +129,9 @@ dict for {name net} $slow_leaves {
         set place [lindex $seeds $far]
     }
 
-    set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_$added]
-    set output [odb::dbNet_create $block clock_split_net_$added]
+    lassign [eco_names clock_split_ clock_split_net_] buffer_name output_name
+    set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
+    set output [odb::dbNet_create $block $output_name]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
@@ -141,7 +142,7 @@ dict for {name net} $slow_leaves {
     $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     utl::info FLW 972 "clock leaf $name: [llength $moved] of [llength $sinks] sinks moved to\
-clock_split_$added at [lmap value $place {ord::dbu_to_microns $value}]"
+$buffer_name at [lmap value $place {ord::dbu_to_microns $value}]"
     incr added
 }
 utl::info FLW 973 "[dict size $slow_leaves] clock leaves over [format %.1f $limit] ps, $added buffers added"

@@ -134,8 +134,9 @@ foreach entry $fanout_nets {
     set made 0
     foreach group $members centre $centres {
         if {![llength $group]} continue
-        set buffer [odb::dbInst_create $block $fanout_master eco_fanout_$fanout_added]
-        set output [odb::dbNet_create $block eco_fanout_net_$fanout_added]
+        lassign [eco_names eco_fanout_ eco_fanout_net_] buffer_name output_name
+        set buffer [odb::dbInst_create $block $fanout_master $buffer_name]
+        set output [odb::dbNet_create $block $output_name]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
         foreach index $group {

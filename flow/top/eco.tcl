@@ -179,8 +179,9 @@ dict for {leaf clocks} $early {
         set x [expr {$x + [lindex $location 0]}]
         set y [expr {$y + [lindex $location 1]}]
     }
-    set buffer [odb::dbInst_create $block $delay_master eco_port_delay_$delayed]
-    set output [odb::dbNet_create $block eco_port_delay_net_$delayed]
+    lassign [eco_names eco_port_delay_ eco_port_delay_net_] buffer_name output_name
+    set buffer [odb::dbInst_create $block $delay_master $buffer_name]
+    set output [odb::dbNet_create $block $output_name]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -190,7 +191,7 @@ dict for {leaf clocks} $early {
     }
     $buffer setLocation [expr {$x / [llength $clocks]}] [expr {$y / [llength $clocks]}]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 994 "$leaf: [llength $clocks] early port registers behind eco_port_delay_$delayed"
+    utl::info FLW 994 "$leaf: [llength $clocks] early port registers behind $buffer_name"
     incr delayed
 }
 utl::info FLW 995 "$delayed delay buffers for early port registers"
