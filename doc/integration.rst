@@ -337,9 +337,10 @@ three ways. They leave out the bank's own derates, because the top derates
 the bank as a cell. They drop the bank's ``clk_axi`` and time its AXI
 registers from ``clk`` through the gate. And they hold only the bank's
 boundary paths, so a path inside a bank is judged by the bank's own
-sign-off alone. flat-base-1 timed the base both ways at every corner:
+sign-off alone. flat-base-2 timed the base both ways at every corner, as
+it is signed off (the banks after their ECO round, the top after its second):
 
-.. list-table:: Worst slack of the base block (ps, flat-base-1)
+.. list-table:: Worst slack of the base block (ps, flat-base-2)
    :header-rows: 1
 
    * - corner
@@ -348,35 +349,30 @@ sign-off alone. flat-base-1 timed the base both ways at every corner:
      - hold, flat
      - hold, on the views
    * - SS
-     - -8.1
-     - -29.0
-     - +25.1
-     - +25.0
+     - +12.6
+     - +5.3
+     - +24.3
+     - +31.6
    * - TT
-     - +160.8
-     - +174.0
-     - -6.8
-     - -6.8
+     - +170.5
+     - +174.3
+     - +9.7
+     - +17.5
    * - FF
-     - +240.6
-     - +258.5
-     - -38.3
-     - -38.3
+     - +250.2
+     - +261.2
+     - +3.0
+     - +8.3
 
-On the views the worst setup path at SS is the AXI address from the top's
-AXI slave into ``u_bank3`` at -29.0 ps, which is -8.1 ps or better flat, so
-the view is pessimistic there by at least 21 ps. The flat worst path at SS
-is inside the banks (``check_row`` to the pseudo-LRU state), as in the
-bank's own sign-off. At TT and FF the worst path is the same in both, from
-``fill_valid`` into the fill port register, and it reads 13.2 ps (TT) and
-17.9 ps (FF) worse flat. That path has no bank in it. Its input delay counts
-from the mean clock arrival, and flat, that mean takes in the banks'
-registers, so the reference register moves. Hold at the top's worst
-endpoints is the same both ways. Inside the banks, flat hold is at
-least +3.4 ps at FF, against +2.1 ps for the bank alone. The paths into the
-SRAM macros rest on the kit's typical-only macro models, so every figure on
-those paths is an estimate. Flat timing of the final revision is not yet
-measured.
+Setup at SS reads 7.3 ps better flat. Hold reads 5 to 8 ps worse flat at
+every corner, and the flat worst hold endpoints are scan links inside the
+banks (``u_queue.slot_gen[3].data[23]`` at TT and FF), which the views
+leave out and the bank's own sign-off judges. The top's SDC sets the
+``scan_in`` paths into the banks false for setup in ``func`` by naming the
+banks' ``scan_in`` pins as endpoints. Flat, those pins are no endpoints, so
+the flat run sets the same exception through them. The paths into the SRAM
+macros rest on the kit's typical-only macro models, so every figure on those
+paths is an estimate. Flat timing of the final revision is not yet measured.
 
 Power and IR drop
 -----------------
@@ -405,9 +401,9 @@ the chip's grid above the M9 straps is not part of that budget.
      - 0.45% (0.5%)
      - bank-final-route-1
    * - whole block, base
-     - 123.1 mW
+     - 122.9 mW
      - 0.81% VDD, 0.82% VSS in the top (1.5%)
-     - top-base-route-1
+     - top-base-eco
    * - whole block, final
      - not yet measured
      - not yet measured
