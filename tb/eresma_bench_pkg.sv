@@ -2777,6 +2777,146 @@ package eresma_bench_pkg;
         probe_block(region, kind, 9'h010);
         check_counters();
       end
+
+      credits_across_core_reset();
+      clear_cut_by_axi_reset();
+    endtask
+
+    // During the tag sweep a bank's queue takes candidates but issues none, so a
+    // burst for two banks must stop at exactly QUEUE_DEPTH dispatched to each.
+    task expect_full_queues(int first, int second, string what);
+      logic [31:0] dispatched;
+      logic [31:0] status [2];
+      wait_fill_empty();
+      cycles(30);
+      rd(REG_DISPATCHED, dispatched);
+      rd(bank_register(first, BANK_STATUS), status[0]);
+      rd(bank_register(second, BANK_STATUS), status[1]);
+      if (!status[0][0] || !status[1][0])
+        fail($sformatf("%s: the tag sweep had ended before the queues were read", what));
+      else if (dispatched != 32'(2 * queue_depth) || status[0][12:8] != 5'(queue_depth)
+               || status[1][12:8] != 5'(queue_depth))
+        fail($sformatf("%s: CANDIDATES_DISPATCHED %0d, occupancy %0d in bank %0d and %0d in bank %0d during the tag sweep, expected %0d and %0d each",
+                       what, dispatched, status[0][12:8], first, status[1][12:8], second, 2 * queue_depth, queue_depth));
+    endtask
+
+    // Credits across core resets. The first reset comes while banks 0 and 3
+    // take candidates and return credits. Each round then fills the queues of
+    // two banks during the sweep, so that the dispatcher holds a backlog and no
+    // credit for them, and resets there. It resets again in the middle of a
+    // burst for one of them and a third bank. The next round must find every
+    // credit of its two banks back and nothing of the earlier bursts dispatched.
+    task credits_across_core_reset();
+      logic [47:0] region;
+      logic [47:0] dropped;
+      int lines;
+      lines = queue_depth / 3 + 2;
+      dropped = new_region();
+      for (int i = 0; i < 2 * lines; i++)
+        send_line(line_of(dropped, 9'h060 + i),
+                  add_block(block_line(dropped, 0, 9'h060 + i, 4'b0111), dropped, 3, 9'h060 + i, 4'b0111));
+      wait_fill_empty();
+      cycles(4 + below(8));
+      core_reset(4);
+      cycles(4);
+      for (int round = 0; round < 4; round++) begin
+        int previous;
+        previous = (round + 3) % 4;
+        region = new_region();
+        for (int i = 0; i < lines; i++)
+          send_line(line_of(region, 9'h040 + i),
+                    add_block(block_line(region, round, 9'h040 + i, 4'b0111), region, previous, 9'h040 + i, 4'b0111));
+        expect_full_queues(round, previous, $sformatf("credits after a core reset, round %0d", round));
+        if (round == 3)
+          break;
+
+        core_reset(4);
+        cycles(4);
+        dropped = new_region();
+        for (int i = 0; i < lines; i++)
+          send_line(line_of(dropped, 9'h060 + i),
+                    add_block(block_line(dropped, round + 1, 9'h060 + i, 4'b0111), dropped, round, 9'h060 + i, 4'b0111));
+        wait_fill_empty();
+        cycles(3 * round);
+        core_reset(4);
+        cycles(4);
+      end
+
+      wait_sweep();
+      settle();
+      for (int i = 0; i < lines; i++) begin
+        probe_block(region, 3, 9'h040 + i);
+        probe_block(region, 2, 9'h040 + i);
+      end
+      check_counters();
+    endtask
+
+    // Counter clears cut by an AXI reset, in each cycle of the write, while
+    // lookups to another bank go on. A clear answered at least four cycles
+    // before axi_aresetn fell must have taken effect. One cut earlier may be
+    // lost, but it then clears all of the bank's counters or none of them.
+    task clear_cut_by_axi_reset();
+      logic [47:0] region;
+      logic [31:0] data;
+      bank_counters_t seen;
+      bit ok;
+      bit kept;
+      bit cleared;
+      longint answered;
+      longint reset_start;
+      region = new_region();
+      for (int offset = 0; offset < 26; offset++) begin
+        int b;
+        int other;
+        b = offset % 4;
+        other = (b + 1) % 4;
+        for (int i = 0; i < 3; i++)
+          send_lookup(block_pc(region, b, 9'h011 + offset, i));
+        wait_lookups_done();
+
+        ok = 1'b0;
+        answered = 0;
+        fork
+          begin
+            axi_write(bank_register(b, BANK_COUNTER_CLEAR), 32'h1, ok, offset % 3, 0);
+            answered = cycle;
+          end
+          begin
+            cycles(offset);
+            reset_start = cycle;
+            axi_reset(4);
+          end
+          for (int i = 0; i < 24; i++)
+            send_lookup(block_pc(region, other, 9'h011 + i, i % 4));
+        join
+        wait_lookups_done();
+
+        rd(bank_register(b, BANK_INSERTIONS), data);
+        seen.insertions = data;
+        rd(bank_register(b, BANK_DUPLICATES), data);
+        seen.duplicates = data;
+        rd(bank_register(b, BANK_AGE_DROPS), data);
+        seen.age_drops = data;
+        rd(bank_register(b, BANK_LOOKUPS), data);
+        seen.lookups = data;
+        rd(bank_register(b, BANK_HITS), data);
+        seen.hits = data;
+        kept = seen.insertions == model.bank[b].insertions[31:0] && seen.duplicates == model.bank[b].duplicates[31:0]
+               && seen.age_drops == model.bank[b].age_drops[31:0] && seen.lookups == model.bank[b].lookups[31:0]
+               && seen.hits == model.bank[b].hits[31:0];
+        cleared = seen.insertions == 0 && seen.duplicates == 0 && seen.age_drops == 0 && seen.lookups == 0
+                  && seen.hits == 0;
+        if (ok && answered + 4 <= reset_start && !cleared)
+          fail($sformatf("bank %0d: a counter clear answered %0d cycles before axi_aresetn fell left LOOKUPS at %0d",
+                         b, reset_start - answered, seen.lookups));
+        else if (!kept && !cleared)
+          fail($sformatf("bank %0d: a counter clear cut by an AXI reset %0d cycles into it left INSERTIONS %0d LOOKUPS %0d HITS %0d, expected all or none of %0d, %0d, %0d cleared",
+                         b, offset, seen.insertions, seen.lookups, seen.hits, model.bank[b].insertions,
+                         model.bank[b].lookups, model.bank[b].hits));
+        if (cleared)
+          model.clear_bank_counters(b);
+      end
+      check_counters();
     endtask
 
     // Random busy and quiet phases with configuration changes and resets
