@@ -127,7 +127,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # hid stay as they are.
 # The first round's hold margin: 20 ps on the base, as its round was run (4,407 hold buffers after
 # it, most of them on scan links between 10 and 20 ps), and 10 ps on the final, as in the flow.
-TOP_SIGNOFF_STAGE_base = 8_eco
+TOP_SIGNOFF_STAGE_base = 9_eco
 TOP_SIGNOFF_STAGE_final = 8_eco
 TOP_SIGNOFF_STAGE ?= $(TOP_SIGNOFF_STAGE_$(VARIANT))
 TOP_ECO_HOLD_MARGIN_base = 20
