@@ -24,8 +24,13 @@ if {![info exists ::env(ECO_STEP)]} {
     foreach mode $modes {
         lappend steps [list check $mode $::env(ECO_INPUT) before]
     }
-    # A round with ECO_ROUTE_ONLY set repairs nothing: it routes the input's violations afresh
-    if {[info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY)} {
+    # A round with ECO_ROUTE_ONLY set repairs nothing: it routes the input's violations afresh.
+    # One with ECO_EDITS_ONLY set makes its edits in one session and repairs nothing.
+    if {[info exists ::env(ECO_EDITS_ONLY)] && $::env(ECO_EDITS_ONLY)} {
+        set steps [list [list check [lindex $modes 0] $::env(ECO_INPUT) before] \
+            [list repair [lindex $modes 0] $::env(ECO_INPUT) pass0] \
+            [list route [lindex $modes 0] $repaired route]]
+    } elseif {[info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY)} {
         set steps {}
         file delete [file join $work snapshot.txt]
         lappend steps [list route [lindex $modes 0] $::env(ECO_INPUT) route]
@@ -243,6 +248,12 @@ if {$step eq "repair"} {
         # Nets made in odb leave the estimator inconsistent (EST-0104 in the repair), so the
         # parasitics are read again: estimates for the new nets, the extracted wire for the rest.
         read_parasitics $input_spef
+    }
+
+    if {[info exists ::env(ECO_EDITS_ONLY)] && $::env(ECO_EDITS_ONLY)} {
+        report_figures $tag
+        write_db $::env(ECO_WORK)/repaired.odb
+        exit 0
     }
 
     # Repaired nets lose their extracted parasitics and take placement estimates from then on,

@@ -127,7 +127,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # hid stay as they are.
 # The first round's hold margin: 20 ps on the base, as its round was run (4,407 hold buffers after
 # it, most of them on scan links between 10 and 20 ps), and 10 ps on the final, as in the flow.
-TOP_SIGNOFF_STAGE_base = 9_eco
+TOP_SIGNOFF_STAGE_base = 10_eco
 TOP_SIGNOFF_STAGE_final = 8_eco
 TOP_SIGNOFF_STAGE ?= $(TOP_SIGNOFF_STAGE_$(VARIANT))
 TOP_ECO_HOLD_MARGIN_base = 20
@@ -190,6 +190,11 @@ TOP_ECO_ROUND3 = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_PORT_OUTPUTS=1 \
 	ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
 $(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,0,0,$(TOP_ECO_ROUND3))
+
+# The base's fourth round: one buffer at the end of the last pin over the slew limit made smaller
+# (flow/top/eco_base_round4.tcl), and nothing repaired.
+$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/top/eco_base_round4.tcl
+	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_base_round4.tcl)
 
 $(TOP_RESULTS)/%_eco.v: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
 
