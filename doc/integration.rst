@@ -58,10 +58,10 @@ placement script. Two checks hold the final revision to the base. The
 ``[frozen]`` table of each level's final sign-off configuration compares the
 pins, pin order and outline with the routed base database, and
 ``make floorplan-compare`` compares every macro and bank by name, place and
-orientation. On the final bank both pass against the base. The final top
-is placed only, and its placed database passes both against the routed base
-top. Each check fails on a layout with one pin, macro or bank moved, and
-names it.
+orientation. On the final bank both pass against the base. The routed final
+top passes ``make floorplan-compare`` against the routed base top, and the
+frozen check has not run on it yet. The comparison fails on a layout with
+one bank moved by 0.54 um, and names it (compare-probe-1).
 
 Pin order
 ---------
@@ -423,7 +423,7 @@ writes one. They go to ``build/handoff/LEVEL-VARIANT/`` and are not kept in
 the repository. The bank is handed off from the stage that its views for the
 top were written from. Nothing is rebuilt, and a level whose database is
 missing fails its target by name while the others are still written. Today
-that is the final top, which is placed only.
+that is the final top, whose ECO rounds have not finished.
 
 .. list-table::
    :header-rows: 1
