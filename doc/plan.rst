@@ -1286,11 +1286,15 @@ ECO
 ~~~
 
 Each routed level goes through scripted ECO rounds before sign-off
-(``make bank-eco``, ``make top-eco``): one on the bank, two on the top. The
-top's first round may leave routing violations, since its hold buffers
-crowd the channels. Its second round reads the first's result and violation
-report, routes those nets afresh, and repairs the slew that the first
-round's placement estimates hid. It must route clean. It reads the routed database with its
+(``make bank-eco``, ``make top-eco``): one on the bank, and on the top two
+or more. The top's first round may leave routing violations, since its hold
+buffers crowd the channel under the notch. Its second round reads the
+first's result and violation report and only routes those nets afresh,
+because new repeaters among the old wires there could not be routed. On the
+base, a third round repairs the slew that the first round's placement
+estimates hid, with a 10% margin and nothing else, and a fourth makes the
+buffer at the end of the last slow wire smaller. Each later round must
+route clean. It reads the routed database with its
 own extraction, checks both modes at SS, TT and FF, makes a few edits, and
 repairs slew, setup and hold in ``func``, then ``shift``, then ``func`` again.
 Unchanged cells stay locked in place while the new and resized ones are
