@@ -117,5 +117,7 @@ Icarus Verilog.
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
-phase check of both revisions. From a clean clone of `fac784f` it passed in
-30 minutes, with an empty HOME, on 15 cores shared with four ECO rounds. Build results go to `build/`.
+phase check of both revisions. From a clean clone of `9523de0` it passed in
+50 minutes, with an empty HOME, on 15 cores shared with a whole sign-off run.
+Later commits change only this README, the run records, the plan and the
+pending list. Build results go to `build/`.
