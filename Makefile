@@ -1,6 +1,10 @@
 # Eresma-BTB build
 
 VARIANT ?= final
+
+# Each unmodified tracked file is dated by the last commit that changed it, so that a checkout laid
+# anew redoes only the stages whose inputs' content changed (scripts/source_dates.py).
+SOURCE_DATES := $(shell python3 scripts/source_dates.py)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 export TMPDIR ?= /tmp

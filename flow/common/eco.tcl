@@ -288,7 +288,15 @@ if {$step eq "route"} {
     close $file
 
     remove_fillers
-    global_route -start_incremental
+    # ECO_ROUTE_ALL routes every signal net afresh, as the flow's routing stages do, in place of
+    # the incremental routing of the changed nets and their neighbours. On the final top the
+    # incremental routing of 1,327 nets stayed at 5,200 violations from the 5th to the 11th
+    # iteration (top-final-eco-2), and with a wider neighbourhood (3,003 nets) its global routing
+    # had not ended after 85 minutes on one thread (top-final-eco-3).
+    set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+    if {!$route_all} {
+        global_route -start_incremental
+    }
 
     # Legalize new and resized cells only
     set locked {}
@@ -327,11 +335,26 @@ if {$step eq "route"} {
     }
     note "route cells added $added, resized $resized, removed $removed"
 
+    if {$route_all} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+            $net clearGuides
+        }
+        note "route all signal nets routed afresh: $cleared wires removed"
+        global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+            -congestion_report_file [file join $work congestion.rpt]
+    }
+
     # Cells that were added, resized or moved, and their neighbours in the row, whose pin access
     # the router works out again. An unchanged neighbour's old wire can then end on a pin without
     # access (DRT-1231), so the neighbours' nets are routed again too.
     set changed_boxes {}
-    foreach inst [$block getInsts] {
+    foreach inst [expr {$route_all ? {} : [$block getInsts]}] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         if {![dict exists $cells $name] || [dict get $cells $name] ne $now} {
@@ -402,7 +425,7 @@ if {$step eq "route"} {
 
     # Nets whose pins changed or moved lose their wires and are routed again
     set touched {}
-    foreach net [$block getNets] {
+    foreach net [expr {$route_all ? {} : [$block getNets]}] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set name [$net getName]
         set now [lsort [lmap iterm [$net getITerms] {
@@ -441,8 +464,10 @@ if {$step eq "route"} {
         odb::dbNet_destroy $net
         $fresh rename $name
     }
-    note "route nets routed again [llength $touched]"
-    global_route -end_incremental
+    if {!$route_all} {
+        note "route nets routed again [llength $touched]"
+        global_route -end_incremental
+    }
 
     # DRT-1231 names a pin without access on a net that was not touched. Its wire is destroyed
     # as well and the router runs again. The error itself carries only its number, so the pin

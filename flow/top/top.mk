@@ -132,11 +132,15 @@ TOP_SIGNOFF_STAGE_final = 8_eco
 TOP_SIGNOFF_STAGE ?= $(TOP_SIGNOFF_STAGE_$(VARIANT))
 TOP_ECO_HOLD_MARGIN_base = 20
 TOP_ECO_HOLD_MARGIN_final = 10
-# The nets routed again around each changed cell: on the base, those of the cells within 0.5 um in
-# its row. The final's first round with that routed 1,327 nets again and stayed at 5,200
-# violations (top-final-eco-2), so there the cells within 2 um and one row up and down count.
-TOP_ECO_NEIGHBOURS_base = ECO_NEIGHBOUR_REACH=0.5 ECO_NEIGHBOUR_ROWS=0
-TOP_ECO_NEIGHBOURS_final = ECO_NEIGHBOUR_REACH=2 ECO_NEIGHBOUR_ROWS=1
+# How the first round routes: on the base, the changed nets and those of the cells within 0.5 um
+# in the row of a changed cell, incrementally. On the final that routed 1,327 nets again and
+# stayed at 5,200 violations from the 5th to the 11th iteration (top-final-eco-2), and with the
+# cells within 2 um and a row up and down (3,003 nets) its global routing had not ended after 85
+# minutes on one thread (top-final-eco-3). So the final's first round routes every signal net
+# afresh, global and detailed, with the flow's 20 iterations, and its second round routes what
+# violations that leaves.
+TOP_ECO_ROUND1_base = ECO_NEIGHBOUR_REACH=0.5 ECO_NEIGHBOUR_ROWS=0
+TOP_ECO_ROUND1_final = ECO_ROUTE_ALL=1
 BANK_SIGNOFF_GDS = $(CURDIR)/$(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
 BANK_NETLIST = $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).v
 TOP_ECO_ORFS = $(subst BANK_GDS=$(BANK_GDS),BANK_GDS=$(BANK_SIGNOFF_GDS),$(subst $(TOP_VIEWS),$(BANK_VIEWS),$(TOP_ORFS)))
@@ -160,7 +164,7 @@ define top_eco_round
 		ECO_CLOCK_LAYERS=$(call top_setting,MIN_CLK_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_LAYER_ADJUSTMENT=0.10 ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
 		ECO_EDIT_TCL="flow/top/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl" \
-		ECO_INPUT_DRC=$(4) ECO_ROUTE_END_ITERATION=20 ECO_ALLOW_VIOLATIONS=$(6) ECO_ROUTE_ONLY=$(7) $(TOP_ECO_NEIGHBOURS_$(VARIANT)) \
+		ECO_INPUT_DRC=$(4) ECO_ROUTE_END_ITERATION=20 ECO_ALLOW_VIOLATIONS=$(6) ECO_ROUTE_ONLY=$(7) \
 		ECO_PORT_SKEW=55.5 ECO_PORT_REACH=25 ECO_PORT_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
 		ECO_PORT_IGNORE='scan_en scan_in* rst_n axi_aresetn' \
 		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=40 ECO_FANOUT_SLEW=256 \
@@ -176,7 +180,7 @@ TOP_ECO_INPUTS = $(BANK_BUILD)/abstract/views.stamp flow/common/eco.tcl flow/com
 top-eco: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds
 
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
-	$(call top_eco_round,6_final,7_eco,eco,$(TOP_BUILD)/reports/5_route_drc.rpt,$(TOP_ECO_HOLD_MARGIN_$(VARIANT)),1,0)
+	$(call top_eco_round,6_final,7_eco,eco,$(TOP_BUILD)/reports/5_route_drc.rpt,$(TOP_ECO_HOLD_MARGIN_$(VARIANT)),1,0,$(TOP_ECO_ROUND1_$(VARIANT)))
 
 $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,0,1)
