@@ -122,6 +122,9 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
 	$(BANK_ORFS) finish
 
+# The flow's finish writes the database and the netlist beside the GDS
+$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.v: $(BANK_RESULTS)/6_final.gds ; @test -f $@
+
 $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_images.tcl
 	QT_QPA_PLATFORM=offscreen VARIANT=$(VARIANT) IMAGE_ODB=$(BANK_RESULTS)/6_final.odb \
 		openroad -gui -no_splash flow/bank/route_images.tcl > $(BANK_BUILD)/logs/route_images.log 2>&1
