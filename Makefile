@@ -122,8 +122,8 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
 	$(BANK_ORFS) finish
 
-# The flow's finish writes the database and the netlist beside the GDS
-$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.v: $(BANK_RESULTS)/6_final.gds ; @test -f $@
+# The flow's finish writes the database, the netlist and the parasitics beside the GDS
+$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef: $(BANK_RESULTS)/6_final.gds ; @test -f $@
 
 $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_images.tcl
 	QT_QPA_PLATFORM=offscreen VARIANT=$(VARIANT) IMAGE_ODB=$(BANK_RESULTS)/6_final.odb \
@@ -169,7 +169,7 @@ $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/
 		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(BANK_BUILD)/eco/eco.log 2>&1
 	grep -A100 '^ECO: summary' $(BANK_BUILD)/eco/eco.log
 
-$(BANK_RESULTS)/7_eco.v: $(BANK_RESULTS)/7_eco.odb ; @test -f $@
+$(BANK_RESULTS)/7_eco.v $(BANK_RESULTS)/7_eco.spef: $(BANK_RESULTS)/7_eco.odb ; @test -f $@
 
 # GDS as the flow's finish merges it, from the ECO's DEF beside the flow's own
 $(BANK_RESULTS)/7_eco.gds: $(BANK_RESULTS)/7_eco.odb $(BANK_RESULTS)/6_final.gds
@@ -190,6 +190,11 @@ SIGNOFF_SUFFIX = $(if $(filter final,$(VARIANT)),.final)
 bank-signoff: $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
 	signoff run signoff/eresma_bank$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -D stage=$(BANK_SIGNOFF_STAGE) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
 		--out build/signoff/bank-$(VARIANT)
+
+# The top names the bank's results by their full path, and flat timing names the top's by the
+# path from here: each form is made as the other. No file that a chain of rules made is deleted.
+$(CURDIR)/$(BANK_RESULTS)/%: $(BANK_RESULTS)/% ; @test -f $@
+.SECONDARY:
 
 # Top level
 include flow/top/top.mk

@@ -200,7 +200,9 @@ $(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS)
 $(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/top/eco_base_round4.tcl
 	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_base_round4.tcl)
 
-$(TOP_RESULTS)/%_eco.v: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
+$(TOP_RESULTS)/%_eco.v $(TOP_RESULTS)/%_eco.spef: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.gds ; @test -f $@
+build/top/$(VARIANT)/results/%: $(TOP_RESULTS)/% ; @test -f $@
 
 $(TOP_RESULTS)/%_eco.gds: $(TOP_RESULTS)/%_eco.odb $(BANK_SIGNOFF_GDS)
 	KLAYOUT_CMD=$(call top_setting,KLAYOUT_CMD) GDS_ALLOW_EMPTY="$(call top_setting,GDS_ALLOW_EMPTY)" \
