@@ -87,6 +87,7 @@ $(BANK_BUILD)/images/placed_cells.png: $(BANK_RESULTS)/3_place.odb flow/bank/pla
 # rebuilt bank with the same views leaves the top's stages as they are.
 BANK_ABSTRACT_STAGE ?= $(BANK_SIGNOFF_STAGE)
 $(BANK_BUILD)/abstract/eresma_bank.lef: $(BANK_BUILD)/abstract/views.stamp ; @test -f $@
+$(BANK_BUILD)/abstract/eresma_bank_%.lib: $(BANK_BUILD)/abstract/views.stamp ; @test -f $@
 $(BANK_BUILD)/abstract/views.stamp: $(BANK_RESULTS)/$(BANK_ABSTRACT_STAGE).odb flow/bank/abstract.tcl \
 		constraints/eresma_bank.func.sdc
 	mkdir -p $(BANK_BUILD)/abstract $(BANK_BUILD)/abstract_new
@@ -186,8 +187,14 @@ bank-scan-sim: $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
 
 # The final revision's configuration adds the frozen check against the routed base.
 SIGNOFF_SUFFIX = $(if $(filter final,$(VARIANT)),.final)
+# In make -j2 signoff the final's sign-off waits until the base's routed stage that its frozen check
+# reads is written (its GDS comes last), for at most ten hours.
+wait_for_base = $(if $(filter final,$(VARIANT)),@for i in $$(seq 1200); do test -f $(1) && break; \
+	[ $$i -eq 1 ] && echo "waiting for $(1)"; sleep 30; done; \
+	test -f $(1) || { echo "$(1) is missing: the base is not built"; exit 1; })
 
 bank-signoff: $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
+	$(call wait_for_base,build/bank/base/results/6_final.gds)
 	signoff run signoff/eresma_bank$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -D stage=$(BANK_SIGNOFF_STAGE) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
 		--out build/signoff/bank-$(VARIANT)
 

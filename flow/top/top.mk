@@ -214,6 +214,7 @@ $(TOP_RESULTS)/%_eco.gds: $(TOP_RESULTS)/%_eco.odb $(BANK_SIGNOFF_GDS)
 		openroad -gui -no_splash flow/top/images.tcl > $(TOP_BUILD)/logs/$*_eco_images.log 2>&1
 
 top-signoff: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds
+	$(call wait_for_base,build/top/base/results/6_final.gds)
 	signoff run signoff/eresma_btb$(SIGNOFF_SUFFIX).toml -D variant=$(VARIANT) -D top_stage=$(TOP_SIGNOFF_STAGE) \
 		-D bank_stage=$(BANK_SIGNOFF_STAGE) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/top-$(VARIANT)
 
