@@ -29,7 +29,7 @@ BANK_HOOKS = flow/bank/pins.tcl flow/bank/pin_order.tcl flow/bank/macro_place.tc
 
 # The platform sets DONT_USE_CELLS after the design's configuration, so DFFHQx4, which has no
 # scan twin, is barred on the command line.
-BANK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+BANK_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/bank/config.mk \
 	PROJECT_ROOT=$(CURDIR) \
 	VARIANT=$(VARIANT) \

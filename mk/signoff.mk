@@ -38,17 +38,18 @@ signoff: signoff-base signoff-final
 signoff-base signoff-final:
 	$(MAKE) --no-print-directory VARIANT=$(subst signoff-,,$@) signoff-revision
 
-# The bank first, since the top reads its views and its verdict
+# The bank first, since the top reads its views and its verdict. Each step builds one thing at a
+# time: the flow's own makefile is not safe to run in parallel (2_floorplan.sdc raced its odb).
 signoff-revision:
 	@mkdir -p $(SIGNOFF_STEPS_DIR); rm -f $(SIGNOFF_STEPS_DIR)/verdicts-$(VARIANT).txt
-	$(call signoff_step,bank-signoff-$(VARIANT),$(MAKE) --no-print-directory bank-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS),$(VARIANT))
-	$(call signoff_step,top-signoff-$(VARIANT),$(MAKE) --no-print-directory top-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS),$(VARIANT))
-	$(call signoff_step,bank-scan-sim-$(VARIANT),$(MAKE) --no-print-directory bank-scan-sim,$(VARIANT))
-	$(call signoff_step,top-scan-sim-$(VARIANT),$(MAKE) --no-print-directory top-scan-sim,$(VARIANT))
-	$(call signoff_step,flat-timing-$(VARIANT),$(MAKE) --no-print-directory flat-timing,$(VARIANT))
-	$(call signoff_step,axi-phase-check-$(VARIANT),$(MAKE) --no-print-directory axi-phase-check,$(VARIANT))
+	$(call signoff_step,bank-signoff-$(VARIANT),$(MAKE) -j1 --no-print-directory bank-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS),$(VARIANT))
+	$(call signoff_step,top-signoff-$(VARIANT),$(MAKE) -j1 --no-print-directory top-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS),$(VARIANT))
+	$(call signoff_step,bank-scan-sim-$(VARIANT),$(MAKE) -j1 --no-print-directory bank-scan-sim,$(VARIANT))
+	$(call signoff_step,top-scan-sim-$(VARIANT),$(MAKE) -j1 --no-print-directory top-scan-sim,$(VARIANT))
+	$(call signoff_step,flat-timing-$(VARIANT),$(MAKE) -j1 --no-print-directory flat-timing,$(VARIANT))
+	$(call signoff_step,axi-phase-check-$(VARIANT),$(MAKE) -j1 --no-print-directory axi-phase-check,$(VARIANT))
 
 signoff-own:
 	@mkdir -p $(SIGNOFF_STEPS_DIR); rm -f $(SIGNOFF_STEPS_DIR)/verdicts-both.txt
-	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state,both)
-	$(call signoff_step,floorplan-compare,$(MAKE) --no-print-directory floorplan-compare,both)
+	$(call signoff_step,four-state,$(MAKE) -j1 --no-print-directory four-state,both)
+	$(call signoff_step,floorplan-compare,$(MAKE) -j1 --no-print-directory floorplan-compare,both)

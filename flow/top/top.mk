@@ -21,7 +21,7 @@ BANK_GDS ?= $(CURDIR)/build/bank/$(VARIANT)/results/6_final.gds
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 is added here. It has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t*
 
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	PROJECT_ROOT=$(CURDIR) \
 	VARIANT=$(VARIANT) \
