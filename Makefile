@@ -146,11 +146,18 @@ $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_ima
 BANK_ECO_CLOCK_MARGIN_base = 20
 BANK_ECO_CLOCK_MARGIN_final = 5
 BANK_ECO_CLOCK_CORNER_final = ECO_CLOCK_CORNER=TT
-$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl \
-		constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
-	mkdir -p $(BANK_BUILD)/eco
+# Each of the final's incremental rounds lengthened u_lookup's compare paths where it routed the
+# changed nets among the old wires, so its round routes every signal net afresh, as the flow does.
+BANK_ECO_ROUTE_final = ECO_ROUTE_ALL=1
+
+# One round: $(1) input stage, $(2) output stage, $(3) work folder, $(4) the input's violation
+# report, $(5) settings that override the defaults
+BANK_ECO_INPUTS = flow/common/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl \
+	constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
+define bank_eco_round
+	mkdir -p $(BANK_BUILD)/$(3)
 	adjustment=$(call bank_setting,BANK_LAYER_ADJUSTMENT); \
-	ECO_INPUT=$(BANK_RESULTS)/6_final.odb ECO_OUTPUT=$(BANK_RESULTS)/7_eco.odb ECO_WORK=$(BANK_BUILD)/eco \
+	ECO_INPUT=$(BANK_RESULTS)/$(1).odb ECO_OUTPUT=$(BANK_RESULTS)/$(2).odb ECO_WORK=$(BANK_BUILD)/$(3) \
 		ECO_MODES="func shift" \
 		ECO_SDC_func=constraints/eresma_bank.func.sdc ECO_SDC_shift=constraints/eresma_bank.shift.sdc \
 		ECO_FREE_PORTS_shift=scan_en \
@@ -166,19 +173,28 @@ $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco.tcl flow/
 		ECO_EDIT_TCL="flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl" \
 		ECO_FANOUT_MIN=24 ECO_FANOUT_GROUP=20 ECO_FANOUT_WIRE=40 ECO_FANOUT_SLACK=60 ECO_FANOUT_SLEW=256 \
 		ECO_FANOUT_BUFFER=BUFx6f_ASAP7_75t_L \
-		ECO_INPUT_DRC=$(BANK_BUILD)/reports/5_route_drc.rpt ECO_ROUTE_END_ITERATION=20 \
-		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(BANK_BUILD)/eco/eco.log 2>&1
-	grep -A100 '^ECO: summary' $(BANK_BUILD)/eco/eco.log
+		ECO_INPUT_DRC=$(4) ECO_ROUTE_END_ITERATION=20 $(5) \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco.tcl > $(BANK_BUILD)/$(3)/eco.log 2>&1
+	grep -A100 '^ECO: summary' $(BANK_BUILD)/$(3)/eco.log
+endef
 
-$(BANK_RESULTS)/7_eco.v $(BANK_RESULTS)/7_eco.spef: $(BANK_RESULTS)/7_eco.odb ; @test -f $@
+$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS)
+	$(call bank_eco_round,6_final,7_eco,eco,$(BANK_BUILD)/reports/5_route_drc.rpt,$(BANK_ECO_ROUTE_$(VARIANT)))
+
+# The final's second round repairs what the fresh routing of its first moved, and routes only the
+# changed nets.
+$(BANK_RESULTS)/8_eco.odb: $(BANK_RESULTS)/7_eco.odb $(BANK_ECO_INPUTS)
+	$(call bank_eco_round,7_eco,8_eco,eco2,$(BANK_RESULTS)/7_eco_drc.rpt,)
+
+$(BANK_RESULTS)/%_eco.v $(BANK_RESULTS)/%_eco.spef: $(BANK_RESULTS)/%_eco.odb ; @test -f $@
 
 # GDS as the flow's finish merges it, from the ECO's DEF beside the flow's own
-$(BANK_RESULTS)/7_eco.gds: $(BANK_RESULTS)/7_eco.odb $(BANK_RESULTS)/6_final.gds
+$(BANK_RESULTS)/%_eco.gds: $(BANK_RESULTS)/%_eco.odb $(BANK_RESULTS)/6_final.gds
 	KLAYOUT_CMD=$(call bank_setting,KLAYOUT_CMD) GDS_ALLOW_EMPTY="$(call bank_setting,GDS_ALLOW_EMPTY)" \
 		$(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=eresma_bank \
-		-rd in_def=$(CURDIR)/$(BANK_RESULTS)/7_eco.def -rd in_files="$(call bank_setting,GDS_FILES)" \
+		-rd in_def=$(CURDIR)/$(BANK_RESULTS)/$*_eco.def -rd in_files="$(call bank_setting,GDS_FILES)" \
 		-rd seal_file="" -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(BANK_BUILD)/objects/klayout.lyt \
-		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BANK_BUILD)/logs/7_eco_merge.log 2>&1
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BANK_BUILD)/logs/$*_eco_merge.log 2>&1
 
 # Scan shift through the four chains of the netlist that sign-off reads
 bank-scan-sim: $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds

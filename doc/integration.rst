@@ -39,10 +39,12 @@ identical 119.718 x 99.9 um partitions, all placed in R0:
      - 92.016
      - 111.780
 
-The banks route signals on M2 to M6 and carry supply straps up to M7, which
-are their supply pins. The top routes signals on M2 to M7, and M8 and M9 over
-the block carry only our supply mesh. In the routed base top, 2,886 um of its
-335,838 um of signal wire is on M7 (top-base-route-1).
+The banks route signals on M1 to M6 and carry supply straps up to M7, which
+are their supply pins. The top routes signals on M1 to M7, and M8 and M9 over
+the block carry only our supply mesh. In practice the routers start at M2 in
+both levels, and M1 holds only the cells' pins and rails. In the signed-off
+base top, 12,583 um of its 349,778 um of signal wire is on M7 and none on M1
+(top-base-eco4).
 
 In the top's floorplan the notch has no rows, a placement blockage and a
 routing obstruction on every layer. The top's LEF abstract leaves it open, so the micro-op cache can use all layers there. The
@@ -58,10 +60,12 @@ placement script. Two checks hold the final revision to the base. The
 ``[frozen]`` table of each level's final sign-off configuration compares the
 pins, pin order and outline with the routed base database, and
 ``make floorplan-compare`` compares every macro and bank by name, place and
-orientation. On the final bank both pass against the base. The routed final
-top passes ``make floorplan-compare`` against the routed base top, and the
-frozen check has not run on it yet. The comparison fails on a layout with
-one bank moved by 0.54 um, and names it (compare-probe-1).
+orientation. On the final bank both pass against the base (bank-final-r1).
+The routed final top passes ``make floorplan-compare`` against the routed
+base top, and the frozen check has not run on it yet. The comparison fails
+on a layout with one bank moved by 0.54 um, and names it (compare-probe-1).
+The frozen check fails on a copy of the final bank with one pin moved by
+0.144 um, and names the pin (frozen-probe-1).
 
 Pin order
 ---------
@@ -186,8 +190,8 @@ by the bank's own insertion delay, so that the bank's registers and the top's
 land at one mean arrival. Delay buffers ahead of each tree's root and each
 bank driver were added until every tree and bank matched the latest, which
 put them all at 525 to 540 ps at SS in the flow's report after the tree
-(top-base-route-1). The sign-off runs measured these mean arrivals on the
-routed and extracted levels:
+(top-base-route-1). The sign-off runs of each level as it is signed off
+measured these mean arrivals on the routed and extracted levels:
 
 .. list-table:: Mean clock arrival at the registers (ps)
    :header-rows: 1
@@ -197,39 +201,39 @@ routed and extracted levels:
      - TT
      - FF
      - run
-   * - top, ``clk`` from the block's pin
-     - 486
-     - 371
+   * - top base, ``clk`` from the block's pin
+     - 500
+     - 381
+     - 313
+     - top-base-eco4
+   * - top base, ``clk_axi`` from the block's pin
+     - 490
+     - 372
      - 306
-     - top-base-route-1
-   * - top, ``clk_axi`` from the block's pin
-     - 471
-     - 358
-     - 295
-     - top-base-route-1
+     - top-base-eco4
    * - bank base, ``clk`` from the bank's pin
      - 245
-     - 178
+     - 179
      - 141
-     - bank-base-route-2
+     - bank-base-eco
    * - bank base, ``clk_axi`` from the bank's pin
-     - 304
+     - 305
      - 222
      - 176
-     - bank-base-route-2
+     - bank-base-eco
    * - bank final, ``clk`` from the bank's pin
      - 263
      - 192
      - 152
-     - bank-final-route-1
+     - bank-final-r1
    * - bank final, ``clk_axi`` from the bank's pin
      - 308
      - 226
      - 179
-     - bank-final-route-1
+     - bank-final-r1
 
-The final bank's tree is 18 ps longer at SS than the base's. The final top
-has no clock tree yet, so its insertion delay is not yet measured.
+The final bank's tree is 18 ps longer at SS than the base's. The final top's
+arrivals are not yet measured, because no sign-off has run on it.
 
 Resets
 ------
@@ -270,8 +274,8 @@ Port budgets
 ------------
 
 The block's port delays count from the mean clock arrival at its registers,
-not from the ``clk`` pin. In the base top that arrival is 486 ps after the pin
-at SS (see `Clocks`_), and the chip's side of each path has the figure of the
+not from the ``clk`` pin. In the base top that arrival is 500 ps after the pin
+at SS (top-base-eco4, see `Clocks`_), and the chip's side of each path has the figure of the
 outside column, counted from the same arrival. Every input is constrained with a ``BUFx2_ASAP7_75t_R`` driver and
 every output with a 5 fF load. Minimum delays are 0 ps, and the clock
 uncertainty is 33 ps for setup and 8 ps for hold.
@@ -337,10 +341,11 @@ three ways. They leave out the bank's own derates, because the top derates
 the bank as a cell. They drop the bank's ``clk_axi`` and time its AXI
 registers from ``clk`` through the gate. And they hold only the bank's
 boundary paths, so a path inside a bank is judged by the bank's own
-sign-off alone. flat-base-2 timed the base both ways at every corner, as
-it is signed off (the banks after their ECO round, the top after its second):
+sign-off alone. Flat timing read the signed-off base both ways at every
+corner (the banks after their ECO round, the top after its fourth,
+recorded with top-base-eco-6):
 
-.. list-table:: Worst slack of the base block (ps, flat-base-2)
+.. list-table:: Worst slack of the base block (ps, top-base-eco-6)
    :header-rows: 1
 
    * - corner
@@ -349,22 +354,22 @@ it is signed off (the banks after their ECO round, the top after its second):
      - hold, flat
      - hold, on the views
    * - SS
-     - +12.6
-     - +5.3
+     - +22.0
+     - +13.0
      - +24.3
      - +31.6
    * - TT
-     - +170.5
-     - +174.3
+     - +173.6
+     - +174.9
      - +9.7
      - +17.5
    * - FF
-     - +250.2
-     - +261.2
+     - +252.0
+     - +261.5
      - +3.0
      - +8.3
 
-Setup at SS reads 7.3 ps better flat. Hold reads 5 to 8 ps worse flat at
+Setup at SS reads 9.0 ps better flat. Hold reads 5 to 8 ps worse flat at
 every corner, and the flat worst hold endpoints are scan links inside the
 banks (``u_queue.slot_gen[3].data[23]`` at TT and FF), which the views
 leave out and the bank's own sign-off judges. The top's SDC sets the
@@ -372,7 +377,8 @@ leave out and the bank's own sign-off judges. The top's SDC sets the
 banks' ``scan_in`` pins as endpoints. Flat, those pins are no endpoints, so
 the flat run sets the same exception through them. The paths into the SRAM
 macros rest on the kit's typical-only macro models, so every figure on those
-paths is an estimate. Flat timing of the final revision is not yet measured.
+paths is an estimate. Flat timing of the final revision is not yet measured,
+because its top has no signed-off stage yet.
 
 Power and IR drop
 -----------------
@@ -395,24 +401,26 @@ the chip's grid above the M9 straps is not part of that budget.
    * - bank, base
      - 22.8 mW
      - 0.45% (0.5%)
-     - bank-base-route-2
+     - bank-base-eco
    * - bank, final
      - 23.9 mW
      - 0.45% (0.5%)
-     - bank-final-route-1
+     - bank-final-r1
    * - whole block, base
      - 122.9 mW
      - 0.81% VDD, 0.82% VSS in the top (1.5%)
-     - top-base-eco
+     - top-base-eco4
    * - whole block, final
      - not yet measured
      - not yet measured
-     - 
+     - no sign-off of the final top yet
 
 The base block's worst path from the M9 straps to a cell therefore drops at
 most 0.82% + 0.45% = 1.27% of the 2%. The analysis counts 3 mW for each
 ``fakeram_256x128``, 2 mW for each ``fakeram_256x64`` and 1.5 mW for each
-``fakeregfile_128x64``, 46 mW of macro power for the block.
+``fakeregfile_128x64``, 46 mW of macro power for the block. These power and
+IR figures are estimates, because the macro power is the figure assumed by
+the analysis and not a model of the macros.
 
 Hand-off views
 --------------

@@ -182,8 +182,13 @@ top-eco: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 	$(call top_eco_round,6_final,7_eco,eco,$(TOP_BUILD)/reports/5_route_drc.rpt,$(TOP_ECO_HOLD_MARGIN_$(VARIANT)),1,0,$(TOP_ECO_ROUND1_$(VARIANT)))
 
+# The second round only routes on the base. On the final, the first round's fresh routing came out
+# clean but moved setup to -37.3 ps at SS and left 17 slew pins, on nets that it routed longer
+# (top-final-eco-4), so the final's second round repairs setup and slew on its extraction.
+TOP_ECO_ROUND2_ROUTE_ONLY_base = 1
+TOP_ECO_ROUND2_ROUTE_ONLY_final = 0
 $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
-	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,0,1)
+	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,0,$(TOP_ECO_ROUND2_ROUTE_ONLY_$(VARIANT)))
 
 # The base's third round takes the misses that sign-off found on the second's result
 # (top-base-eco-4): 15 pins over the slew limit, on repeaters 150 um apart along the channel under
