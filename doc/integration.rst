@@ -431,7 +431,12 @@ writes one. They go to ``build/handoff/LEVEL-VARIANT/`` and are not kept in
 the repository. The bank is handed off from the stage that its views for the
 top were written from. Nothing is rebuilt, and a level whose database is
 missing fails its target by name while the others are still written. Today
-that is the final top, whose ECO rounds have not finished.
+that is the final top, whose ECO rounds have not finished. Each level is
+handed off from the stage that it is signed off from: the base bank after
+its ECO round (``7_eco``), the base top after its fourth (``10_eco``), and
+the final bank from its routed stage (``6_final``). The pin order for the
+neighbours is handed over as the committed pin-order files themselves, which
+the table under `Pin order`_ describes.
 
 .. list-table::
    :header-rows: 1

@@ -1294,7 +1294,12 @@ because new repeaters among the old wires there could not be routed. On the
 base, a third round repairs the slew that the first round's placement
 estimates hid, with a 10% margin and nothing else, and a fourth makes the
 buffer at the end of the last slow wire smaller. Each later round must
-route clean. It reads the routed database with its
+route clean. On the final top the incremental routing of the first round
+did not converge, so its first round removes every signal wire and routes
+the whole top afresh, global and detailed, as the flow does. That routes
+clean but moves setup by some tens of picoseconds, so the final's second
+round repairs setup and slew on the new extraction and routes only the
+changed nets. A round reads the routed database with its
 own extraction, checks both modes at SS, TT and FF, makes a few edits, and
 repairs slew, setup and hold in ``func``, then ``shift``, then ``func`` again.
 Unchanged cells stay locked in place while the new and resized ones are
