@@ -185,7 +185,7 @@ $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 # The second round only routes on the base. On the final, the first round's fresh routing came out
 # clean but moved setup to -37.3 ps at SS and left 17 slew pins, on nets that it routed longer
 # (top-final-eco-4), so the final's second round repairs setup and slew on its extraction.
-# Its routing may leave violations, which the final's third round routes afresh.
+# Its routing may leave violations for a later round.
 TOP_ECO_ROUND2_ROUTE_ONLY_base = 1
 TOP_ECO_ROUND2_ROUTE_ONLY_final = 0
 TOP_ECO_ROUND2_ALLOW_VIOLATIONS_base = 0
@@ -198,11 +198,15 @@ $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 # the notch and on a 300 um bank write-data net, and the clk_axi_phase register 60.4 ps before
 # the port registers' mean at SS. It repairs slew with a 10% margin and nothing else, and its
 # port edit counts the registers that launch onto outputs.
-# The final's third round only routes the second's violations afresh.
+# The final's third round takes the misses of its second's sign-off (top-final-eco): slew on 8 pins
+# at the ends of wires routed longer than the estimates, so with a 30% margin, setup -5.8 ps, and
+# one lookup port register 74 ps late, with the port edit counting output-side registers.
 TOP_ECO_ROUND3_base = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_PORT_OUTPUTS=1 \
 	ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
+TOP_ECO_ROUND3_final = ECO_SLEW_MARGIN=30 ECO_PORT_OUTPUTS=1 \
+	ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
 TOP_ECO_ROUND3_ROUTE_ONLY_base = 0
-TOP_ECO_ROUND3_ROUTE_ONLY_final = 1
+TOP_ECO_ROUND3_ROUTE_ONLY_final = 0
 $(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,0,$(TOP_ECO_ROUND3_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND3_$(VARIANT)))
 
