@@ -8,73 +8,76 @@ fetch block and answers in five cycles. It is built in ASAP7 for 900 MHz at
 the slow corner as a top level (`eresma_btb`) with four hardened, identical
 bank partitions (`eresma_bank`), in two revisions (`base` and `final`).
 
-![Base top level as signed off: cells, banks, ring macros, channels and the clock tree, supplies hidden (top-base-eco-6)](runs/img/top_base_eco_clock.png)
+<img src="runs/img/top_base_eco_clock.png" width="480" alt="Base top level as signed off: cells, banks, ring macros, channels and the clock tree, supplies hidden (top-base-eco-6)">
 
-![Routing congestion of the base top at global routing (top-base-groute-2)](runs/img/top_base_congestion.png)
-
-![Routed base bank partition](runs/img/bank_base_routed.png)
-
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst), and the integration notes are in
-[doc/integration.rst](doc/integration.rst). Runs and their records are in
-[runs/](runs/).
+The specification is the [Eresma-BTB plan](doc/plan.rst), the ports and
+registers are in [Eresma-BTB interface](doc/interface.rst), the review of the
+plan is in [Eresma-BTB design review](doc/design_review.rst), and chip
+integration is described in [Eresma-BTB integration notes](doc/integration.rst).
+Runs and their records are in [runs/](runs/).
 
 ## Status
 
-The figures here come from commit `309ff5b` and the runs named with them,
-which are recorded in [runs/runs.rst](runs/runs.rst). Only a whole
-`signoff run` that ends SIGNOFF PASS counts as signed off.
+The base revision is signed off at both levels. The final revision is not:
+its bank is open on three misses, and its top misses setup by 5.8 ps on one path, port skew on one register and slew on 8 pins after two ECO rounds. Release
+1.0 has not been made, because its clean build of both revisions takes about
+twelve hours and had not finished (see [Release](#release)). The figures come
+from commit `b947f22` and the runs named with them, recorded in
+[Runs](runs/runs.rst). Only a whole `signoff run` that ends SIGNOFF PASS
+counts as signed off.
 
 | level, revision | verdict | run | open |
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (28 passed) | bank-base-eco, on bank-base-eco-3 | nothing |
-| top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending |
+| top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4, on top-base-eco-6 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending |
 | bank, final | SIGNOFF OPEN (26 passed) | bank-final-r1, on bank-final-route-1 | hold -3.1 ps at FF on 7 scan links, clock pin slew 92.9 ps at TT on 13 pins, data slew up to 349 ps on 20 pins |
-| top, final | not signed off | top-final-route-2 | routed with 4 violations at the notch; its ECO rounds did not finish routing (top-final-eco-2, -3) |
-
-The base top is signed off from its ECO rounds on the routed top
-(`make top-eco`). The first (top-base-eco-2) repaired hold, slew and port
-skew on extracted wires and routed with 4 violations left in the channel
-under the notch. The second only routed those nets again, and came out clean
-(top-base-eco-4). Its whole sign-off met setup (+5.6 ps), hold (+8.3 ps at
-FF), drc and lvs, and missed slew on 15 pins and port skew on the
-`clk_axi_phase` register. The third round repaired 14 of the slew pins and
-gave that register a delay buffer (top-base-eco-5), which left one pin
-2.1 ps over the slew limit at the end of a 160 um wire. The fourth made the buffer at its end smaller (top-base-eco-6), and the whole sign-off of that result gives **SIGNOFF PASS** on `eresma_btb-base` (setup +12.0 ps at SS, hold +8.3 ps at FF, run top-base-eco4). Its scan chains shift through all four chains, and flat timing passes at every corner (setup +22.0 ps at SS and hold +3.0 ps at FF flat, recorded with top-base-eco-6).
-
-The final bank's ECO routed clean three times but came out worse than the
-routed bank each time, on `u_lookup`'s compare paths (bank-final-eco-5 read
-setup -17.8 ps), so sign-off judges its routed stage, with its three
-misses pending. The final top's ECO did not finish routing in the channel
-under the notch: one round stayed at 5,200 violations, and one that routed
-more nets again ran 85 minutes on one thread without reaching detailed
-routing and was stopped.
-
-Release 1.0 has not been made. No clean `make signoff` of both revisions has
-run, and the final revision is not signed off.
+| top, final | SIGNOFF FAIL (26 passed) | top-final-eco, on top-final-eco-5 | setup -5.8 ps at SS on 1 endpoint, port skew 73.9 ps against 55.6 on one lookup register, slew up to 405.9 ps on 8 pins, and its levels check, which reads the open final bank |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +2.3 ps | bank-base-eco, top-base-eco4, bank-final-r1 |
-| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final -3.1 ps (7 endpoints) | bank-base-eco, top-base-eco4, bank-final-r1 |
-| hold buffers, top | about 1,600, derived in the plan | 2,173 at global route, 4,407 after the ECO's 20 ps margin (the excess at global route is AXI endpoints repaired with clk_axi's SS latency at FF) | top-base-groute-2, hold-count-1, top-base-eco-2 |
-| flat timing across the hierarchy | as the top | base, flat: setup +22.0 ps at SS, hold +3.0 ps at FF (views: +13.0 and +8.3 ps) | flat-base-2, top-base-eco-6 |
-| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bench |
-| lookup latency | at most 5 cycles | 5, both revisions | bench |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +2.3 ps; top final -5.8 ps (1 endpoint) | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco |
+| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final -3.1 ps (7 endpoints); top final +3.1 ps at FF | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco |
+| hold buffers, top | about 1,600, derived in the plan | base 4,407 (2,173 at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF); final 2,272 (2,138 at global route) | top-base-groute-2, hold-count-1, top-base-eco-2, top-final-eco-5 |
+| flat timing across the hierarchy | as the top | base, flat: setup +22.0 ps at SS, hold +3.0 ps at FF (on the views +13.0 and +8.3 ps); final, flat: setup -13.9 ps at SS, hold -3.1 ps at FF in the banks' scan links (on the views -6.2 and +3.1 ps) | top-base-eco-6, flat-final-1 |
+| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bank-base-eco, top-base-eco4, bank-final-r1 |
+| lookup latency | at most 5 cycles | 5, both revisions | bank-base-eco, top-base-eco4, bank-final-r1 |
 | bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | bank-final-place-q8 |
 | bank starting utilization, base | near 51% | 43.8% in the final outline (miss; the final logic is 24% larger, see sizes-1) | bank-final-place-q8, sizes-1 |
 | SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 10.1% | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
 | plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-groute-2 |
-| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS | bank-base-route-2, bank-final-route-1, top-base-eco |
-| DRC, LVS | clean | banks: pass; top base: drc and lvs pass | bank-base-eco, bank-final-r1, top-base-eco4 |
-| scan shift through every chain | each chain out after its length | bank: pass; top base: pass on 10_eco | scan-top-1, top-base-eco4 |
+| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.82% | bank-base-eco, bank-final-r1, top-base-eco4, top-final-eco |
+| DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-r1, top-base-eco4, top-final-eco |
+| scan shift through every chain | each chain out after its length | banks: pass; top base: pass on its fourth ECO round; top final: pass on its second ECO round | scan-top-1, top-base-eco4, top-final-eco |
 | coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions; two survivors at the top base, listed | Verification, survivors-1 |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
-| top's own size | about 17,000 cells | 15,481 (base) | top-base-route-1 |
-| sign-off | SIGNOFF PASS at both levels | bank base SIGNOFF PASS; top base **SIGNOFF PASS** (29 passed); bank final SIGNOFF OPEN; top final not run | bank-base-eco, top-base-eco4, bank-final-r1 |
+| top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) | top-base-eco4, top-final-eco |
+| sign-off | SIGNOFF PASS at both levels | bank base and top base **SIGNOFF PASS**; bank final SIGNOFF OPEN; top final SIGNOFF FAIL | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco |
+
+Closed: the base revision at both levels, its scan shift, flat timing and
+floorplan comparison. The frozen check of sign-off and `make
+floorplan-compare` were each seen to fail on a moved pin or bank
+(frozen-probe-1, compare-probe-1). CI passed on `d3e2f50`.
+
+Open:
+
+- The final bank's three misses, each after three routed ECO rounds that
+  came out worse on `u_lookup`'s compare paths (bank-final-eco-1, -3 and
+  -5). A fourth round that routes every net afresh was stopped for lack of
+  memory before it ended (bank-final-eco-6).
+- The final top's sign-off misses setup by 5.8 ps on one lookup path, port
+  skew on one lookup register and slew on 8 pins, on wires that its first
+  round's fresh routing laid long (top-final-eco). Its frozen check, drc,
+  lvs and scan shift pass. A third ECO round for those misses was started
+  and had not ended (top-final-eco-6), and its levels check waits for the
+  final bank.
+- The base top has 4,407 hold buffers against the plan's 1,600.
+- The signed-off base bank's ECO round started from a list of pins without
+  access that an earlier try had left, which a clean build does not have,
+  so the release run's round took another path and its result can differ
+  (base_bank_eco_repeat in signoff/pending).
+- Release 1.0 (below).
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 Our own checks are `scripts/check_floorplan.py` (utilization, channel,
@@ -83,6 +86,44 @@ SLVT share, pin sides, macro orientation, layers, chains),
 `make axi-phase-check` (the banks' `clk_axi` gates against the top's),
 `make four-state` (Icarus, no unknown control output after reset) and
 `make flat-timing` (flat timing across the hierarchy, each corner).
+
+## Both revisions
+
+| base | final |
+|---|---|
+| <img src="runs/img/top_base_eco_clock.png" width="400" alt="Base top as signed off (top-base-eco-6)"> | <img src="runs/img/top_final_eco_clock.png" width="400" alt="Final top after its ECO rounds (top-final-eco-5)"> |
+| <img src="runs/img/bank_base_routed.png" width="400" alt="Routed base bank (bank-base-route-2)"> | <img src="runs/img/bank_final_routed.png" width="400" alt="Routed final bank (bank-final-route-1)"> |
+
+The tops are drawn with cells, banks, ring macros and the clock tree, and
+the supplies hidden. Both revisions share the outline, pins and macro
+placement, and the final's sign-off holds it to the base's pins, pin order
+and outline.
+
+## Release
+
+Release 1.0 has not been made. It is to be the result of one `make -j2
+signoff SIGNOFF_FLAGS=--release` from a clean clone, which builds both
+revisions from RTL to GDS through their ECO rounds, runs `signoff run
+--release` whole on every level, and then our own checks. Such a run was
+started from a clean clone of `d3e2f50` at 11:54 UTC on 2026-12-26, in a
+folder of its own. When this README was written, the final bank's release
+sign-off had ended SIGNOFF FAIL on exactly its three pending misses, the base
+bank's ECO round was routing, and the final top's flow was in detailed
+routing. So far the clean build repeats the working build's figures exactly,
+apart from the base bank's ECO round, whose signed-off run had started from
+a list of pins left by an earlier try (listed in signoff/pending as
+base_bank_eco_repeat). The run's record goes into runs/ when it ends
+(release-1.0).
+
+The base's chain sets its length, which the stages' own times give as about
+twelve hours at 8 threads: the bank's flow (2.2 h) and ECO (2.1 h), the
+top's flow (1.5 h), the top's four ECO rounds (4.8 h) and sign-off (1 h).
+That is longer than a working session, so the run is continued from the
+stages that it finished. make dates each unmodified tracked file by the last
+commit that changed it, so a checkout laid anew does not redo a finished
+stage. Where a miss remains after three recorded attempts, it stays in
+signoff/pending with its best figure and cause, and the release goes on from
+the best routed database.
 
 ## Tools
 
@@ -102,7 +143,7 @@ Icarus Verilog.
 | `make VARIANT=base bank-scan-sim` | scan shift simulation through the bank's four chains after its ECO |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
-| `make VARIANT=base top-eco` | the ECO rounds on the routed top, against the banks' signed-off views: the first (`7_eco`) may leave routing violations, the second (`8_eco`) routes them afresh, and on the base a third (`9_eco`) repairs slew and a fourth (`10_eco`) resizes one buffer; each later round must route clean |
+| `make VARIANT=base top-eco` | the ECO rounds on the routed top, against the banks' signed-off views. On the base the first (`7_eco`) repairs and routes the changed nets, the second (`8_eco`) routes its violations afresh, a third (`9_eco`) repairs slew and a fourth (`10_eco`) resizes one buffer. On the final the first routes every signal net afresh, the second repairs what that moved, and a third (`9_eco`) repairs the misses of the second's sign-off. |
 | `make VARIANT=base top-scan-sim` | scan shift through the top's four chains with the banks' netlists |
 | `make VARIANT=base axi-phase-check` | RTL check that every bank's clk_axi gate is enabled with the top's |
 | `make handoff` | the hand-off views of every level and revision, with a manifest |
@@ -117,7 +158,8 @@ Icarus Verilog.
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
-phase check of both revisions. From a clean clone of `9523de0` it passed in
-50 minutes, with an empty HOME, on 15 cores shared with a whole sign-off run.
-Later commits change only this README, the run records, the plan and the
-pending list. Build results go to `build/`.
+phase check of both revisions. From a clean clone of `d3e2f50` it passed in
+39 minutes, with an empty HOME, on 15 cores shared with the release run and
+two routing runs. Later commits change the ECO rounds' make rules and
+settings, the run records, the docs and the pending list, and CI has not
+run on them. Build results go to `build/`.
