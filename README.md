@@ -118,8 +118,8 @@ base_bank_eco_repeat). The run's record goes into runs/ when it ends
 The base's chain sets its length, which the stages' own times give as about
 twelve hours at 8 threads: the bank's flow (2.2 h) and ECO (2.1 h), the
 top's flow (1.5 h), the top's four ECO rounds (4.8 h) and sign-off (1 h).
-That is longer than a working session, so the run is continued from the
-stages that it finished. make dates each unmodified tracked file by the last
+That is longer than a run can be left going here, so the run is continued
+from the stages that it finished. make dates each unmodified tracked file by the last
 commit that changed it, so a checkout laid anew does not redo a finished
 stage. Where a miss remains after three recorded attempts, it stays in
 signoff/pending with its best figure and cause, and the release goes on from
