@@ -55,8 +55,17 @@ if {![info exists ::env(ECO_STEP)]} {
         set ::env(ECO_DATABASE) $database
         set ::env(ECO_TAG) $tag
         set ::env(ECO_SESSION_LOG) [file join $work $kind-$mode-$tag.log]
-        if {[catch {exec openroad -exit -no_splash -threads $::env(ECO_THREADS) $script \
-                |& tee $::env(ECO_SESSION_LOG) >@ stdout} message]} {
+        set again [file join $work route_again]
+        for {set try 1} {1} {incr try} {
+            file delete $again
+            if {![catch {exec openroad -exit -no_splash -threads $::env(ECO_THREADS) $script \
+                    |& tee $::env(ECO_SESSION_LOG) >@ stdout} message]} {
+                break
+            }
+            if {[file exists $again] && $try < 4} {
+                puts "ECO: session $kind $mode $tag starts again with the pins in no_access.txt"
+                continue
+            }
             puts "ECO ERROR: session $kind $mode $tag failed: $message"
             exit 1
         }
@@ -469,16 +478,17 @@ if {$step eq "route"} {
         global_route -end_incremental
     }
 
-    # DRT-1231 names a pin without access on a net that was not touched. Its wire is destroyed
-    # as well and the router runs again. The error itself carries only its number, so the pin
-    # is read from this session's log.
+    # DRT-1231 names a pin without access on a net that was not touched. The pin goes into
+    # no_access.txt and the session ends, and the chain starts the routing again from the
+    # repaired database, where that pin's net is rebuilt with the touched ones. Routing on in
+    # the same session with only the net's wire destroyed left the base bank's round at 665
+    # violations from the 6th iteration to the 20th (release-1.0), where the round that found
+    # the pin at its start routed clean (bank-base-eco-3). The error itself carries only its
+    # number, so the pin is read from this session's log.
     set report [file rootname $::env(ECO_OUTPUT)]_drc.rpt
-    set attempts 0
-    set seen {}
-    while {[catch {detailed_route -output_drc $report -verbose 1 \
+    if {[catch {detailed_route -output_drc $report -verbose 1 \
             -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)} message]} {
-        incr attempts
-        if {$attempts > 3 || ![string match *DRT-1231* $message]} {
+        if {![string match *DRT-1231* $message]} {
             puts "ECO ERROR: detailed_route: $message"
             exit 1
         }
@@ -488,29 +498,28 @@ if {$step eq "route"} {
         # The log gives the pin as the database names it, brackets escaped
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
         close $log
-        set destroyed 0
+        set known {}
+        if {[file exists $no_access]} {
+            set file [open $no_access]
+            set known [split [string trim [read $file]] \n]
+            close $file
+        }
+        set added 0
         foreach {match pin} $pins {
-            if {$pin in $seen} continue
-            lappend seen $pin
+            if {$pin in $known} continue
+            lappend known $pin
             set file [open $no_access a]
             puts $file $pin
             close $file
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set net [$iterm getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr destroyed
-            note "route DRT-1231 at $pin, wire of [$net getName] destroyed"
+            incr added
+            note "route DRT-1231 at $pin, routed again from the start"
         }
-        if {!$destroyed} {
+        if {!$added} {
             puts "ECO ERROR: DRT-1231 with no new pin found in $::env(ECO_SESSION_LOG)"
             exit 1
         }
+        close [open [file join $work route_again] w]
+        exit 1
     }
     set violations [drt::detailed_route_num_drvs]
     note "route detailed_route violations $violations"
