@@ -74,8 +74,9 @@ Open:
   final bank.
 - The base top has 4,407 hold buffers against the plan's 1,600.
 - The signed-off base bank's ECO round started from a list of pins without
-  access that an earlier try had left, which a clean build does not have,
-  so the release run's round took another path and its result can differ
+  access that an earlier try had left, which a clean build does not have.
+  The release run's round took another path and failed, and the fix that
+  routes again from the start has not yet been seen to run
   (base_bank_eco_repeat in signoff/pending).
 - Release 1.0 (below).
 
@@ -106,14 +107,15 @@ signoff SIGNOFF_FLAGS=--release` from a clean clone, which builds both
 revisions from RTL to GDS through their ECO rounds, runs `signoff run
 --release` whole on every level, and then our own checks. Such a run was
 started from a clean clone of `d3e2f50` at 11:54 UTC on 2026-12-26, in a
-folder of its own. When this README was written, the final bank's release
-sign-off had ended SIGNOFF FAIL on exactly its three pending misses, the base
-bank's ECO round was routing, and the final top's flow was in detailed
-routing. So far the clean build repeats the working build's figures exactly,
-apart from the base bank's ECO round, whose signed-off run had started from
-a list of pins left by an earlier try (listed in signoff/pending as
-base_bank_eco_repeat). The run's record goes into runs/ when it ends
-(release-1.0).
+folder of its own. The final bank's release sign-off ended SIGNOFF FAIL on
+exactly its three pending misses, and the clean build repeated the working
+build's figures exactly, up to the base bank's ECO round. That round failed
+with 665 routing violations, because its signed-off run had started from a
+list of pins left by an earlier try, and the clean run routed on past such a
+pin instead. The fix (`33851eb`) routes again from the start with that pin's
+net rebuilt. It was pulled into the run's folder, and the run was started
+again there at 16:59 UTC, keeping the stages whose inputs did not change.
+Its record is release-1.0 in the run records.
 
 The base's chain sets its length, which the stages' own times give as about
 twelve hours at 8 threads: the bank's flow (2.2 h) and ECO (2.1 h), the
