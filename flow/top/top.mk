@@ -210,10 +210,14 @@ TOP_ECO_ROUND3_ROUTE_ONLY_final = 0
 $(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,0,$(TOP_ECO_ROUND3_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND3_$(VARIANT)))
 
-# The base's fourth round: one buffer at the end of the last pin over the slew limit made smaller
-# (flow/top/eco_base_round4.tcl), and nothing repaired.
-$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/top/eco_base_round4.tcl
-	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_base_round4.tcl)
+# The fourth round makes edits and repairs nothing. The base's makes one buffer at the end of the
+# last pin over the slew limit smaller (flow/top/eco_base_round4.tcl). The final's gives the two
+# lookup port registers that its port edit could not move clock buffers of their own
+# (flow/top/eco_final_round4.tcl).
+TOP_ECO_ROUND4_EDIT_base = flow/top/eco_base_round4.tcl
+TOP_ECO_ROUND4_EDIT_final = flow/top/eco_final_round4.tcl
+$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_ROUND4_EDIT_$(VARIANT))
+	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=$(TOP_ECO_ROUND4_EDIT_$(VARIANT)))
 
 $(TOP_RESULTS)/%_eco.v $(TOP_RESULTS)/%_eco.spef: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.gds ; @test -f $@

@@ -1,0 +1,113 @@
+# Final top, fourth ECO round: the two lookup port registers whose clocks stray from the mean
+#
+# After the second round the final top's sign-off (top-final-eco) failed on two lookup port
+# registers at the notch, and the third round's port edit could move neither:
+# - u_lookup_front.bank_lookup_valid[2] stands at x = 365 um beside bank 2's lookup pins, 135 um
+#   east of clk_east_root, whose cluster buffer (clk_cluster_3) it alone loads. The long wire puts
+#   it 74 ps after the port registers' mean at SS, against 55.6. Here a buffer of its own, fed
+#   from the delay chain two stages above clk_east_root, drives that wire, which takes the two
+#   delay buffers and the root's 42 fF out of its path, about 35 ps by the second round's timing.
+#   The edit applies while the paths that it launches into bank 2 keep more than 45 ps of hold.
+# - u_lookup_front.bank_lookup_valid[3] hangs alone on clk_north_root, about 50 ps before the
+#   mean, and its lookup_addr paths pass two hold buffers of about 110 ps each. It
+#   missed setup by 5.8 ps. A delay buffer of its own in front of its clock pin makes it about
+#   15 ps later at SS. The edit applies while its setup slack is under 10 ps, the hold slack of
+#   the paths into it over 25 ps, and the setup slack of the paths that it launches over 30 ps.
+# Each edit names what it found and stops the round where the tree is not as described.
+
+proc round4_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc round4_pin {inst mterm} {
+    sta::find_pin "[$inst getName]/$mterm"
+}
+
+# Worst slack of the paths to (-to) or from (-from) a pin, over the session's corners, in ps
+proc round4_slack {direction pin min_max} {
+    set worst 1e30
+    foreach path [find_timing_paths $direction $pin -path_delay $min_max -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# bank_lookup_valid[2]: its own driver for the long wire, from two delay stages above the root,
+# where the paths that it launches into bank 2 keep more than 45 ps of hold slack
+set late_name {u_lookup_front.bank_lookup_valid\[2\]$_SDFF_PP0_}
+set late [$block findInst $late_name]
+if {$late eq "NULL"} {
+    utl::error FLW 950 "no $late_name"
+}
+set cluster [round4_driver [[$late findITerm CLK] getNet]]
+if {$cluster eq "NULL" || [llength [[[$cluster findITerm Y] getNet] getITerms]] != 2} {
+    utl::error FLW 951 "the clock of $late_name is not a cluster buffer with one sink"
+}
+set root [round4_driver [[$cluster findITerm A] getNet]]
+set up1 [expr {$root eq "NULL" ? "NULL" : [round4_driver [[$root findITerm A] getNet]]}]
+set up2 [expr {$up1 eq "NULL" ? "NULL" : [round4_driver [[$up1 findITerm A] getNet]]}]
+if {$up2 eq "NULL" || [$root getName] ne "clk_east_root" || ![string match clk_delay_* [$up1 getName]]
+        || ![string match clk_delay_* [$up2 getName]]} {
+    utl::error FLW 952 "the tree above [$cluster getName] is not clk_east_root behind two delay buffers"
+}
+set late_clock [round4_pin $late CLK]
+set arrival [get_property $late_clock arrival_max_rise]
+set launched_hold [round4_slack -from $late_clock min]
+if {$launched_hold > 45} {
+    set tap_net [[$up2 findITerm A] getNet]
+    lassign [eco_names eco_port_tap_ eco_port_tap_net_] tap_name tap_output_name
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $tap_name]
+    set tap_output [odb::dbNet_create $block $tap_output_name]
+    $tap_output setSigType CLOCK
+    [$tap findITerm A] connect $tap_net
+    [$tap findITerm Y] connect $tap_output
+    set cluster_input [$cluster findITerm A]
+    $cluster_input disconnect
+    $cluster_input connect $tap_output
+    $tap setLocation {*}[$up2 getLocation]
+    $tap setPlacementStatus PLACED
+    utl::info FLW 953 [format "%s: clock %.1f ps at SS, hold of its launches %.1f ps, now from %s on %s, ahead of %s, %s and %s" \
+        [$late getName] $arrival $launched_hold $tap_name [$tap_net getName] [$up2 getName] [$up1 getName] [$root getName]]
+} else {
+    utl::info FLW 957 [format "%s: clock %.1f ps at SS, hold of its launches %.1f ps, left as it is" \
+        [$late getName] $arrival $launched_hold]
+}
+
+# bank_lookup_valid[3]: a delay buffer in front of its clock pin, while its setup slack is under
+# 10 ps, the hold slack of the paths into it is over 25 ps, and the setup slack of the paths that
+# it launches is over 30 ps
+set early_name {u_lookup_front.bank_lookup_valid\[3\]$_SDFF_PP0_}
+set early [$block findInst $early_name]
+if {$early eq "NULL"} {
+    utl::error FLW 954 "no $early_name"
+}
+set setup [round4_slack -to [round4_pin $early D] max]
+set hold [expr {min([round4_slack -to [round4_pin $early D] min], [round4_slack -to [round4_pin $early SI] min])}]
+set launched_setup [round4_slack -from [round4_pin $early CLK] max]
+if {$setup < 10 && $hold > 25 && $launched_setup > 30} {
+    set clock_pin [$early findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    lassign [eco_names eco_port_delay_ eco_port_delay_net_] delay_name delay_output_name
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $delay_name]
+    set delay_output [odb::dbNet_create $block $delay_output_name]
+    $delay_output setSigType CLOCK
+    [$delay findITerm A] connect $clock_net
+    [$delay findITerm Y] connect $delay_output
+    $clock_pin disconnect
+    $clock_pin connect $delay_output
+    $delay setLocation {*}[$early getLocation]
+    $delay setPlacementStatus PLACED
+    utl::info FLW 955 [format "%s: setup %.1f ps, hold %.1f ps, launched setup %.1f ps, clock now behind %s" \
+        [$early getName] $setup $hold $launched_setup $delay_name]
+} else {
+    utl::info FLW 956 [format "%s: setup %.1f ps, hold %.1f ps, launched setup %.1f ps, left as it is" \
+        [$early getName] $setup $hold $launched_setup]
+}
