@@ -128,7 +128,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # The first round's hold margin: 20 ps on the base, as its round was run (4,407 hold buffers after
 # it, most of them on scan links between 10 and 20 ps), and 10 ps on the final, as in the flow.
 TOP_SIGNOFF_STAGE_base = 10_eco
-TOP_SIGNOFF_STAGE_final = 8_eco
+TOP_SIGNOFF_STAGE_final = 9_eco
 TOP_SIGNOFF_STAGE ?= $(TOP_SIGNOFF_STAGE_$(VARIANT))
 TOP_ECO_HOLD_MARGIN_base = 20
 TOP_ECO_HOLD_MARGIN_final = 10
@@ -198,26 +198,24 @@ $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 # the notch and on a 300 um bank write-data net, and the clk_axi_phase register 60.4 ps before
 # the port registers' mean at SS. It repairs slew with a 10% margin and nothing else, and its
 # port edit counts the registers that launch onto outputs.
-# The final's third round takes the misses of its second's sign-off (top-final-eco): slew on 8 pins
-# at the ends of wires routed longer than the estimates, so with a 30% margin, setup -5.8 ps, and
-# one lookup port register 74 ps late, with the port edit counting output-side registers.
+# The final's third round takes the misses of its second's sign-off (top-final-eco) with edits and
+# no repair (flow/top/eco_final_round3.tcl): clock buffers of their own for the two lookup port
+# registers that the port edit could not move, and larger drivers for the 8 pins over the slew
+# limit. A repair round with a 30% slew margin routed 698 nets again and had 99 violations left
+# after 15 iterations (top-final-eco-6).
 TOP_ECO_ROUND3_base = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_PORT_OUTPUTS=1 \
 	ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
-TOP_ECO_ROUND3_final = ECO_SLEW_MARGIN=30 ECO_PORT_OUTPUTS=1 \
-	ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
+TOP_ECO_ROUND3_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_final_round3.tcl
+TOP_ECO_ROUND3_EDIT_final = flow/top/eco_final_round3.tcl
 TOP_ECO_ROUND3_ROUTE_ONLY_base = 0
 TOP_ECO_ROUND3_ROUTE_ONLY_final = 0
-$(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS)
+$(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_ROUND3_EDIT_$(VARIANT))
 	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,0,$(TOP_ECO_ROUND3_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND3_$(VARIANT)))
 
-# The fourth round makes edits and repairs nothing. The base's makes one buffer at the end of the
-# last pin over the slew limit smaller (flow/top/eco_base_round4.tcl). The final's gives the two
-# lookup port registers that its port edit could not move clock buffers of their own
-# (flow/top/eco_final_round4.tcl).
-TOP_ECO_ROUND4_EDIT_base = flow/top/eco_base_round4.tcl
-TOP_ECO_ROUND4_EDIT_final = flow/top/eco_final_round4.tcl
-$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_ROUND4_EDIT_$(VARIANT))
-	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=$(TOP_ECO_ROUND4_EDIT_$(VARIANT)))
+# The base's fourth round: one buffer at the end of the last pin over the slew limit made smaller
+# (flow/top/eco_base_round4.tcl), and nothing repaired.
+$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/top/eco_base_round4.tcl
+	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_base_round4.tcl)
 
 $(TOP_RESULTS)/%_eco.v $(TOP_RESULTS)/%_eco.spef: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.gds ; @test -f $@

@@ -1,0 +1,192 @@
+# Final top, third ECO round: edits only, for the misses of the second round's sign-off
+#
+# The second round's sign-off (top-final-eco) failed on two lookup port registers at the notch,
+# which the port edit of the rounds could not move, and on 8 pins over the slew limit at SS:
+# - u_lookup_front.bank_lookup_valid[2] stands at x = 365 um beside bank 2's lookup pins, 135 um
+#   east of clk_east_root, whose cluster buffer (clk_cluster_3) it alone loads. The long wire puts
+#   it 74 ps after the port registers' mean at SS, against 55.6. Here a buffer of its own, fed
+#   from the delay chain two stages above clk_east_root, drives that wire, which takes the two
+#   delay buffers and the root's 42 fF out of its path, about 35 ps by the second round's timing.
+#   The edit applies while the paths that it launches into bank 2 keep more than 45 ps of hold.
+# - u_lookup_front.bank_lookup_valid[3] hangs alone on clk_north_root, about 50 ps before the
+#   mean, and its lookup_addr paths pass two hold buffers of about 110 ps each. It missed setup
+#   by 5.8 ps. A delay buffer of its own in front of its clock pin makes it about 15 ps later at
+#   SS. The edit applies while its setup slack is under 10 ps, the hold slack of the paths into
+#   it over 25 ps, and the setup slack of the paths that it launches over 30 ps.
+# - The slew pins end wires that the first round's fresh routing laid longer than the repair's
+#   placement estimates. A repair that adds buffers makes new nets with new estimates, and routing
+#   the 698 nets of such a round (30% slew margin) had 99 violations left after 15 iterations
+#   (top-final-eco-6), so here each pin's driver is made larger instead, on its routed wire.
+# Each edit names what it found, and the round stops where the tree is not as described.
+
+proc round3_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc round3_pin {inst mterm} {
+    sta::find_pin "[$inst getName]/$mterm"
+}
+
+# Worst slack of the paths to (-to) or from (-from) a pin, over the session's corners, in ps
+proc round3_slack {direction pin min_max} {
+    set worst 1e30
+    foreach path [find_timing_paths $direction $pin -path_delay $min_max -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Lists of integers in lexical order
+proc round3_key_less {a b} {
+    foreach x $a y $b {
+        if {$x < $y} {
+            return 1
+        }
+        if {$x > $y} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# bank_lookup_valid[2]: its own driver for the long wire, from two delay stages above the root,
+# where the paths that it launches into bank 2 keep more than 45 ps of hold slack
+set late_name {u_lookup_front.bank_lookup_valid\[2\]$_SDFF_PP0_}
+set late [$block findInst $late_name]
+if {$late eq "NULL"} {
+    utl::error FLW 950 "no $late_name"
+}
+set cluster [round3_driver [[$late findITerm CLK] getNet]]
+if {$cluster eq "NULL" || [llength [[[$cluster findITerm Y] getNet] getITerms]] != 2} {
+    utl::error FLW 951 "the clock of $late_name is not a cluster buffer with one sink"
+}
+set root [round3_driver [[$cluster findITerm A] getNet]]
+set up1 [expr {$root eq "NULL" ? "NULL" : [round3_driver [[$root findITerm A] getNet]]}]
+set up2 [expr {$up1 eq "NULL" ? "NULL" : [round3_driver [[$up1 findITerm A] getNet]]}]
+if {$up2 eq "NULL" || [$root getName] ne "clk_east_root" || ![string match clk_delay_* [$up1 getName]]
+        || ![string match clk_delay_* [$up2 getName]]} {
+    utl::error FLW 952 "the tree above [$cluster getName] is not clk_east_root behind two delay buffers"
+}
+set late_clock [round3_pin $late CLK]
+set arrival [get_property $late_clock arrival_max_rise]
+set launched_hold [round3_slack -from $late_clock min]
+if {$launched_hold > 45} {
+    set tap_net [[$up2 findITerm A] getNet]
+    lassign [eco_names eco_port_tap_ eco_port_tap_net_] tap_name tap_output_name
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $tap_name]
+    set tap_output [odb::dbNet_create $block $tap_output_name]
+    $tap_output setSigType CLOCK
+    [$tap findITerm A] connect $tap_net
+    [$tap findITerm Y] connect $tap_output
+    set cluster_input [$cluster findITerm A]
+    $cluster_input disconnect
+    $cluster_input connect $tap_output
+    $tap setLocation {*}[$up2 getLocation]
+    $tap setPlacementStatus PLACED
+    utl::info FLW 953 [format "%s: clock %.1f ps at SS, hold of its launches %.1f ps, now from %s on %s, ahead of %s, %s and %s" \
+        [$late getName] $arrival $launched_hold $tap_name [$tap_net getName] [$up2 getName] [$up1 getName] [$root getName]]
+} else {
+    utl::info FLW 957 [format "%s: clock %.1f ps at SS, hold of its launches %.1f ps, left as it is" \
+        [$late getName] $arrival $launched_hold]
+}
+
+# bank_lookup_valid[3]: a delay buffer in front of its clock pin, while its setup slack is under
+# 10 ps, the hold slack of the paths into it is over 25 ps, and the setup slack of the paths that
+# it launches is over 30 ps
+set early_name {u_lookup_front.bank_lookup_valid\[3\]$_SDFF_PP0_}
+set early [$block findInst $early_name]
+if {$early eq "NULL"} {
+    utl::error FLW 954 "no $early_name"
+}
+set setup [round3_slack -to [round3_pin $early D] max]
+set hold [expr {min([round3_slack -to [round3_pin $early D] min], [round3_slack -to [round3_pin $early SI] min])}]
+set launched_setup [round3_slack -from [round3_pin $early CLK] max]
+if {$setup < 10 && $hold > 25 && $launched_setup > 30} {
+    set clock_pin [$early findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    lassign [eco_names eco_port_delay_ eco_port_delay_net_] delay_name delay_output_name
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $delay_name]
+    set delay_output [odb::dbNet_create $block $delay_output_name]
+    $delay_output setSigType CLOCK
+    [$delay findITerm A] connect $clock_net
+    [$delay findITerm Y] connect $delay_output
+    $clock_pin disconnect
+    $clock_pin connect $delay_output
+    $delay setLocation {*}[$early getLocation]
+    $delay setPlacementStatus PLACED
+    utl::info FLW 955 [format "%s: setup %.1f ps, hold %.1f ps, launched setup %.1f ps, clock now behind %s" \
+        [$early getName] $setup $hold $launched_setup $delay_name]
+} else {
+    utl::info FLW 956 [format "%s: setup %.1f ps, hold %.1f ps, launched setup %.1f ps, left as it is" \
+        [$early getName] $setup $hold $launched_setup]
+}
+
+# Pins over the slew limit: the driver of each one's net one size up or more, at least twice its
+# drive where the family has it. No net changes, so the routed wire that the estimates missed
+# stays as it is, and only the driver's pins are routed again.
+set slew_file [file join $::work round3_slew.rpt]
+set slew_pins {}
+foreach corner $::env(ECO_CORNERS) {
+    report_check_types -max_slew -violators -corner $corner > $slew_file
+    set channel [open $slew_file]
+    foreach line [split [read $channel] \n] {
+        if {[string match *VIOLATED* $line] && [lindex $line 0] ni $slew_pins} {
+            lappend slew_pins [lindex $line 0]
+        }
+    }
+    close $channel
+}
+set upsized [dict create]
+foreach name $slew_pins {
+    set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 962 "slew pin $name not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [round3_driver [$iterm getNet]]
+    if {$driver eq "NULL" || [dict exists $upsized [$driver getName]]} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> family drive fast suffix]} {
+        utl::warn FLW 963 "$name: driver [$driver getName] ($master) has no larger size here"
+        continue
+    }
+    set best ""
+    set best_key ""
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            set candidate_name [$candidate getName]
+            if {![regexp "^[string map {( \\( ) \\)} $family]x(\\d+)(f?)_${suffix}\$" $candidate_name -> size candidate_fast]} continue
+            if {$size <= $drive} continue
+            set barred 0
+            foreach pattern $::env(ECO_DONT_USE) {
+                if {[string match $pattern $candidate_name]} {
+                    set barred 1
+                }
+            }
+            if {$barred} continue
+            # the smallest size at least twice the drive, else the largest; a fast twin first
+            set key [list [expr {$size >= 2 * $drive ? 0 : 1}] [expr {$size >= 2 * $drive ? $size : -$size}] \
+                [expr {$candidate_fast eq "f" ? 0 : 1}]]
+            if {$best eq "" || [round3_key_less $key $best_key]} {
+                set best $candidate
+                set best_key $key
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 963 "$name: driver [$driver getName] ($master) has no larger size here"
+        continue
+    }
+    $driver swapMaster $best
+    dict set upsized [$driver getName] 1
+    utl::info FLW 964 "$name: driver [$driver getName] from $master to [$best getName]"
+}
+utl::info FLW 965 "[llength $slew_pins] pins over the slew limit, [dict size $upsized] drivers made larger"
