@@ -16,7 +16,8 @@
 # - The slew pins end wires that the first round's fresh routing laid longer than the repair's
 #   placement estimates. A repair that adds buffers makes new nets with new estimates, and routing
 #   the 698 nets of such a round (30% slew margin) had 99 violations left after 15 iterations
-#   (top-final-eco-6), so here each pin's driver is made larger instead, on its routed wire.
+#   (top-final-eco-6), so each pin's driver is made larger instead, with no new net, by
+#   flow/common/eco_slew_upsize.tcl, which the round sources after this file.
 # Each edit names what it found, and the round stops where the tree is not as described.
 
 proc round3_driver {net} {
@@ -42,19 +43,6 @@ proc round3_slack {direction pin min_max} {
         }
     }
     return $worst
-}
-
-# Lists of integers in lexical order
-proc round3_key_less {a b} {
-    foreach x $a y $b {
-        if {$x < $y} {
-            return 1
-        }
-        if {$x > $y} {
-            return 0
-        }
-    }
-    return 0
 }
 
 # bank_lookup_valid[2]: its own driver for the long wire, from two delay stages above the root,
@@ -129,64 +117,3 @@ if {$setup < 10 && $hold > 25 && $launched_setup > 30} {
         [$early getName] $setup $hold $launched_setup]
 }
 
-# Pins over the slew limit: the driver of each one's net one size up or more, at least twice its
-# drive where the family has it. No net changes, so the routed wire that the estimates missed
-# stays as it is, and only the driver's pins are routed again.
-set slew_file [file join $::work round3_slew.rpt]
-set slew_pins {}
-foreach corner $::env(ECO_CORNERS) {
-    report_check_types -max_slew -violators -corner $corner > $slew_file
-    set channel [open $slew_file]
-    foreach line [split [read $channel] \n] {
-        if {[string match *VIOLATED* $line] && [lindex $line 0] ni $slew_pins} {
-            lappend slew_pins [lindex $line 0]
-        }
-    }
-    close $channel
-}
-set upsized [dict create]
-foreach name $slew_pins {
-    set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq "NULL" || $pin eq ""} {
-        utl::error FLW 962 "slew pin $name not found"
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [round3_driver [$iterm getNet]]
-    if {$driver eq "NULL" || [dict exists $upsized [$driver getName]]} continue
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(.*)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> family drive fast suffix]} {
-        utl::warn FLW 963 "$name: driver [$driver getName] ($master) has no larger size here"
-        continue
-    }
-    set best ""
-    set best_key ""
-    foreach library [[ord::get_db] getLibs] {
-        foreach candidate [$library getMasters] {
-            set candidate_name [$candidate getName]
-            if {![regexp "^[string map {( \\( ) \\)} $family]x(\\d+)(f?)_${suffix}\$" $candidate_name -> size candidate_fast]} continue
-            if {$size <= $drive} continue
-            set barred 0
-            foreach pattern $::env(ECO_DONT_USE) {
-                if {[string match $pattern $candidate_name]} {
-                    set barred 1
-                }
-            }
-            if {$barred} continue
-            # the smallest size at least twice the drive, else the largest; a fast twin first
-            set key [list [expr {$size >= 2 * $drive ? 0 : 1}] [expr {$size >= 2 * $drive ? $size : -$size}] \
-                [expr {$candidate_fast eq "f" ? 0 : 1}]]
-            if {$best eq "" || [round3_key_less $key $best_key]} {
-                set best $candidate
-                set best_key $key
-            }
-        }
-    }
-    if {$best eq ""} {
-        utl::warn FLW 963 "$name: driver [$driver getName] ($master) has no larger size here"
-        continue
-    }
-    $driver swapMaster $best
-    dict set upsized [$driver getName] 1
-    utl::info FLW 964 "$name: driver [$driver getName] from $master to [$best getName]"
-}
-utl::info FLW 965 "[llength $slew_pins] pins over the slew limit, [dict size $upsized] drivers made larger"

@@ -205,15 +205,17 @@ $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 # after 15 iterations (top-final-eco-6).
 TOP_ECO_ROUND3_base = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_PORT_OUTPUTS=1 \
 	ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
-TOP_ECO_ROUND3_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_final_round3.tcl
-TOP_ECO_ROUND3_EDIT_final = flow/top/eco_final_round3.tcl
+TOP_ECO_ROUND3_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL="flow/top/eco_final_round3.tcl flow/common/eco_slew_upsize.tcl"
+TOP_ECO_ROUND3_EDIT_final = flow/top/eco_final_round3.tcl flow/common/eco_slew_upsize.tcl
 TOP_ECO_ROUND3_ROUTE_ONLY_base = 0
 TOP_ECO_ROUND3_ROUTE_ONLY_final = 0
 $(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_ROUND3_EDIT_$(VARIANT))
 	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,0,$(TOP_ECO_ROUND3_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND3_$(VARIANT)))
 
 # The base's fourth round: one buffer at the end of the last pin over the slew limit made smaller
-# (flow/top/eco_base_round4.tcl), and nothing repaired.
+# (flow/top/eco_base_round4.tcl), and nothing repaired. The final has no fourth round: one made
+# the driver of its last slew pin larger, and the routing of that net again took the pin from
+# 322.4 to 353.6 ps (top-final-eco-8).
 $(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/top/eco_base_round4.tcl
 	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_base_round4.tcl)
 
