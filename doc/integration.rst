@@ -62,8 +62,8 @@ pins, pin order and outline with the routed base database, and
 ``make floorplan-compare`` compares every macro and bank by name, place and
 orientation. On the final bank both pass against the base (bank-final-r1).
 The routed final top passes ``make floorplan-compare`` against the routed
-base top, and its frozen check passes on its second ECO round
-(top-final-eco). The comparison fails
+base top on its third ECO round, and its frozen check passes there
+(top-final-eco3). The comparison fails
 on a layout with one bank moved by 0.54 um, and names it (compare-probe-1).
 The frozen check fails on a copy of the final bank with one pin moved by
 0.144 um, and names the pin (frozen-probe-1).
@@ -236,16 +236,19 @@ measured these mean arrivals on the routed and extracted levels:
      - 496
      - 377
      - 310
-     - top-final-eco
+     - top-final-eco3
    * - top final, ``clk_axi`` from the block's pin
      - 485
      - 367
      - 301
-     - top-final-eco
+     - top-final-eco3
 
 The final bank's tree is 18 ps longer at SS than the base's, and the final
 top's arrivals are 4 to 5 ps earlier than the base top's. The final top is
-not signed off, so its figures may still move.
+not signed off (it is open on one slew pin and on the final bank), so its
+figures may still move. Its third ECO round gave two lookup port registers
+clock buffers of their own, and its port skew reads 50.0 ps at most against
+55.6 (top-final-eco3).
 
 Resets
 ------
@@ -389,11 +392,12 @@ leave out and the bank's own sign-off judges. The top's SDC sets the
 banks' ``scan_in`` pins as endpoints. Flat, those pins are no endpoints, so
 the flat run sets the same exception through them. The paths into the SRAM
 macros rest on the kit's typical-only macro models, so every figure on those
-paths is an estimate. Flat timing of the final revision, on its top's second
-ECO round, which is not signed off, reads setup -13.9 ps flat and -6.2 ps on
+paths is an estimate. Flat timing of the final revision, on its top's third
+ECO round, which is not signed off, reads setup +0.6 ps flat and +8.7 ps on
 the views at SS, and hold -3.1 ps flat and +3.1 ps on the views at FF
-(flat-final-1). The flat hold miss is the final bank's own, on the scan links
-into ``u_lookup.compare_key[13]``.
+(flat-final-2), so the worst setup slack on the views stands 8.1 ps above
+the flat one at SS. The flat hold miss is the final bank's own, on the scan
+links into ``u_lookup.compare_key[13]``.
 
 Power and IR drop
 -----------------
@@ -427,8 +431,8 @@ the chip's grid above the M9 straps is not part of that budget.
      - top-base-eco4
    * - whole block, final
      - 127.1 mW
-     - 0.82% in the top (1.5%)
-     - top-final-eco, not signed off
+     - 0.81% VDD, 0.82% VSS in the top (1.5%)
+     - top-final-eco3, not signed off
 
 The base block's worst path from the M9 straps to a cell therefore drops at
 most 0.82% + 0.45% = 1.27% of the 2%. The analysis counts 3 mW for each
@@ -449,7 +453,7 @@ missing fails its target by name while the others are still written. Each level 
 handed off from the stage that it is signed off from: the base bank after
 its ECO round (``7_eco``), the base top after its fourth (``10_eco``), and
 the final bank from its routed stage (``6_final``), and the final top, which
-is not signed off, after its second ECO round (``8_eco``). The pin order for the
+is not signed off, after its third ECO round (``9_eco``). The pin order for the
 neighbours is handed over as the committed pin-order files themselves, which
 the table under `Pin order`_ describes.
 

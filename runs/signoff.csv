@@ -45,7 +45,7 @@ eresma_btb-base,timed_endpoints,15314
 eresma_btb-base,wire_length_um,349778
 eresma_btb-final,bench_insertions_per_kcycle,1875
 eresma_btb-final,bench_lookup_latency_cycles,5
-eresma_btb-final,cell_area_um2,3207.7
+eresma_btb-final,cell_area_um2,3209.34
 eresma_btb-final,core_area_um2,99716.7
 eresma_btb-final,die_area_um2,99958.1
 eresma_btb-final,excepted_endpoints,312
@@ -54,8 +54,8 @@ eresma_btb-final,hold_slack_ns,0.003088
 eresma_btb-final,max_delays_ns,1.111
 eresma_btb-final,multicycles,3
 eresma_btb-final,period_ns,1.111
-eresma_btb-final,power_mw,127.109
-eresma_btb-final,setup_slack_ns,-0.005833
+eresma_btb-final,power_mw,127.121
+eresma_btb-final,setup_slack_ns,0.009065
 eresma_btb-final,synth_cells,15227
 eresma_btb-final,timed_endpoints,15314
-eresma_btb-final,wire_length_um,342090
+eresma_btb-final,wire_length_um,341988

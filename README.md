@@ -19,26 +19,27 @@ Runs and their records are in [runs/](runs/).
 ## Status
 
 The base revision is signed off at both levels. The final revision is not:
-its bank is open on three misses, and its top misses setup by 5.8 ps on one path, port skew on one register and slew on 8 pins after two ECO rounds. Release
-1.0 has not been made, because its clean build of both revisions takes about
-twelve hours and had not finished (see [Release](#release)). The figures come
-from commit `b947f22` and the runs named with them, recorded in
-[Runs](runs/runs.rst). Only a whole `signoff run` that ends SIGNOFF PASS
-counts as signed off.
+its bank is open on three misses, and its top, after three ECO rounds, is
+open on one pin 2.4 ps over the slew limit and on its levels check, which
+reads the open bank. Release 1.0 has not been made, because its clean build
+of both revisions takes about twelve hours and had not finished (see
+[Release](#release)). The figures come from commit `e25499c` and the runs
+named with them, recorded in [Runs](runs/runs.rst). Only a whole `signoff
+run` that ends SIGNOFF PASS counts as signed off.
 
 | level, revision | verdict | run | open |
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (28 passed) | bank-base-eco, on bank-base-eco-3 | nothing |
 | top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4, on top-base-eco-6 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending |
 | bank, final | SIGNOFF OPEN (26 passed) | bank-final-r1, on bank-final-route-1 | hold -3.1 ps at FF on 7 scan links, clock pin slew 92.9 ps at TT on 13 pins, data slew up to 349 ps on 20 pins |
-| top, final | SIGNOFF FAIL (26 passed) | top-final-eco, on top-final-eco-5 | setup -5.8 ps at SS on 1 endpoint, port skew 73.9 ps against 55.6 on one lookup register, slew up to 405.9 ps on 8 pins, and its levels check, which reads the open final bank |
+| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7 | slew 322.4 ps against 320 on one pin at SS, and its levels check, which reads the open final bank |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +2.3 ps; top final -5.8 ps (1 endpoint) | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco |
-| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final -3.1 ps (7 endpoints); top final +3.1 ps at FF | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco |
-| hold buffers, top | about 1,600, derived in the plan | base 4,407 (2,173 at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF); final 2,272 (2,138 at global route) | top-base-groute-2, hold-count-1, top-base-eco-2, top-final-eco-5 |
-| flat timing across the hierarchy | as the top | base, flat: setup +22.0 ps at SS, hold +3.0 ps at FF (on the views +13.0 and +8.3 ps); final, flat: setup -13.9 ps at SS, hold -3.1 ps at FF in the banks' scan links (on the views -6.2 and +3.1 ps) | top-base-eco-6, flat-final-1 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +2.3 ps; top final +9.1 ps | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco3 |
+| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final -3.1 ps (7 endpoints); top final +3.1 ps at FF | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco3 |
+| hold buffers, top | about 1,600, derived in the plan | base 4,407 (2,173 at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF); final 2,272 (2,138 at global route) | top-base-groute-2, hold-count-1, top-base-eco-2, top-final-eco-7 |
+| flat timing across the hierarchy | as the top | base, flat: setup +22.0 ps at SS, hold +3.0 ps at FF (on the views +13.0 and +8.3 ps); final, flat: setup +0.6 ps at SS, hold -3.1 ps at FF in the banks' scan links (on the views +8.7 and +3.1 ps) | top-base-eco-6, flat-final-2 |
 | insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bank-base-eco, top-base-eco4, bank-final-r1 |
 | lookup latency | at most 5 cycles | 5, both revisions | bank-base-eco, top-base-eco4, bank-final-r1 |
 | bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | bank-final-place-q8 |
@@ -46,38 +47,40 @@ counts as signed off.
 | SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 10.1% | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
 | plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-groute-2 |
-| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.82% | bank-base-eco, bank-final-r1, top-base-eco4, top-final-eco |
-| DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-r1, top-base-eco4, top-final-eco |
-| scan shift through every chain | each chain out after its length | banks: pass; top base: pass on its fourth ECO round; top final: pass on its second ECO round | scan-top-1, top-base-eco4, top-final-eco |
+| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.81% VDD, 0.82% VSS | bank-base-eco, bank-final-r1, top-base-eco4, top-final-eco3 |
+| DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-r1, top-base-eco4, top-final-eco3 |
+| scan shift through every chain | each chain out after its length | banks: pass; top base: pass on its fourth ECO round; top final: pass on its third ECO round | scan-top-1, top-base-eco4, scan-final-3 |
 | coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions; two survivors at the top base, listed | Verification, survivors-1 |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
-| top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) | top-base-eco4, top-final-eco |
-| sign-off | SIGNOFF PASS at both levels | bank base and top base **SIGNOFF PASS**; bank final SIGNOFF OPEN; top final SIGNOFF FAIL | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco |
+| top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) | top-base-eco4, top-final-eco3 |
+| sign-off | SIGNOFF PASS at both levels | bank base and top base **SIGNOFF PASS**; bank final SIGNOFF OPEN; top final SIGNOFF OPEN | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco3 |
 
 Closed: the base revision at both levels, its scan shift, flat timing and
-floorplan comparison. The frozen check of sign-off and `make
+floorplan comparison. The final top's setup, hold, port skew, clock tree,
+frozen, drc, lvs, IR drop and scan shift checks, and the comparison of its
+banks and macros with the base's (compare-final-3). The frozen check of sign-off and `make
 floorplan-compare` were each seen to fail on a moved pin or bank
-(frozen-probe-1, compare-probe-1). CI passed on `d3e2f50`.
+(frozen-probe-1, compare-probe-1). The release run's clean build repeated
+the signed-off base bank, ECO round included, and signed it off with the
+release bars (release-1.0). CI passed on `6d8a2c6`.
 
 Open:
 
 - The final bank's three misses, each after three routed ECO rounds that
   came out worse on `u_lookup`'s compare paths (bank-final-eco-1, -3 and
-  -5). A fourth round that routes every net afresh was stopped for lack of
-  memory before it ended (bank-final-eco-6).
-- The final top's sign-off misses setup by 5.8 ps on one lookup path, port
-  skew on one lookup register and slew on 8 pins, on wires that its first
-  round's fresh routing laid long (top-final-eco). Its frozen check, drc,
-  lvs and scan shift pass. A third ECO round for those misses was started
-  and had not ended (top-final-eco-6), and its levels check waits for the
-  final bank.
+  -5). The loss is traced: the rounds route afresh the nets of a changed
+  cell's row neighbours, and the hold buffers beside the compare registers
+  brought their critical output nets back into routing, where one grew from
+  17.6 to 28.0 fF and lost 66 ps (bank-final-cause-1). Keeping such nets'
+  wires, a hold margin that takes in only the failing links, and splitting
+  only the one clock leaf that misses are not yet built; a change to the ECO
+  script would make the release run redo every ECO round.
+- The final top's one slew pin (322.4 ps against 320 at SS, after the third
+  round made the drivers of the 8 pins before it larger); a fourth round
+  that made this pin's driver larger lengthened its rerouted net and was
+  dropped (top-final-eco-8). Its levels check waits for the final bank.
 - The base top has 4,407 hold buffers against the plan's 1,600.
-- The signed-off base bank's ECO round started from a list of pins without
-  access that an earlier try had left, which a clean build does not have.
-  The release run's round took another path and failed, and the fix that
-  routes again from the start has not yet been seen to run
-  (base_bank_eco_repeat in signoff/pending).
 - Release 1.0 (below).
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
@@ -92,7 +95,7 @@ SLVT share, pin sides, macro orientation, layers, chains),
 
 | base | final |
 |---|---|
-| <img src="runs/img/top_base_eco_clock.png" width="400" alt="Base top as signed off (top-base-eco-6)"> | <img src="runs/img/top_final_eco_clock.png" width="400" alt="Final top after its ECO rounds (top-final-eco-5)"> |
+| <img src="runs/img/top_base_eco_clock.png" width="400" alt="Base top as signed off (top-base-eco-6)"> | <img src="runs/img/top_final_eco_clock.png" width="400" alt="Final top after its third ECO round (top-final-eco-7)"> |
 | <img src="runs/img/bank_base_routed.png" width="400" alt="Routed base bank (bank-base-route-2)"> | <img src="runs/img/bank_final_routed.png" width="400" alt="Routed final bank (bank-final-route-1)"> |
 
 The tops are drawn with cells, banks, ring macros and the clock tree, and
@@ -114,8 +117,16 @@ with 665 routing violations, because its signed-off run had started from a
 list of pins left by an earlier try, and the clean run routed on past such a
 pin instead. The fix (`33851eb`) routes again from the start with that pin's
 net rebuilt. It was pulled into the run's folder, and the run was started
-again there at 16:59 UTC, keeping the stages whose inputs did not change.
-Its record is release-1.0 in the run records.
+again there at 16:59 UTC, keeping the stages whose inputs did not change,
+and continued at 17:29 UTC on `ce304f2` after the session that ran it
+ended. With the fix the base bank's ECO round met the same pin, routed
+again, and came out identical to the signed-off round, netlist byte for
+byte, and the base bank's release sign-off ended **SIGNOFF PASS** (28
+passed, its record check 16 of 16). By 21:30 UTC the run was in the base
+top's detailed routing and the final top's second ECO round. The final top in this run
+follows `ce304f2`, which signs it off on its second round; the third round
+reaches it when the run is continued on a later commit. Its record is
+release-1.0 in the run records.
 
 The base's chain sets its length, which the stages' own times give as about
 twelve hours at 8 threads: the bank's flow (2.2 h) and ECO (2.1 h), the
@@ -160,8 +171,6 @@ Icarus Verilog.
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
-phase check of both revisions. From a clean clone of `d3e2f50` it passed in
-39 minutes, with an empty HOME, on 15 cores shared with the release run and
-two routing runs. Later commits change the ECO rounds' make rules and
-settings, the run records, the docs and the pending list, and CI has not
-run on them. Build results go to `build/`.
+phase check of both revisions. From a clean clone of `6d8a2c6` it passed in
+34 minutes, with an empty HOME, on 15 cores shared with the release run and
+a routing run. Build results go to `build/`.
