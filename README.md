@@ -24,7 +24,8 @@ open on one pin 2.4 ps over the slew limit and on its levels check, which
 reads the open bank. Release 1.0 has not been made, because its clean build
 of both revisions takes about twelve hours and had not finished (see
 [Release](#release)). The figures come from commit `e25499c` and the runs
-named with them, recorded in [Runs](runs/runs.rst). Only a whole `signoff
+named with them (the final top's third ECO round ran on `7a6216a`, before
+its slew edit moved to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole `signoff
 run` that ends SIGNOFF PASS counts as signed off.
 
 | level, revision | verdict | run | open |
