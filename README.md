@@ -124,7 +124,8 @@ ended. With the fix the base bank's ECO round met the same pin, routed
 again, and came out identical to the signed-off round, netlist byte for
 byte, and the base bank's release sign-off ended **SIGNOFF PASS** (28
 passed, its record check 16 of 16). By 21:30 UTC the run was in the base
-top's detailed routing and the final top's second ECO round. The final top in this run
+top's detailed routing, and the final top, through its second ECO round
+identical to the working build's, waited for it. The final top in this run
 follows `ce304f2`, which signs it off on its second round; the third round
 reaches it when the run is continued on a later commit. Its record is
 release-1.0 in the run records.
