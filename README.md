@@ -119,11 +119,10 @@ list of pins left by an earlier try, and the clean run routed on past such a
 pin instead. The fix (`33851eb`) routes again from the start with that pin's
 net rebuilt. It was pulled into the run's folder, and the run was started
 again there at 16:59 UTC, keeping the stages whose inputs did not change,
-and continued at 17:29 UTC on `ce304f2` after the session that ran it
-ended. With the fix the base bank's ECO round met the same pin, routed
+and continued there at 17:29 UTC on `ce304f2` after it was stopped. With the fix the base bank's ECO round met the same pin, routed
 again, and came out identical to the signed-off round, netlist byte for
 byte, and the base bank's release sign-off ended **SIGNOFF PASS** (28
-passed, its record check 16 of 16). By 21:30 UTC the run was in the base
+passed, its record check 16 of 16). By 22:10 UTC the run was in the base
 top's detailed routing, and the final top, through its second ECO round
 identical to the working build's, waited for it. The final top in this run
 follows `ce304f2`, which signs it off on its second round; the third round
