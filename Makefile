@@ -14,12 +14,13 @@ all: bank-abstract bank-check
 
 # Bank partition
 # The stage that sign-off, the views and the scan simulation read. The base reads its ECO's
-# result, which passes. The final's ECO routed clean twice but came out worse than the routed
-# bank both times: setup -36.1 ps with 20 clock leaves split (bank-final-eco-3), and -17.8 ps with
-# four, hold -8.7 ps at FF (bank-final-eco-5), each on u_lookup's compare_key paths, which the
-# routing of the changed nets lengthened. So the final still reads the routed bank.
+# result, which passes. The final's repair rounds routed clean but came out worse than the routed
+# bank: setup -36.1 ps with 20 clock leaves split (bank-final-eco-3), and -17.8 ps with four, hold
+# -8.7 ps at FF (bank-final-eco-5), each on u_lookup's compare_key paths, which the routing of the
+# changed nets lengthened. So the final's ECO changes as little wire as it can: the one slow
+# clock leaf split, then threshold-voltage swaps, which route nothing.
 BANK_SIGNOFF_STAGE_base = 7_eco
-BANK_SIGNOFF_STAGE_final = 6_final
+BANK_SIGNOFF_STAGE_final = 7_eco
 BANK_SIGNOFF_STAGE ?= $(BANK_SIGNOFF_STAGE_$(VARIANT))
 BANK_BUILD = build/bank/$(VARIANT)
 BANK_RESULTS = $(BANK_BUILD)/results
@@ -146,9 +147,12 @@ $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_ima
 BANK_ECO_CLOCK_MARGIN_base = 20
 BANK_ECO_CLOCK_MARGIN_final = 5
 BANK_ECO_CLOCK_CORNER_final = ECO_CLOCK_CORNER=TT
-# Each of the final's incremental rounds lengthened u_lookup's compare paths where it routed the
-# changed nets among the old wires, so its round routes every signal net afresh, as the flow does.
-BANK_ECO_ROUTE_final = ECO_ROUTE_ALL=1
+# Each of the final's repair rounds lengthened u_lookup's compare paths where it routed the
+# changed nets among the old wires (bank-final-cause-1), and one that routed every signal net
+# afresh ran out of memory (bank-final-eco-6). So the final's round makes only the clock split and
+# repairs nothing: it adds one buffer and routes its nets and its row neighbours' again
+# (7_split), and the swaps that follow it route nothing (7_eco).
+BANK_ECO_ROUND1_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/common/eco_clock_split.tcl
 
 # One round: $(1) input stage, $(2) output stage, $(3) work folder, $(4) the input's violation
 # report, $(5) settings that override the defaults
@@ -178,13 +182,37 @@ define bank_eco_round
 	grep -A100 '^ECO: summary' $(BANK_BUILD)/$(3)/eco.log
 endef
 
-$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS)
-	$(call bank_eco_round,6_final,7_eco,eco,$(BANK_BUILD)/reports/5_route_drc.rpt,$(BANK_ECO_ROUTE_$(VARIANT)))
+ifeq ($(VARIANT),final)
+$(BANK_RESULTS)/7_split.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS)
+	$(call bank_eco_round,6_final,7_split,eco,$(BANK_BUILD)/reports/5_route_drc.rpt,$(BANK_ECO_ROUND1_final))
 
-# The final's second round repairs what the fresh routing of its first moved, and routes only the
-# changed nets.
-$(BANK_RESULTS)/8_eco.odb: $(BANK_RESULTS)/7_eco.odb $(BANK_ECO_INPUTS)
-	$(call bank_eco_round,7_eco,8_eco,eco2,$(BANK_RESULTS)/7_eco_drc.rpt,)
+# Then cells swapped between LVT, RVT and SLVT on the routed database (flow/common/eco_vt_swap.tcl):
+# faster drivers for data slew within 5% of its limit, faster cells on paths under 3 ps of setup,
+# slower ones on paths under 5 ps of hold, each kept only where every path through the cell keeps
+# its margin. Clock cells are not swapped. No wire moves. Any flavour of a cell in the netlist may
+# be taken: the flow's barred cells are barred for their function or size, which a swap keeps.
+$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/7_split.odb flow/common/eco_vt_swap.tcl \
+		constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
+	$(call vt_swap_round,$(BANK_RESULTS)/7_split.odb,$(BANK_RESULTS)/7_eco.odb,$(BANK_BUILD)/swap,constraints/eresma_bank,\
+		$(call corner_libs,SLOW),$(call corner_libs,FAST),$(call corner_libs,TYPICAL),$(call bank_setting,RCX_RULES))
+else
+$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS)
+	$(call bank_eco_round,6_final,7_eco,eco,$(BANK_BUILD)/reports/5_route_drc.rpt,)
+endif
+
+# A swap round: $(1) input database, $(2) output database, $(3) work folder, $(4) the SDCs' stem,
+# $(5) to $(7) the SS, FF and TT libraries, $(8) the extraction rules
+define vt_swap_round
+	mkdir -p $(3)
+	SWAP_INPUT=$(1) SWAP_OUTPUT=$(2) SWAP_WORK=$(3) SWAP_MODES="func shift" \
+		SWAP_SDC_func=$(4).func.sdc SWAP_SDC_shift=$(4).shift.sdc SWAP_FREE_PORTS_shift=scan_en \
+		SWAP_CORNERS="SS FF TT" SWAP_LIBS_SS="$(5)" SWAP_LIBS_FF="$(6)" SWAP_LIBS_TT="$(7)" \
+		SWAP_THREADS=$(NUM_CORES) SWAP_SLEW_MARGIN=5 SWAP_DATA_SLEW=320 SWAP_CLOCK_SLEW=60 \
+		SWAP_CLOCK_CORNER=TT SWAP_CLOCK_SWAPS=0 SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=5 SWAP_DONT_USE='' \
+		SWAP_RCX_RULES=$(8) SWAP_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/eco_vt_swap.tcl > $(3)/swap.log 2>&1
+	grep -A100 '^SWAP: summary' $(3)/swap.log
+endef
 
 $(BANK_RESULTS)/%_eco.v $(BANK_RESULTS)/%_eco.spef: $(BANK_RESULTS)/%_eco.odb ; @test -f $@
 

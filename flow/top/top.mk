@@ -128,7 +128,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # The first round's hold margin: 20 ps on the base, as its round was run (4,407 hold buffers after
 # it, most of them on scan links between 10 and 20 ps), and 10 ps on the final, as in the flow.
 TOP_SIGNOFF_STAGE_base = 10_eco
-TOP_SIGNOFF_STAGE_final = 9_eco
+TOP_SIGNOFF_STAGE_final = 10_eco
 TOP_SIGNOFF_STAGE ?= $(TOP_SIGNOFF_STAGE_$(VARIANT))
 TOP_ECO_HOLD_MARGIN_base = 20
 TOP_ECO_HOLD_MARGIN_final = 10
@@ -213,11 +213,20 @@ $(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_R
 	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,0,$(TOP_ECO_ROUND3_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND3_$(VARIANT)))
 
 # The base's fourth round: one buffer at the end of the last pin over the slew limit made smaller
-# (flow/top/eco_base_round4.tcl), and nothing repaired. The final has no fourth round: one made
-# the driver of its last slew pin larger, and the routing of that net again took the pin from
-# 322.4 to 353.6 ps (top-final-eco-8).
+# (flow/top/eco_base_round4.tcl), and nothing repaired. The final's fourth round routes nothing:
+# one that made the driver of its last slew pin larger had the routing of that net take the pin
+# from 322.4 to 353.6 ps (top-final-eco-8), so it swaps cells between LVT, RVT and SLVT on the
+# routed database instead (flow/common/eco_vt_swap.tcl, as the final bank's ECO does).
+ifeq ($(VARIANT),final)
+$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(BANK_BUILD)/abstract/views.stamp flow/common/eco_vt_swap.tcl \
+		constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
+	$(call vt_swap_round,$(TOP_RESULTS)/9_eco.odb,$(TOP_RESULTS)/10_eco.odb,$(TOP_BUILD)/swap,constraints/eresma_btb,\
+		$(call top_setting,SLOW_LIB_FILES),$(call top_setting,FAST_LIB_FILES),$(call top_setting,TYPICAL_LIB_FILES),\
+		$(call top_setting,RCX_RULES))
+else
 $(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/top/eco_base_round4.tcl
 	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_base_round4.tcl)
+endif
 
 $(TOP_RESULTS)/%_eco.v $(TOP_RESULTS)/%_eco.spef: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.gds ; @test -f $@
