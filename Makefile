@@ -17,8 +17,7 @@ all: bank-abstract bank-check
 # result, which passes. The final's repair rounds routed clean but came out worse than the routed
 # bank: setup -36.1 ps with 20 clock leaves split (bank-final-eco-3), and -17.8 ps with four, hold
 # -8.7 ps at FF (bank-final-eco-5), each on u_lookup's compare_key paths, which the routing of the
-# changed nets lengthened. So the final's ECO changes as little wire as it can: the one slow
-# clock leaf split, then threshold-voltage swaps, which route nothing.
+# changed nets lengthened. So the final's ECO swaps threshold-voltage flavours, which routes nothing.
 BANK_SIGNOFF_STAGE_base = 7_eco
 BANK_SIGNOFF_STAGE_final = 7_eco
 BANK_SIGNOFF_STAGE ?= $(BANK_SIGNOFF_STAGE_$(VARIANT))
@@ -147,13 +146,6 @@ $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_ima
 BANK_ECO_CLOCK_MARGIN_base = 20
 BANK_ECO_CLOCK_MARGIN_final = 5
 BANK_ECO_CLOCK_CORNER_final = ECO_CLOCK_CORNER=TT
-# Each of the final's repair rounds lengthened u_lookup's compare paths where it routed the
-# changed nets among the old wires (bank-final-cause-1), and one that routed every signal net
-# afresh ran out of memory (bank-final-eco-6). So the final's round makes only the clock split and
-# repairs nothing: it adds one buffer and routes its nets and its row neighbours' again
-# (7_split), and the swaps that follow it route nothing (7_eco).
-BANK_ECO_ROUND1_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/common/eco_clock_split.tcl
-
 # One round: $(1) input stage, $(2) output stage, $(3) work folder, $(4) the input's violation
 # report, $(5) settings that override the defaults
 BANK_ECO_INPUTS = flow/common/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl \
@@ -182,18 +174,19 @@ define bank_eco_round
 	grep -A100 '^ECO: summary' $(BANK_BUILD)/$(3)/eco.log
 endef
 
+# The final's ECO swaps cells between LVT, RVT and SLVT on the routed database and routes nothing
+# (flow/common/eco_vt_swap.tcl): faster drivers for data slew within 5% of its limit, faster cells
+# on paths under 3 ps of setup, slower ones on paths under 5 ps of hold, each kept only where
+# every path through the cell keeps its margin in both modes. Clock cells are not swapped. Any
+# flavour of a cell in the netlist may be taken: the flow's barred cells are barred for their
+# function or size, which a swap keeps. Each of the final's repair rounds lengthened u_lookup's
+# compare paths where it routed the changed nets among the old wires (bank-final-cause-1), and a
+# round that split only the four clock leaves within 5% of the limit and repaired nothing routed
+# clean but left a clock pin at 106.4 ps at TT (96.7 before) and hold at -8.3 ps (bank-final-split-1).
 ifeq ($(VARIANT),final)
-$(BANK_RESULTS)/7_split.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS)
-	$(call bank_eco_round,6_final,7_split,eco,$(BANK_BUILD)/reports/5_route_drc.rpt,$(BANK_ECO_ROUND1_final))
-
-# Then cells swapped between LVT, RVT and SLVT on the routed database (flow/common/eco_vt_swap.tcl):
-# faster drivers for data slew within 5% of its limit, faster cells on paths under 3 ps of setup,
-# slower ones on paths under 5 ps of hold, each kept only where every path through the cell keeps
-# its margin. Clock cells are not swapped. No wire moves. Any flavour of a cell in the netlist may
-# be taken: the flow's barred cells are barred for their function or size, which a swap keeps.
-$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/7_split.odb flow/common/eco_vt_swap.tcl \
+$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco_vt_swap.tcl \
 		constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
-	$(call vt_swap_round,$(BANK_RESULTS)/7_split.odb,$(BANK_RESULTS)/7_eco.odb,$(BANK_BUILD)/swap,constraints/eresma_bank,\
+	$(call vt_swap_round,$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/7_eco.odb,$(BANK_BUILD)/swap,constraints/eresma_bank,\
 		$(call corner_libs,SLOW),$(call corner_libs,FAST),$(call corner_libs,TYPICAL),$(call bank_setting,RCX_RULES))
 else
 $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS)

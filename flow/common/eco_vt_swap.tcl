@@ -44,6 +44,12 @@ if {![info exists ::env(SWAP_STEP)]} {
     set database $::env(SWAP_INPUT)
     set passes [concat $modes [lindex $modes 0]]
     foreach mode $passes pass [lsearch -all $passes *] {
+        # each other mode's slacks on the database that this pass starts from
+        foreach other $modes {
+            if {$other ne $mode} {
+                lappend steps [list table $other $database pass$pass]
+            }
+        }
         lappend steps [list swap $mode $database pass$pass]
         set database $swapped
     }
@@ -198,6 +204,48 @@ if {$step eq "check"} {
     exit 0
 }
 
+proc flavour {master_name} {
+    if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base flavour]} {
+        return [list $base $flavour]
+    }
+    return {}
+}
+
+proc cell_slacks {inst} {
+    set setup 1e9
+    set hold 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || $pin eq "NULL"} continue
+        set s [get_property $pin slack_max]
+        set h [get_property $pin slack_min]
+        if {[string is double -strict $s]} {
+            set setup [expr {min($setup, $s)}]
+        }
+        if {[string is double -strict $h]} {
+            set hold [expr {min($hold, $h)}]
+        }
+    }
+    return [list $setup $hold]
+}
+
+# Each cell's worst setup and hold slack in one mode, for the passes of the other modes: a swap
+# that one mode judges also moves the other's paths through the cell, and OpenROAD holds one SDC
+# at a time.
+if {$step eq "table"} {
+    read_mode $mode $input_spef
+    set file [open [file join $work slacks-$mode.txt] w]
+    foreach inst [$block getInsts] {
+        if {![llength [flavour [[$inst getMaster] getName]]]} continue
+        lassign [cell_slacks $inst] setup hold
+        puts $file [list [$inst getName] $setup $hold]
+    }
+    close $file
+    exit 0
+}
+
 if {$step eq "write"} {
     write_db $::env(SWAP_OUTPUT)
     set physical_only {}
@@ -227,12 +275,6 @@ report_figures "$tag-in"
 
 # Flavours, fastest first
 set flavours {SL L R}
-proc flavour {master_name} {
-    if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base flavour]} {
-        return [list $base $flavour]
-    }
-    return {}
-}
 
 proc barred {name} {
     foreach pattern $::env(SWAP_DONT_USE) {
@@ -268,25 +310,6 @@ proc twins {inst direction} {
 }
 
 # Worst setup and hold slack over a cell's signal pins, all corners
-proc cell_slacks {inst} {
-    set setup 1e9
-    set hold 1e9
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        if {[$iterm getNet] eq "NULL"} continue
-        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq "" || $pin eq "NULL"} continue
-        set s [get_property $pin slack_max]
-        set h [get_property $pin slack_min]
-        if {[string is double -strict $s]} {
-            set setup [expr {min($setup, $s)}]
-        }
-        if {[string is double -strict $h]} {
-            set hold [expr {min($hold, $h)}]
-        }
-    }
-    return [list $setup $hold]
-}
 
 # A cell on the clock network is left alone by the timing swaps: a clock cell's speed moves the
 # arrival at every register behind it.
@@ -313,7 +336,9 @@ proc try_swap {inst direction reason check {judged {}}} {
     foreach master [twins $inst $direction] {
         $inst swapMaster $master
         lassign [judged_slacks $judged] setup1 hold1
-        if {[$check $setup0 $hold0 $setup1 $hold1]} {
+        if {[$check $setup0 $hold0 $setup1 $hold1]
+                && [keeps_other_modes $inst $setup0 $hold0 $setup1 $hold1]} {
+            update_other_modes $inst $setup0 $hold0 $setup1 $hold1
             dict set ::swaps [$inst getName] [list [$original getName] [$master getName] $reason]
             note [format "%-7s %-6s %-5s %s %s -> %s  setup %.1f -> %.1f  hold %.1f -> %.1f" $::tag $::mode \
                 $reason [$inst getName] [$original getName] [$master getName] $setup0 $setup1 $hold0 $hold1]
@@ -338,6 +363,44 @@ proc judged_slacks {insts} {
 # Keeps setup at the margin (or at what it was) and hold at the margin (or at what it was)
 proc keeps_both {setup0 hold0 setup1 hold1} {
     expr {$setup1 >= min($setup0, $::setup_margin) - 0.05 && $hold1 >= min($hold0, $::hold_margin) - 0.05}
+}
+
+# The other modes' slacks of each cell, as their table sessions read them. A swap moves a path
+# through the cell by about the same delay in every mode, so the change that this mode sees is
+# taken off the other modes' slacks, which must then keep the same margins; the tables follow
+# each kept swap.
+set other_slacks [dict create]
+foreach other $::env(SWAP_MODES) {
+    if {$other eq $mode} continue
+    set file [open [file join $work slacks-$other.txt]]
+    while {[gets $file line] >= 0} {
+        lassign $line name setup hold
+        dict set other_slacks $other $name [list $setup $hold]
+    }
+    close $file
+}
+
+proc keeps_other_modes {inst setup0 hold0 setup1 hold1} {
+    set setup_loss [expr {max(0.0, $setup0 - $setup1)}]
+    set hold_loss [expr {max(0.0, $hold0 - $hold1)}]
+    foreach other [dict keys $::other_slacks] {
+        if {![dict exists $::other_slacks $other [$inst getName]]} continue
+        lassign [dict get $::other_slacks $other [$inst getName]] setup hold
+        if {$setup - $setup_loss < min($setup, $::setup_margin) - 0.05
+                || $hold - $hold_loss < min($hold, $::hold_margin) - 0.05} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc update_other_modes {inst setup0 hold0 setup1 hold1} {
+    foreach other [dict keys $::other_slacks] {
+        if {![dict exists $::other_slacks $other [$inst getName]]} continue
+        lassign [dict get $::other_slacks $other [$inst getName]] setup hold
+        dict set ::other_slacks $other [$inst getName] \
+            [list [expr {$setup - ($setup0 - $setup1)}] [expr {$hold - ($hold0 - $hold1)}]]
+    }
 }
 
 proc driver_of {net} {
