@@ -20,10 +20,10 @@ eresma_bank-final,core_area_um2,11765.9
 eresma_bank-final,die_area_um2,11959.8
 eresma_bank-final,excepted_endpoints,0
 eresma_bank-final,exceptions,2
-eresma_bank-final,hold_slack_ns,-0.003107
+eresma_bank-final,hold_slack_ns,0.001618
 eresma_bank-final,period_ns,1.111
 eresma_bank-final,power_mw,23.884
-eresma_bank-final,setup_slack_ns,0.002324
+eresma_bank-final,setup_slack_ns,0.009307
 eresma_bank-final,synth_cells,25779
 eresma_bank-final,timed_endpoints,17358
 eresma_bank-final,wire_length_um,199337

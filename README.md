@@ -19,43 +19,48 @@ Runs and their records are in [runs/](runs/).
 ## Status
 
 The base revision is signed off at both levels. The final revision is not:
-its bank is open on three misses, and its top, after three ECO rounds, is
-open on one pin 2.4 ps over the slew limit and on its levels check, which
-reads the open bank. Release 1.0 has not been made, because its clean build
-of both revisions takes about twelve hours and had not finished (see
-[Release](#release)). The figures come from commit `e25499c` and the runs
-named with them (the final top's third ECO round ran on `7a6216a`, before
-its slew edit moved to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole `signoff
-run` that ends SIGNOFF PASS counts as signed off.
+its bank, after an ECO round of threshold-voltage swaps that closed its hold
+miss, is open on two misses (one clock leaf's slew, and the slew of one
+99-load net at FF and TT), and its top is open on one pin 2.4 ps over the
+slew limit and on its levels check, which reads the open bank. The final
+top's figures are those of its last sign-off, on the bank's views before the
+swap round; the swaps change those views, so the final top is being built
+again on them, in the release run. Release 1.0 has not been made, because its
+clean build of both revisions takes about twelve hours and had not finished
+(see [Release](#release)). The final bank's figures come from commit
+`d99b1c3`, the others from commit `e25499c` and the runs named with them
+(the final top's third ECO round ran on `7a6216a`, before its slew edit moved
+to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
+`signoff run` that ends SIGNOFF PASS counts as signed off.
 
 | level, revision | verdict | run | open |
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (28 passed) | bank-base-eco, on bank-base-eco-3 | nothing |
 | top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4, on top-base-eco-6 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending |
-| bank, final | SIGNOFF OPEN (26 passed) | bank-final-r1, on bank-final-route-1 | hold -3.1 ps at FF on 7 scan links, clock pin slew 92.9 ps at TT on 13 pins, data slew up to 349 ps on 20 pins |
-| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7 | slew 322.4 ps against 320 on one pin at SS, and its levels check, which reads the open final bank |
+| bank, final | SIGNOFF OPEN (27 passed) | bank-final-swap, on bank-final-swap-1 | clock pin slew 92.9 ps at TT on 13 pins; data slew up to 345.5 ps on 34 pins at FF and 10 at TT, none at SS, all on one 99-load net |
+| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its swap round | slew 322.4 ps against 320 on one pin at SS, and its levels check, which reads the open final bank; to be built again on the swapped bank's views |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +2.3 ps; top final +9.1 ps | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco3 |
-| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final -3.1 ps (7 endpoints); top final +3.1 ps at FF | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco3 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +9.3 ps; top final +9.1 ps (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-swap, top-final-eco3 |
+| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final +1.6 ps at FF; top final +3.1 ps at FF (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-swap, top-final-eco3 |
 | hold buffers, top | about 1,600, derived in the plan | base 4,407 (2,173 at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF); final 2,272 (2,138 at global route) | top-base-groute-2, hold-count-1, top-base-eco-2, top-final-eco-7 |
-| flat timing across the hierarchy | as the top | base, flat: setup +22.0 ps at SS, hold +3.0 ps at FF (on the views +13.0 and +8.3 ps); final, flat: setup +0.6 ps at SS, hold -3.1 ps at FF in the banks' scan links (on the views +8.7 and +3.1 ps) | top-base-eco-6, flat-final-2 |
-| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bank-base-eco, top-base-eco4, bank-final-r1 |
-| lookup latency | at most 5 cycles | 5, both revisions | bank-base-eco, top-base-eco4, bank-final-r1 |
+| flat timing across the hierarchy | as the top | base, flat: setup +22.0 ps at SS, hold +3.0 ps at FF (on the views +13.0 and +8.3 ps); final, with the banks before their swap round, flat: setup +0.6 ps at SS, hold -3.1 ps at FF in the banks' scan links (on the views +8.7 and +3.1 ps); not yet run on the swapped banks | top-base-eco-6, flat-final-2 |
+| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bank-base-eco, top-base-eco4, bank-final-swap |
+| lookup latency | at most 5 cycles | 5, both revisions | bank-base-eco, top-base-eco4, bank-final-swap |
 | bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | bank-final-place-q8 |
 | bank starting utilization, base | near 51% | 43.8% in the final outline (miss; the final logic is 24% larger, see sizes-1) | bank-final-place-q8, sizes-1 |
 | SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 10.1% | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
 | plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-groute-2 |
-| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.81% VDD, 0.82% VSS | bank-base-eco, bank-final-r1, top-base-eco4, top-final-eco3 |
-| DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-r1, top-base-eco4, top-final-eco3 |
+| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.81% VDD, 0.82% VSS | bank-base-eco, bank-final-swap, top-base-eco4, top-final-eco3 |
+| DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-swap, top-base-eco4, top-final-eco3 |
 | scan shift through every chain | each chain out after its length | banks: pass; top base: pass on its fourth ECO round; top final: pass on its third ECO round | scan-top-1, top-base-eco4, scan-final-3 |
 | coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions; two survivors at the top base, listed | Verification, survivors-1 |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
 | top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) | top-base-eco4, top-final-eco3 |
-| sign-off | SIGNOFF PASS at both levels | bank base and top base **SIGNOFF PASS**; bank final SIGNOFF OPEN; top final SIGNOFF OPEN | bank-base-eco, top-base-eco4, bank-final-r1, top-final-eco3 |
+| sign-off | SIGNOFF PASS at both levels | bank base and top base **SIGNOFF PASS**; bank final SIGNOFF OPEN; top final SIGNOFF OPEN | bank-base-eco, top-base-eco4, bank-final-swap, top-final-eco3 |
 
 Closed: the base revision at both levels, its scan shift, flat timing and
 floorplan comparison. The final top's setup, hold, port skew, clock tree,
@@ -68,19 +73,23 @@ release bars (release-1.0). CI passed on `6b28216`.
 
 Open:
 
-- The final bank's three misses, each after three routed ECO rounds that
-  came out worse on `u_lookup`'s compare paths (bank-final-eco-1, -3 and
-  -5). The loss is traced: the rounds route afresh the nets of a changed
-  cell's row neighbours, and the hold buffers beside the compare registers
-  brought their critical output nets back into routing, where one grew from
-  17.6 to 28.0 fF and lost 66 ps (bank-final-cause-1). Keeping such nets'
-  wires, a hold margin that takes in only the failing links, and splitting
-  only the one clock leaf that misses are not yet built; a change to the ECO
-  script would make the release run redo every ECO round.
-- The final top's one slew pin (322.4 ps against 320 at SS, after the third
-  round made the drivers of the 8 pins before it larger); a fourth round
-  that made this pin's driver larger lengthened its rerouted net and was
-  dropped (top-final-eco-8). Its levels check waits for the final bank.
+- The final bank's two misses. Its ECO is now a round of threshold-voltage
+  swaps on the routed bank (`flow/common/eco_vt_swap.tcl`): LVT, RVT and
+  SLVT twins share outline and pins, so no wire moves. It closed the hold
+  miss (-3.1 to +1.6 ps at FF) and took setup from +2.3 to +9.3 ps
+  (bank-final-swap-1, bank-final-swap). Still open: 13 clock pins at
+  92.9 ps at TT on one leaf whose buffer stands 30 um from its registers,
+  and 34 pins at FF and 10 at TT on one net (a BUFx24 driving 99 OR5x1
+  inputs, on the bank's worst setup path). Splitting that net puts a buffer
+  on that path. The earlier repair rounds lost setup where their routing laid
+  neighbouring nets again (bank-final-cause-1), and a round that split only
+  the four slowest clock leaves routed clean but made the worst clock pin
+  slower (106.4 ps) and hold worse (bank-final-split-1).
+- The final top: its last sign-off (top-final-eco3) is on the bank's views
+  before the swap round, with one slew pin 2.4 ps over the limit, and it is
+  to be built again on the swapped bank's views. Its fourth round is now the
+  same swap round (`10_eco`), which has not yet run on it. Its levels check
+  waits for the final bank.
 - The base top has 4,407 hold buffers against the plan's 1,600.
 - Release 1.0 (below).
 
@@ -109,25 +118,18 @@ and outline.
 Release 1.0 has not been made. It is to be the result of one `make -j2
 signoff SIGNOFF_FLAGS=--release` from a clean clone, which builds both
 revisions from RTL to GDS through their ECO rounds, runs `signoff run
---release` whole on every level, and then our own checks. Such a run was
-started from a clean clone of `d3e2f50` at 11:54 UTC on 2026-12-26, in a
-folder of its own. The final bank's release sign-off ended SIGNOFF FAIL on
-exactly its three pending misses, and the clean build repeated the working
-build's figures exactly, up to the base bank's ECO round. That round failed
-with 665 routing violations, because its signed-off run had started from a
-list of pins left by an earlier try, and the clean run routed on past such a
-pin instead. The fix (`33851eb`) routes again from the start with that pin's
-net rebuilt. It was pulled into the run's folder, and the run was started
-again there at 16:59 UTC, keeping the stages whose inputs did not change,
-and continued there at 17:29 UTC on `ce304f2` after it was stopped. With the fix the base bank's ECO round met the same pin, routed
-again, and came out identical to the signed-off round, netlist byte for
-byte, and the base bank's release sign-off ended **SIGNOFF PASS** (28
-passed, its record check 16 of 16). By 22:10 UTC the run was in the base
-top's detailed routing, and the final top, through its second ECO round
-identical to the working build's, waited for it. The final top in this run
-follows `ce304f2`, which signs it off on its second round; the third round
-reaches it when the run is continued on a later commit. Its record is
-release-1.0 in the run records.
+--release` whole on every level, and then our own checks. A first such run,
+from a clean clone of `d3e2f50` at 11:54 UTC on 2026-12-26 and continued on
+later commits, repeated the working build's figures exactly and signed off
+the base bank with the release bars (**SIGNOFF PASS**, 28 passed). Its
+folder was lost when the machine was replaced, so the run began again from
+nothing on `fba3d68` at 22:44 UTC, and was continued in the same folder on
+`c5288d9` and, at 01:48 UTC on 2026-12-27, on `d99b1c3`, which carries the
+final bank's swap round. In it the base bank again ended **SIGNOFF PASS**
+with the signed-off figures, and the final bank's round wrote the same
+netlist as the working build's. The final bank's release sign-off cannot
+pass while two misses are open. Its record is release-1.0 in the run
+records.
 
 The base's chain sets its length, which the stages' own times give as about
 twelve hours at 8 threads: the bank's flow (2.2 h) and ECO (2.1 h), the
@@ -153,11 +155,11 @@ Icarus Verilog.
 | `make ci` | the landing checks, as CI runs them (`.ci/run`) |
 | `make VARIANT=base bank-gds` | the bank from RTL through routing and GDS, each stage restartable |
 | `make VARIANT=base bank-abstract` | the bank's LEF and Liberty (slow, typical, fast), one session a corner |
-| `make VARIANT=base bank-eco` | the ECO round on the routed bank (slew, setup and hold in both modes on extracted wires), then its GDS |
+| `make VARIANT=base bank-eco` | the ECO round on the routed bank, then its GDS: on the base it repairs slew, setup and hold in both modes on extracted wires and routes the changes; on the final it swaps cells between LVT, RVT and SLVT and routes nothing |
 | `make VARIANT=base bank-scan-sim` | scan shift simulation through the bank's four chains after its ECO |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
-| `make VARIANT=base top-eco` | the ECO rounds on the routed top, against the banks' signed-off views. On the base the first (`7_eco`) repairs and routes the changed nets, the second (`8_eco`) routes its violations afresh, a third (`9_eco`) repairs slew and a fourth (`10_eco`) resizes one buffer. On the final the first routes every signal net afresh, the second repairs what that moved, and a third (`9_eco`) edits the clocks of two lookup port registers and makes the drivers of the slew pins larger, with no repair. |
+| `make VARIANT=base top-eco` | the ECO rounds on the routed top, against the banks' signed-off views. On the base the first (`7_eco`) repairs and routes the changed nets, the second (`8_eco`) routes its violations afresh, a third (`9_eco`) repairs slew and a fourth (`10_eco`) resizes one buffer. On the final the first routes every signal net afresh, the second repairs what that moved, a third (`9_eco`) edits the clocks of two lookup port registers and makes the drivers of the slew pins larger, with no repair, and a fourth (`10_eco`) swaps cells between LVT, RVT and SLVT and routes nothing. |
 | `make VARIANT=base top-scan-sim` | scan shift through the top's four chains with the banks' netlists |
 | `make VARIANT=base axi-phase-check` | RTL check that every bank's clk_axi gate is enabled with the top's |
 | `make handoff` | the hand-off views of every level and revision, with a manifest |
