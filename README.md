@@ -83,8 +83,9 @@ Open:
   inputs, on the bank's worst setup path). Splitting that net puts a buffer
   on that path. The earlier repair rounds lost setup where their routing laid
   neighbouring nets again (bank-final-cause-1), and a round that split only
-  the four slowest clock leaves routed clean but made the worst clock pin
-  slower (106.4 ps) and hold worse (bank-final-split-1).
+  the four slowest clock leaves routed clean but made another leaf's pin
+  slower (49.8 to 106.4 ps), because that leaf's net, beside a new buffer,
+  was routed again and longer, and hold worse (bank-final-split-1).
 - The final top: its last sign-off (top-final-eco3) is on the bank's views
   before the swap round, with one slew pin 2.4 ps over the limit, and it is
   to be built again on the swapped bank's views. Its fourth round is now the
