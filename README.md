@@ -125,8 +125,9 @@ later commits, repeated the working build's figures exactly and signed off
 the base bank with the release bars (**SIGNOFF PASS**, 28 passed). Its
 folder was lost when the machine was replaced, so the run began again from
 nothing on `fba3d68` at 22:44 UTC, and was continued in the same folder on
-`c5288d9` and, at 01:48 UTC on 2026-12-27, on `d99b1c3`, which carries the
-final bank's swap round. In it the base bank again ended **SIGNOFF PASS**
+`c5288d9`, at 01:48 UTC on 2026-12-27 on `d99b1c3`, which carries the
+final bank's swap round, and at 02:29 UTC on `39b8017`, with the final top's
+folder removed so that the final top is built on the swapped bank's views. In it the base bank again ended **SIGNOFF PASS**
 with the signed-off figures, and the final bank's round wrote the same
 netlist as the working build's. The final bank's release sign-off cannot
 pass while two misses are open. Its record is release-1.0 in the run
