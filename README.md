@@ -55,7 +55,7 @@ to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
 | plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-groute-2 |
 | static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.81% VDD, 0.82% VSS | bank-base-eco, bank-final-swap, top-base-eco4, top-final-eco3 |
 | DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-swap, top-base-eco4, top-final-eco3 |
-| scan shift through every chain | each chain out after its length | banks: pass; top base: pass on its fourth ECO round; top final: pass on its third ECO round | scan-top-1, top-base-eco4, scan-final-3 |
+| scan shift through every chain | each chain out after its length | banks: pass (the final bank also on its swap round); top base: pass on its fourth ECO round; top final: pass on its third ECO round | scan-top-1, scan-bank-final-swap, top-base-eco4, scan-final-3 |
 | coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions; two survivors at the top base, listed | Verification, survivors-1 |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
