@@ -85,7 +85,10 @@ Open:
   neighbouring nets again (bank-final-cause-1), and a round that split only
   the four slowest clock leaves routed clean but made another leaf's pin
   slower (49.8 to 106.4 ps), because that leaf's net, beside a new buffer,
-  was routed again and longer, and hold worse (bank-final-split-1).
+  was routed again and longer, and hold worse (bank-final-split-1). The
+  same split with no neighbour routed again kept setup and hold, but left
+  the clock pins at 78.2 ps, since each split leaves the larger group on the
+  far buffer (bank-final-split-2).
 - The final top: its last sign-off (top-final-eco3) is on the bank's views
   before the swap round, with one slew pin 2.4 ps over the limit, and it is
   to be built again on the swapped bank's views. Its fourth round is now the
