@@ -28,7 +28,8 @@ swap round; the swaps change those views, so the final top is being built
 again on them, in the release run. Release 1.0 has not been made, because its
 clean build of both revisions takes about twelve hours and had not finished
 (see [Release](#release)). The final bank's figures come from commit
-`d99b1c3`, the others from commit `e25499c` and the runs named with them
+`eab310a` (its swap round as committed in `d99b1c3`), the others from commit
+`e25499c` and the runs named with them
 (the final top's third ECO round ran on `7a6216a`, before its slew edit moved
 to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
 `signoff run` that ends SIGNOFF PASS counts as signed off.
