@@ -17,7 +17,8 @@ all: bank-abstract bank-check
 # result, which passes. The final's repair rounds routed clean but came out worse than the routed
 # bank: setup -36.1 ps with 20 clock leaves split (bank-final-eco-3), and -17.8 ps with four, hold
 # -8.7 ps at FF (bank-final-eco-5), each on u_lookup's compare_key paths, which the routing of the
-# changed nets lengthened. So the final's ECO swaps threshold-voltage flavours, which routes nothing.
+# changed nets lengthened. So the final's ECO regroups its slow clock leaves and routes only
+# their nets, then swaps threshold-voltage flavours, which routes nothing.
 BANK_SIGNOFF_STAGE_base = 7_eco
 BANK_SIGNOFF_STAGE_final = 7_eco
 BANK_SIGNOFF_STAGE ?= $(BANK_SIGNOFF_STAGE_$(VARIANT))
@@ -174,19 +175,27 @@ define bank_eco_round
 	grep -A100 '^ECO: summary' $(BANK_BUILD)/$(3)/eco.log
 endef
 
-# The final's ECO swaps cells between LVT, RVT and SLVT on the routed database and routes nothing
-# (flow/common/eco_vt_swap.tcl): faster drivers for data slew within 5% of its limit, faster cells
-# on paths under 3 ps of setup, slower ones on paths under 5 ps of hold, each kept only where
-# every path through the cell keeps its margin in both modes. Clock cells are not swapped. Any
-# flavour of a cell in the netlist may be taken: the flow's barred cells are barred for their
-# function or size, which a swap keeps. Each of the final's repair rounds lengthened u_lookup's
-# compare paths where it routed the changed nets among the old wires (bank-final-cause-1), and a
-# round that split only the four clock leaves within 5% of the limit and repaired nothing routed
-# clean but left a clock pin at 106.4 ps at TT (96.7 before) and hold at -8.3 ps (bank-final-split-1).
+# The final's ECO is two steps. First its slow clock leaves are regrouped, each group of sinks on
+# a buffer at its own centre (flow/common/eco_clock_regroup.tcl), and only the nets whose pins
+# changed are routed again (ECO_NEIGHBOUR_REACH=0; a pin left without access goes through the
+# DRT-1231 retry). Each of the final's repair rounds lost setup where it routed its changed cells'
+# row neighbours' nets again (bank-final-cause-1), a split with those neighbours made another
+# leaf slower (bank-final-split-1), and a split without them kept setup and hold but left the
+# group on the old, far buffer slow (bank-final-split-2); regrouped, no clock pin is over 57 ps at
+# TT (bank-final-split-3). Then cells are swapped between LVT, RVT and SLVT on the routed database
+# (flow/common/eco_vt_swap.tcl), which routes nothing: faster drivers for data slew within 5% of
+# its limit, faster cells on paths under 3 ps of setup, slower ones on paths under 5 ps of hold,
+# each kept only where every path through the cell keeps its margin in both modes. Clock cells
+# are not swapped. Any flavour of a cell in the netlist may be taken: the flow's barred cells are
+# barred for their function or size, which a swap keeps.
+BANK_SPLIT_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/common/eco_clock_regroup.tcl ECO_NEIGHBOUR_REACH=0
 ifeq ($(VARIANT),final)
-$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb flow/common/eco_vt_swap.tcl \
+$(BANK_RESULTS)/7_split.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS) flow/common/eco_clock_regroup.tcl
+	$(call bank_eco_round,6_final,7_split,split,$(BANK_BUILD)/reports/5_route_drc.rpt,$(BANK_SPLIT_final))
+
+$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/7_split.odb flow/common/eco_vt_swap.tcl \
 		constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
-	$(call vt_swap_round,$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/7_eco.odb,$(BANK_BUILD)/swap,constraints/eresma_bank,\
+	$(call vt_swap_round,$(BANK_RESULTS)/7_split.odb,$(BANK_RESULTS)/7_eco.odb,$(BANK_BUILD)/swap,constraints/eresma_bank,\
 		$(call corner_libs,SLOW),$(call corner_libs,FAST),$(call corner_libs,TYPICAL),$(call bank_setting,RCX_RULES))
 else
 $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS)

@@ -61,7 +61,7 @@ placement script. Two checks hold the final revision to the base. The
 pins, pin order and outline with the routed base database, and
 ``make floorplan-compare`` compares every macro and bank by name, place and
 orientation. On the final bank both pass against the base (bank-final-r1),
-and the frozen check passes again on its swap round (bank-final-swap).
+and the frozen check passes again after its ECO (bank-final-regroup).
 The routed final top passes ``make floorplan-compare`` against the routed
 base top on its third ECO round, and its frozen check passes there
 (top-final-eco3). The comparison fails
@@ -247,7 +247,7 @@ measured these mean arrivals on the routed and extracted levels:
 The final bank's tree is 18 ps longer at SS than the base's, and the final
 top's arrivals are 4 to 5 ps earlier than the base top's. The final top is
 not signed off (it is open on one slew pin and on the final bank), and its
-figures are on the final bank's views before that bank's swap round, which
+figures are on the final bank's views before that bank's ECO, which
 changes some of the bank's port paths, so they will move when it is built
 again. Its third ECO round gave two lookup port registers
 clock buffers of their own, and its port skew reads 50.0 ps at most against
@@ -396,13 +396,13 @@ banks' ``scan_in`` pins as endpoints. Flat, those pins are no endpoints, so
 the flat run sets the same exception through them. The paths into the SRAM
 macros rest on the kit's typical-only macro models, so every figure on those
 paths is an estimate. Flat timing of the final revision, on its top's third
-ECO round and the final bank before its swap round, neither signed off, reads setup +0.6 ps flat and +8.7 ps on
+ECO round and the final bank before its ECO, neither signed off, reads setup +0.6 ps flat and +8.7 ps on
 the views at SS, and hold -3.1 ps flat and +3.1 ps on the views at FF
 (flat-final-2), so the worst setup slack on the views stands 8.1 ps above
 the flat one at SS. The flat hold miss is the final bank's own, on the scan
-links into ``u_lookup.compare_key[13]``, which the bank's swap round
-has since closed in the bank alone (+1.6 ps at FF, bank-final-swap); flat
-timing has not yet been run on the swapped bank.
+links into ``u_lookup.compare_key[13]``, which the bank's ECO has since
+closed in the bank alone (+1.7 ps at FF, bank-final-regroup); flat timing
+has not yet been run on the bank after its ECO.
 
 Power and IR drop
 -----------------
@@ -429,7 +429,7 @@ the chip's grid above the M9 straps is not part of that budget.
    * - bank, final
      - 23.9 mW
      - 0.45% (0.5%)
-     - bank-final-swap
+     - bank-final-regroup
    * - whole block, base
      - 122.9 mW
      - 0.81% VDD, 0.82% VSS in the top (1.5%)
@@ -457,9 +457,9 @@ top were written from. Nothing is rebuilt, and a level whose database is
 missing fails its target by name while the others are still written. Each level is
 handed off from the stage that it is signed off from: the base bank after
 its ECO round (``7_eco``), the base top after its fourth (``10_eco``), and
-the final bank after its swap round (``7_eco``), which is not signed off,
+the final bank after its ECO (``7_eco``), which is not signed off,
 and the final top, which is not signed off, after its fourth (``10_eco``),
-which is to be built on the swapped bank's views. The pin order for the
+which is to be built on the views of the bank after its ECO. The pin order for the
 neighbours is handed over as the committed pin-order files themselves, which
 the table under `Pin order`_ describes.
 

@@ -19,16 +19,17 @@ Runs and their records are in [runs/](runs/).
 ## Status
 
 The base revision is signed off at both levels. The final revision is not:
-its bank, after an ECO round of threshold-voltage swaps that closed its hold
-miss, is open on two misses (one clock leaf's slew, and the slew of one
-99-load net at FF and TT), and its top is open on one pin 2.4 ps over the
+its bank, after an ECO that regroups its slow clock leaves and then swaps
+threshold-voltage flavours, which closed its hold and clock misses, is open
+on one miss (the slew of one 99-load net at FF and TT), and its top is open on one pin 2.4 ps over the
 slew limit and on its levels check, which reads the open bank. The final
-top's figures are those of its last sign-off, on the bank's views before the
-swap round; the swaps change those views, so the final top is being built
+top's figures are those of its last sign-off, on the bank's views before its
+ECO; the ECO changes those views, so the final top is being built
 again on them, in the release run. Release 1.0 has not been made, because its
 clean build of both revisions takes about twelve hours and had not finished
-(see [Release](#release)). The final bank's figures come from commit
-`eab310a` (its swap round as committed in `d99b1c3`), the others from commit
+(see [Release](#release)). The final bank's figures come from the commit
+that adds its regrouping round (see the run records, bank-final-regroup), the
+others from commit
 `e25499c` and the runs named with them
 (the final top's third ECO round ran on `7a6216a`, before its slew edit moved
 to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
@@ -38,30 +39,30 @@ to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (28 passed) | bank-base-eco, on bank-base-eco-3 | nothing |
 | top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4, on top-base-eco-6 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending |
-| bank, final | SIGNOFF OPEN (27 passed) | bank-final-swap, on bank-final-swap-1 | clock pin slew 92.9 ps at TT on 13 pins; data slew up to 345.5 ps on 34 pins at FF and 10 at TT, none at SS, all on one 99-load net |
-| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its swap round | slew 322.4 ps against 320 on one pin at SS, and its levels check, which reads the open final bank; to be built again on the swapped bank's views |
+| bank, final | SIGNOFF OPEN (28 passed) | bank-final-regroup, on bank-final-swap-2 | data slew up to 345.5 ps on 34 pins at FF and 10 at TT, none at SS, all on one 99-load net |
+| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its ECO | slew 322.4 ps against 320 on one pin at SS, and its levels check, which reads the open final bank; to be built again on the views of the bank after its ECO |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +9.3 ps; top final +9.1 ps (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-swap, top-final-eco3 |
-| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final +1.6 ps at FF; top final +3.1 ps at FF (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-swap, top-final-eco3 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +9.3 ps; top final +9.1 ps (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-regroup, top-final-eco3 |
+| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final +1.7 ps at FF; top final +3.1 ps at FF (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-regroup, top-final-eco3 |
 | hold buffers, top | about 1,600, derived in the plan | base 4,407 (2,173 at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF); final 2,272 (2,138 at global route) | top-base-groute-2, hold-count-1, top-base-eco-2, top-final-eco-7 |
-| flat timing across the hierarchy | as the top | base, flat: setup +22.0 ps at SS, hold +3.0 ps at FF (on the views +13.0 and +8.3 ps); final, with the banks before their swap round, flat: setup +0.6 ps at SS, hold -3.1 ps at FF in the banks' scan links (on the views +8.7 and +3.1 ps); not yet run on the swapped banks | top-base-eco-6, flat-final-2 |
-| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bank-base-eco, top-base-eco4, bank-final-swap |
-| lookup latency | at most 5 cycles | 5, both revisions | bank-base-eco, top-base-eco4, bank-final-swap |
+| flat timing across the hierarchy | as the top | base, flat: setup +22.0 ps at SS, hold +3.0 ps at FF (on the views +13.0 and +8.3 ps); final, with the banks before their ECO, flat: setup +0.6 ps at SS, hold -3.1 ps at FF in the banks' scan links (on the views +8.7 and +3.1 ps); not yet run on the banks after it | top-base-eco-6, flat-final-2 |
+| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bank-base-eco, top-base-eco4, bank-final-regroup |
+| lookup latency | at most 5 cycles | 5, both revisions | bank-base-eco, top-base-eco4, bank-final-regroup |
 | bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | bank-final-place-q8 |
 | bank starting utilization, base | near 51% | 43.8% in the final outline (miss; the final logic is 24% larger, see sizes-1) | bank-final-place-q8, sizes-1 |
 | SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 10.1% | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
 | plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-groute-2 |
-| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.81% VDD, 0.82% VSS | bank-base-eco, bank-final-swap, top-base-eco4, top-final-eco3 |
-| DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-swap, top-base-eco4, top-final-eco3 |
-| scan shift through every chain | each chain out after its length | banks: pass (the final bank also on its swap round); top base: pass on its fourth ECO round; top final: pass on its third ECO round | scan-top-1, scan-bank-final-swap, top-base-eco4, scan-final-3 |
+| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.81% VDD, 0.82% VSS | bank-base-eco, bank-final-regroup, top-base-eco4, top-final-eco3 |
+| DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-regroup, top-base-eco4, top-final-eco3 |
+| scan shift through every chain | each chain out after its length | banks: pass (the final bank also after its ECO); top base: pass on its fourth ECO round; top final: pass on its third ECO round | scan-top-1, scan-bank-final-regroup, top-base-eco4, scan-final-3 |
 | coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions; two survivors at the top base, listed | Verification, survivors-1 |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
 | top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) | top-base-eco4, top-final-eco3 |
-| sign-off | SIGNOFF PASS at both levels | bank base and top base **SIGNOFF PASS**; bank final SIGNOFF OPEN; top final SIGNOFF OPEN | bank-base-eco, top-base-eco4, bank-final-swap, top-final-eco3 |
+| sign-off | SIGNOFF PASS at both levels | bank base and top base **SIGNOFF PASS**; bank final SIGNOFF OPEN; top final SIGNOFF OPEN | bank-base-eco, top-base-eco4, bank-final-regroup, top-final-eco3 |
 
 Closed: the base revision at both levels, its scan shift, flat timing and
 floorplan comparison. The final top's setup, hold, port skew, clock tree,
@@ -74,27 +75,26 @@ release bars (release-1.0). CI passed on `eab310a`.
 
 Open:
 
-- The final bank's two misses. Its ECO is now a round of threshold-voltage
-  swaps on the routed bank (`flow/common/eco_vt_swap.tcl`): LVT, RVT and
-  SLVT twins share outline and pins, so no wire moves. It closed the hold
-  miss (-3.1 to +1.6 ps at FF) and took setup from +2.3 to +9.3 ps
-  (bank-final-swap-1, bank-final-swap). Still open: 13 clock pins at
-  92.9 ps at TT on one leaf whose buffer stands 30 um from its registers,
-  and 34 pins at FF and 10 at TT on one net (a BUFx24 driving 99 OR5x1
-  inputs, on the bank's worst setup path). Splitting that net puts a buffer
-  on that path. The earlier repair rounds lost setup where their routing laid
-  neighbouring nets again (bank-final-cause-1), and a round that split only
-  the four slowest clock leaves routed clean but made another leaf's pin
-  slower (49.8 to 106.4 ps), because that leaf's net, beside a new buffer,
-  was routed again and longer, and hold worse (bank-final-split-1). The
-  same split with no neighbour routed again kept setup and hold, but left
-  the clock pins at 78.2 ps, since each split leaves the larger group on the
-  far buffer (bank-final-split-2).
+- The final bank's one miss: 34 pins at FF and 10 at TT over the slew
+  limit, all on one net (a BUFx24 driving 99 OR5x1 inputs, on the bank's
+  worst setup path). Splitting that net puts a buffer on that path. Its ECO
+  now closes the rest in two steps that route as little as they can. Its
+  slow clock leaves are regrouped, each half of a leaf's sinks on a buffer
+  at its own centre, and only the nets whose pins changed are routed again
+  (`flow/common/eco_clock_regroup.tcl`, bank-final-split-3): no clock pin is
+  over 57 ps at TT (92.9 before). Then cells are swapped between LVT, RVT
+  and SLVT twins, which share outline and pins, so no wire moves
+  (`flow/common/eco_vt_swap.tcl`, bank-final-swap-2): hold from -3.1 to
+  +1.7 ps at FF, setup from +2.3 to +9.3 ps (bank-final-regroup). The
+  earlier repair rounds lost setup where their routing laid neighbouring
+  nets again (bank-final-cause-1); a split that routed neighbours again made
+  another leaf slower (bank-final-split-1), and one that did not left the
+  group on the old, far buffer slow (bank-final-split-2).
 - The final top: its last sign-off (top-final-eco3) is on the bank's views
-  before the swap round, with one slew pin 2.4 ps over the limit, and it is
-  to be built again on the swapped bank's views. Its fourth round is now the
-  same swap round (`10_eco`), which has not yet run on it. Its levels check
-  waits for the final bank.
+  before the bank's ECO, with one slew pin 2.4 ps over the limit, and it is
+  to be built again on the views of the bank after it. Its fourth round is
+  now the swap round (`10_eco`), which has not yet run on it. Its levels
+  check waits for the final bank.
 - The base top has 4,407 hold buffers against the plan's 1,600.
 - Release 1.0 (below).
 
