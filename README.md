@@ -27,9 +27,8 @@ top's figures are those of its last sign-off, on the bank's views before its
 ECO; the ECO changes those views, so the final top is being built
 again on them, in the release run. Release 1.0 has not been made, because its
 clean build of both revisions takes about twelve hours and had not finished
-(see [Release](#release)). The final bank's figures come from the commit
-that adds its regrouping round (see the run records, bank-final-regroup), the
-others from commit
+(see [Release](#release)). The final bank's figures come from commit
+`768ea96` (bank-final-regroup), the others from commit
 `e25499c` and the runs named with them
 (the final top's third ECO round ran on `7a6216a`, before its slew edit moved
 to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
