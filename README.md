@@ -132,9 +132,11 @@ nothing on `fba3d68` at 22:44 UTC, and was continued in the same folder on
 final bank's swap round, and at 02:29 UTC on `39b8017`, with the final top's
 folder removed so that the final top is built on the swapped bank's views. In it the base bank again ended **SIGNOFF PASS**
 with the signed-off figures, and the final bank's round wrote the same
-netlist as the working build's. The final bank's release sign-off fails
-exactly its two open misses. At 03:40 UTC both tops were in detailed
-routing. Its record is release-1.0 in the run
+netlist as the working build's. The final bank's release sign-off failed
+exactly its two open misses then. The final bank's ECO then gained its
+regrouping round (`768ea96`), and the run was continued at 05:24 UTC on
+`20237bf` with the final top's folder removed again, keeping the base top's
+routed stage. Its record is release-1.0 in the run
 records.
 
 The base's chain sets its length, which the stages' own times give as about
