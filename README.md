@@ -70,7 +70,7 @@ banks and macros with the base's (compare-final-3). The frozen check of sign-off
 floorplan-compare` were each seen to fail on a moved pin or bank
 (frozen-probe-1, compare-probe-1). The release run's clean build repeated
 the signed-off base bank, ECO round included, and signed it off with the
-release bars (release-1.0). CI passed on `eab310a`.
+release bars (release-1.0). CI passed on `40c04ae`.
 
 Open:
 
@@ -182,7 +182,7 @@ Icarus Verilog.
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
-phase check of both revisions. From a clean clone of `eab310a` it passed in
-37 minutes, with an empty HOME, on 15 cores shared with the release run.
+phase check of both revisions. From a clean clone of `40c04ae` it passed in
+29 minutes, with an empty HOME, on 15 cores shared with the release run.
 Later commits change only the README and the run records. Build results go
 to `build/`.
