@@ -175,27 +175,36 @@ define bank_eco_round
 	grep -A100 '^ECO: summary' $(BANK_BUILD)/$(3)/eco.log
 endef
 
-# The final's ECO is two steps. First its slow clock leaves are regrouped, each group of sinks on
+# The final's ECO is three steps. First its slow clock leaves are regrouped, each group of sinks on
 # a buffer at its own centre (flow/common/eco_clock_regroup.tcl), and only the nets whose pins
 # changed are routed again (ECO_NEIGHBOUR_REACH=0; a pin left without access goes through the
 # DRT-1231 retry). Each of the final's repair rounds lost setup where it routed its changed cells'
 # row neighbours' nets again (bank-final-cause-1), a split with those neighbours made another
 # leaf slower (bank-final-split-1), and a split without them kept setup and hold but left the
 # group on the old, far buffer slow (bank-final-split-2); regrouped, no clock pin is over 57 ps at
-# TT (bank-final-split-3). Then cells are swapped between LVT, RVT and SLVT on the routed database
+# TT (bank-final-split-3). Then the one buffered data net with a load over the 320 ps slew limit
+# (net2477: a BUFx24 in a corner of its 99 OR5x1 loads) is regrouped the same way, on two buffers
+# of its driver's cell at the two halves' centres (flow/common/eco_data_regroup.tcl), again routing
+# only the changed nets: that adds no stage to the bank's worst setup path, which runs through it,
+# where the repair rounds' split added one. Then cells are swapped between LVT, RVT and SLVT on the routed database
 # (flow/common/eco_vt_swap.tcl), which routes nothing: faster drivers for data slew within 5% of
 # its limit, faster cells on paths under 3 ps of setup, slower ones on paths under 5 ps of hold,
 # each kept only where every path through the cell keeps its margin in both modes. Clock cells
 # are not swapped. Any flavour of a cell in the netlist may be taken: the flow's barred cells are
 # barred for their function or size, which a swap keeps.
 BANK_SPLIT_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/common/eco_clock_regroup.tcl ECO_NEIGHBOUR_REACH=0
+BANK_DATA_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/common/eco_data_regroup.tcl ECO_NEIGHBOUR_REACH=0 \
+	ECO_DATA_SLEW=320 ECO_DATA_MARGIN=0 ECO_DATA_FANOUT=16
 ifeq ($(VARIANT),final)
 $(BANK_RESULTS)/7_split.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS) flow/common/eco_clock_regroup.tcl
 	$(call bank_eco_round,6_final,7_split,split,$(BANK_BUILD)/reports/5_route_drc.rpt,$(BANK_SPLIT_final))
 
-$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/7_split.odb flow/common/eco_vt_swap.tcl \
+$(BANK_RESULTS)/7_data.odb: $(BANK_RESULTS)/7_split.odb $(BANK_ECO_INPUTS) flow/common/eco_data_regroup.tcl
+	$(call bank_eco_round,7_split,7_data,data,$(BANK_RESULTS)/7_split_drc.rpt,$(BANK_DATA_final))
+
+$(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/7_data.odb flow/common/eco_vt_swap.tcl \
 		constraints/eresma_bank.func.sdc constraints/eresma_bank.shift.sdc
-	$(call vt_swap_round,$(BANK_RESULTS)/7_split.odb,$(BANK_RESULTS)/7_eco.odb,$(BANK_BUILD)/swap,constraints/eresma_bank,\
+	$(call vt_swap_round,$(BANK_RESULTS)/7_data.odb,$(BANK_RESULTS)/7_eco.odb,$(BANK_BUILD)/swap,constraints/eresma_bank,\
 		$(call corner_libs,SLOW),$(call corner_libs,FAST),$(call corner_libs,TYPICAL),$(call bank_setting,RCX_RULES))
 else
 $(BANK_RESULTS)/7_eco.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS)
