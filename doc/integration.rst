@@ -61,7 +61,7 @@ placement script. Two checks hold the final revision to the base. The
 pins, pin order and outline with the routed base database, and
 ``make floorplan-compare`` compares every macro and bank by name, place and
 orientation. On the final bank both pass against the base (bank-final-r1),
-and the frozen check passes again after its ECO (bank-final-regroup).
+and the frozen check passes again after its ECO (bank-final-data).
 The routed final top passes ``make floorplan-compare`` against the routed
 base top on its third ECO round, and its frozen check passes there
 (top-final-eco3). The comparison fails
@@ -401,7 +401,7 @@ the views at SS, and hold -3.1 ps flat and +3.1 ps on the views at FF
 (flat-final-2), so the worst setup slack on the views stands 8.1 ps above
 the flat one at SS. The flat hold miss is the final bank's own, on the scan
 links into ``u_lookup.compare_key[13]``, which the bank's ECO has since
-closed in the bank alone (+1.7 ps at FF, bank-final-regroup); flat timing
+closed in the bank alone (+1.3 ps at FF, bank-final-data); flat timing
 has not yet been run on the bank after its ECO.
 
 Power and IR drop
@@ -429,7 +429,7 @@ the chip's grid above the M9 straps is not part of that budget.
    * - bank, final
      - 23.9 mW
      - 0.45% (0.5%)
-     - bank-final-regroup
+     - bank-final-data
    * - whole block, base
      - 122.9 mW
      - 0.81% VDD, 0.82% VSS in the top (1.5%)

@@ -18,17 +18,17 @@ Runs and their records are in [runs/](runs/).
 
 ## Status
 
-The base revision is signed off at both levels. The final revision is not:
-its bank, after an ECO that regroups its slow clock leaves and then swaps
-threshold-voltage flavours, which closed its hold and clock misses, is open
-on one miss (the slew of one 99-load net at FF and TT), and its top is open on one pin 2.4 ps over the
-slew limit and on its levels check, which reads the open bank. The final
-top's figures are those of its last sign-off, on the bank's views before its
-ECO; the ECO changes those views, so the final top is being built
+The base revision is signed off at both levels, and so is the final bank
+(**SIGNOFF PASS**, bank-final-data), after an ECO in three steps: its slow
+clock leaves regrouped, its one data net over the slew limit regrouped the
+same way, and threshold-voltage flavours swapped. The final top is not
+signed off: its last sign-off is on the bank's views before that ECO, with
+one pin 2.4 ps over the slew limit and its levels check reading the then
+open bank; the ECO changes those views, so the final top is being built
 again on them, in the release run. Release 1.0 has not been made, because its
 clean build of both revisions takes about twelve hours and had not finished
 (see [Release](#release)). The final bank's figures come from commit
-`768ea96` (bank-final-regroup), the others from commit
+`66f6865` (bank-final-data), the others from commit
 `e25499c` and the runs named with them
 (the final top's third ECO round ran on `7a6216a`, before its slew edit moved
 to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
@@ -38,62 +38,63 @@ to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (28 passed) | bank-base-eco, on bank-base-eco-3 | nothing |
 | top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4, on top-base-eco-6 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending |
-| bank, final | SIGNOFF OPEN (28 passed) | bank-final-regroup, on bank-final-swap-2 | data slew up to 345.5 ps on 34 pins at FF and 10 at TT, none at SS, all on one 99-load net |
-| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its ECO | slew 322.4 ps against 320 on one pin at SS, and its levels check, which reads the open final bank; to be built again on the views of the bank after its ECO |
+| bank, final | **SIGNOFF PASS** (29 passed) | bank-final-data, on bank-final-swap-3 | nothing |
+| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its ECO | slew 322.4 ps against 320 on one pin at SS, and its levels check, which read the final bank when it was open; to be built again on the views of the bank after its ECO |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +9.3 ps; top final +9.1 ps (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-regroup, top-final-eco3 |
-| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final +1.7 ps at FF; top final +3.1 ps at FF (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-regroup, top-final-eco3 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; top base +12.0 ps; bank final +11.0 ps; top final +9.1 ps (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-data, top-final-eco3 |
+| hold, 8 ps | 0 ps | bank base +3.0 ps; top base +8.3 ps at FF; bank final +1.3 ps at FF; top final +3.1 ps at FF (on the bank's earlier views) | bank-base-eco, top-base-eco4, bank-final-data, top-final-eco3 |
 | hold buffers, top | about 1,600, derived in the plan | base 4,407 (2,173 at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF); final 2,272 (2,138 at global route) | top-base-groute-2, hold-count-1, top-base-eco-2, top-final-eco-7 |
 | flat timing across the hierarchy | as the top | base, flat: setup +22.0 ps at SS, hold +3.0 ps at FF (on the views +13.0 and +8.3 ps); final, with the banks before their ECO, flat: setup +0.6 ps at SS, hold -3.1 ps at FF in the banks' scan links (on the views +8.7 and +3.1 ps); not yet run on the banks after it | top-base-eco-6, flat-final-2 |
-| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bank-base-eco, top-base-eco4, bank-final-regroup |
-| lookup latency | at most 5 cycles | 5, both revisions | bank-base-eco, top-base-eco4, bank-final-regroup |
+| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | bank-base-eco, top-base-eco4, bank-final-data |
+| lookup latency | at most 5 cycles | 5, both revisions | bank-base-eco, top-base-eco4, bank-final-data |
 | bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | bank-final-place-q8 |
 | bank starting utilization, base | near 51% | 43.8% in the final outline (miss; the final logic is 24% larger, see sizes-1) | bank-final-place-q8, sizes-1 |
 | SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 10.1% | bank-base-route-2, bank-final-route-1, top-base-route-1 |
 | channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
 | plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-groute-2 |
-| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.81% VDD, 0.82% VSS | bank-base-eco, bank-final-regroup, top-base-eco4, top-final-eco3 |
-| DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-regroup, top-base-eco4, top-final-eco3 |
-| scan shift through every chain | each chain out after its length | banks: pass (the final bank also after its ECO); top base: pass on its fourth ECO round; top final: pass on its third ECO round | scan-top-1, scan-bank-final-regroup, top-base-eco4, scan-final-3 |
+| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 0.81% VDD, 0.82% VSS | bank-base-eco, bank-final-data, top-base-eco4, top-final-eco3 |
+| DRC, LVS | clean | banks: pass; top base: pass; top final: pass | bank-base-eco, bank-final-data, top-base-eco4, top-final-eco3 |
+| scan shift through every chain | each chain out after its length | banks: pass (the final bank also after its ECO); top base: pass on its fourth ECO round; top final: pass on its third ECO round | scan-top-1, scan-bank-final-data, top-base-eco4, scan-final-3 |
 | coverage | 90% of lines and branches | at least 96.8% at both levels and revisions | Verification |
 | mutants | 26 of 30, 14 of 20 in control | met at both levels and revisions; two survivors at the top base, listed | Verification, survivors-1 |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
 | top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) | top-base-eco4, top-final-eco3 |
-| sign-off | SIGNOFF PASS at both levels | bank base and top base **SIGNOFF PASS**; bank final SIGNOFF OPEN; top final SIGNOFF OPEN | bank-base-eco, top-base-eco4, bank-final-regroup, top-final-eco3 |
+| sign-off | SIGNOFF PASS at both levels | bank base, top base and bank final **SIGNOFF PASS**; top final SIGNOFF OPEN | bank-base-eco, top-base-eco4, bank-final-data, top-final-eco3 |
 
 Closed: the base revision at both levels, its scan shift, flat timing and
-floorplan comparison. The final top's setup, hold, port skew, clock tree,
-frozen, drc, lvs, IR drop and scan shift checks, and the comparison of its
-banks and macros with the base's (compare-final-3). The frozen check of sign-off and `make
-floorplan-compare` were each seen to fail on a moved pin or bank
+floorplan comparison. The final bank, signed off after its ECO, which
+routes as little as it can in three steps. Its slow clock leaves are
+regrouped, each half of a leaf's sinks on a buffer at its own centre, and
+only the nets whose pins changed are routed again
+(`flow/common/eco_clock_regroup.tcl`, bank-final-split-3): no clock pin is
+over 57 ps at TT (92.9 before). Its one data net over the slew limit (a
+BUFx24 in a corner of its 99 OR5x1 loads, on the bank's worst setup path,
+up to 345.5 ps) is regrouped the same way on two buffers of the driver's
+cell, which adds no stage to that path (`flow/common/eco_data_regroup.tcl`,
+bank-final-data-1). Then cells are swapped between LVT, RVT and SLVT
+twins, which share outline and pins, so no wire moves
+(`flow/common/eco_vt_swap.tcl`, bank-final-swap-3): setup +11.0 ps at SS,
+hold +1.3 ps at FF, no slew pin over the limit (bank-final-data). The
+earlier repair rounds lost setup where their routing laid neighbouring
+nets again (bank-final-cause-1); a clock split that routed neighbours
+again made another leaf slower (bank-final-split-1). The final top's
+setup, hold, port skew, clock tree, frozen, drc, lvs, IR drop and scan
+shift checks on the bank's earlier views, and the comparison of its banks
+and macros with the base's (compare-final-3). The frozen check of sign-off
+and `make floorplan-compare` were each seen to fail on a moved pin or bank
 (frozen-probe-1, compare-probe-1). The release run's clean build repeated
 the signed-off base bank, ECO round included, and signed it off with the
 release bars (release-1.0). CI passed on `40c04ae`.
 
 Open:
 
-- The final bank's one miss: 34 pins at FF and 10 at TT over the slew
-  limit, all on one net (a BUFx24 driving 99 OR5x1 inputs, on the bank's
-  worst setup path). Splitting that net puts a buffer on that path. Its ECO
-  now closes the rest in two steps that route as little as they can. Its
-  slow clock leaves are regrouped, each half of a leaf's sinks on a buffer
-  at its own centre, and only the nets whose pins changed are routed again
-  (`flow/common/eco_clock_regroup.tcl`, bank-final-split-3): no clock pin is
-  over 57 ps at TT (92.9 before). Then cells are swapped between LVT, RVT
-  and SLVT twins, which share outline and pins, so no wire moves
-  (`flow/common/eco_vt_swap.tcl`, bank-final-swap-2): hold from -3.1 to
-  +1.7 ps at FF, setup from +2.3 to +9.3 ps (bank-final-regroup). The
-  earlier repair rounds lost setup where their routing laid neighbouring
-  nets again (bank-final-cause-1); a split that routed neighbours again made
-  another leaf slower (bank-final-split-1), and one that did not left the
-  group on the old, far buffer slow (bank-final-split-2).
 - The final top: its last sign-off (top-final-eco3) is on the bank's views
   before the bank's ECO, with one slew pin 2.4 ps over the limit, and it is
   to be built again on the views of the bank after it. Its fourth round is
-  now the swap round (`10_eco`), which has not yet run on it. Its levels
-  check waits for the final bank.
+  now the swap round (`10_eco`), which has not yet run on it. Its flat
+  timing has not been run on the bank after its ECO.
 - The base top has 4,407 hold buffers against the plan's 1,600.
 - Release 1.0 (below).
 
@@ -163,7 +164,7 @@ Icarus Verilog.
 | `make ci` | the landing checks, as CI runs them (`.ci/run`) |
 | `make VARIANT=base bank-gds` | the bank from RTL through routing and GDS, each stage restartable |
 | `make VARIANT=base bank-abstract` | the bank's LEF and Liberty (slow, typical, fast), one session a corner |
-| `make VARIANT=base bank-eco` | the ECO round on the routed bank, then its GDS: on the base it repairs slew, setup and hold in both modes on extracted wires and routes the changes; on the final it swaps cells between LVT, RVT and SLVT and routes nothing |
+| `make VARIANT=base bank-eco` | the ECO round on the routed bank, then its GDS: on the base it repairs slew, setup and hold in both modes on extracted wires and routes the changes; on the final it regroups its slow clock leaves and its one data net over the slew limit, each group on a buffer at its own centre, routing only the changed nets, then swaps cells between LVT, RVT and SLVT and routes nothing |
 | `make VARIANT=base bank-scan-sim` | scan shift simulation through the bank's four chains after its ECO |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
