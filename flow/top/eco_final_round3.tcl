@@ -18,7 +18,9 @@
 #   the 698 nets of such a round (30% slew margin) had 99 violations left after 15 iterations
 #   (top-final-eco-6), so each pin's driver is made larger instead, with no new net, by
 #   flow/common/eco_slew_upsize.tcl, which the round sources after this file.
-# Each edit names what it found, and the round stops where the tree is not as described.
+# Each edit names what it found. Where a register or its tree is not as described, as on a top
+# built again on other bank views, the edit names what it found instead and leaves the register
+# as it is; sign-off then judges the result as it does any other.
 
 proc round3_driver {net} {
     foreach iterm [$net getITerms] {
@@ -48,25 +50,40 @@ proc round3_slack {direction pin min_max} {
 # bank_lookup_valid[2]: its own driver for the long wire, from two delay stages above the root,
 # where the paths that it launches into bank 2 keep more than 45 ps of hold slack
 set late_name {u_lookup_front.bank_lookup_valid\[2\]$_SDFF_PP0_}
+# The tree as described: the register alone on a cluster buffer, under clk_east_root, which stands
+# behind two delay buffers. Anything else is named and left as it is.
+proc round3_late_tree {late} {
+    if {$late eq "NULL"} {
+        return "no such register"
+    }
+    set cluster [round3_driver [[$late findITerm CLK] getNet]]
+    if {$cluster eq "NULL" || [$cluster findITerm A] eq "NULL"
+            || [llength [[[$cluster findITerm Y] getNet] getITerms]] != 2} {
+        return "its clock is not a cluster buffer with one sink"
+    }
+    set root [round3_driver [[$cluster findITerm A] getNet]]
+    set up1 [expr {$root eq "NULL" ? "NULL" : [round3_driver [[$root findITerm A] getNet]]}]
+    set up2 [expr {$up1 eq "NULL" ? "NULL" : [round3_driver [[$up1 findITerm A] getNet]]}]
+    if {$up2 eq "NULL" || [$root getName] ne "clk_east_root" || ![string match clk_delay_* [$up1 getName]]
+            || ![string match clk_delay_* [$up2 getName]]} {
+        return "the tree above [$cluster getName] is not clk_east_root behind two delay buffers"
+    }
+    return [list $cluster $root $up1 $up2]
+}
 set late [$block findInst $late_name]
-if {$late eq "NULL"} {
-    utl::error FLW 950 "no $late_name"
+set tree [round3_late_tree $late]
+if {[llength $tree] != 4} {
+    utl::warn FLW 950 "$late_name: $tree, left as it is"
+    set launched_hold -1e30
+} else {
+    lassign $tree cluster root up1 up2
+    set late_clock [round3_pin $late CLK]
+    set arrival [get_property $late_clock arrival_max_rise]
+    set launched_hold [round3_slack -from $late_clock min]
 }
-set cluster [round3_driver [[$late findITerm CLK] getNet]]
-if {$cluster eq "NULL" || [llength [[[$cluster findITerm Y] getNet] getITerms]] != 2} {
-    utl::error FLW 951 "the clock of $late_name is not a cluster buffer with one sink"
-}
-set root [round3_driver [[$cluster findITerm A] getNet]]
-set up1 [expr {$root eq "NULL" ? "NULL" : [round3_driver [[$root findITerm A] getNet]]}]
-set up2 [expr {$up1 eq "NULL" ? "NULL" : [round3_driver [[$up1 findITerm A] getNet]]}]
-if {$up2 eq "NULL" || [$root getName] ne "clk_east_root" || ![string match clk_delay_* [$up1 getName]]
-        || ![string match clk_delay_* [$up2 getName]]} {
-    utl::error FLW 952 "the tree above [$cluster getName] is not clk_east_root behind two delay buffers"
-}
-set late_clock [round3_pin $late CLK]
-set arrival [get_property $late_clock arrival_max_rise]
-set launched_hold [round3_slack -from $late_clock min]
-if {$launched_hold > 45} {
+if {[llength $tree] != 4} {
+    # named above
+} elseif {$launched_hold > 45} {
     set tap_net [[$up2 findITerm A] getNet]
     lassign [eco_names eco_port_tap_ eco_port_tap_net_] tap_name tap_output_name
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $tap_name]
@@ -92,7 +109,8 @@ if {$launched_hold > 45} {
 set early_name {u_lookup_front.bank_lookup_valid\[3\]$_SDFF_PP0_}
 set early [$block findInst $early_name]
 if {$early eq "NULL"} {
-    utl::error FLW 954 "no $early_name"
+    utl::warn FLW 954 "no $early_name, nothing to delay"
+    return
 }
 set setup [round3_slack -to [round3_pin $early D] max]
 set hold [expr {min([round3_slack -to [round3_pin $early D] min], [round3_slack -to [round3_pin $early SI] min])}]
