@@ -86,7 +86,7 @@ and macros with the base's (compare-final-3). The frozen check of sign-off
 and `make floorplan-compare` were each seen to fail on a moved pin or bank
 (frozen-probe-1, compare-probe-1). The release run's clean build repeated
 the signed-off base bank, ECO round included, and signed it off with the
-release bars (release-1.0). CI passed on `40c04ae`.
+release bars (release-1.0). CI passed on `bba7941` (ci-bba7941).
 
 Open:
 
@@ -183,7 +183,8 @@ Icarus Verilog.
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
-phase check of both revisions. From a clean clone of `40c04ae` it passed in
-29 minutes, with an empty HOME, on 15 cores shared with the release run.
+phase check of both revisions. From a clean clone of `bba7941` it passed in
+about 32 minutes, with an empty HOME, on 15 cores shared with the release run
+and the final top's flow (ci-bba7941).
 Later commits change only the README and the run records. Build results go
 to `build/`.
