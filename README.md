@@ -24,10 +24,32 @@ clock leaves regrouped, its one data net over the slew limit regrouped the
 same way, and threshold-voltage flavours swapped. The final top is not
 signed off: its last sign-off is on the bank's views before that ECO, with
 one pin 2.4 ps over the slew limit and its levels check reading the then
-open bank; the ECO changes those views, so the final top is being built
-again on them, in the release run. Release 1.0 has not been made, because its
+open bank. The ECO moved the bank's Liberty arcs by about 1 ps, so the
+final top is being built again on the new views, in the working build and
+in the release run, which give the same routed top byte for byte. Built
+again, it routes clean (top-final-route-3); its first ECO round reads
+setup +2.6 ps at SS, shift hold -14.6 ps at FF and 18 slew pins at SS
+(top-final-eco-9), and its second setup +10.2 ps, hold +0.9 ps at FF in
+func and -15.0 ps in shift, 5 slew pins at SS and 12 routing violations
+for the third round (top-final-eco-10). The shift hold miss is one path,
+from the `lookup_valid` port to a clock gate's enable, which no later round
+repairs as they stand; it needs a hold edit in shift mode. The third and
+swap rounds and the sign-off had not finished. Release 1.0 has not been made, because its
 clean build of both revisions takes about twelve hours and had not finished
-(see [Release](#release)). The final bank's figures come from commit
+(see [Release](#release)).
+
+**The signed-off base top is not rebuilt by the committed flow.** The
+release run's clean build of the base top differs from the one that was
+signed off (top-base-eco4, built through rounds run on earlier commits): its
+detailed routing stops at the flow's 20 iterations with 4 violations, where
+top-base-route-3 had none, and its first ECO round starts from setup +13.9
+ps at SS, where top-base-eco-2 started from +11.1 ps. The rounds tuned on the
+earlier layout do not close it: after its third round it reads setup -33.3
+ps at SS and 7 slew pins, and its fourth round stops, because its edit names
+a buffer (`wire6303`) that is another cell in this layout. The cause of the
+first difference is not traced. So the base top's SIGNOFF PASS stands for a
+database that `make` does not make again, and the base top needs closing
+again on the layout that the flow now gives. The final bank's figures come from commit
 `66f6865` (bank-final-data), the others from commit
 `e25499c` and the runs named with them
 (the final top's third ECO round ran on `7a6216a`, before its slew edit moved
@@ -37,9 +59,9 @@ to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
 | level, revision | verdict | run | open |
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (28 passed) | bank-base-eco, on bank-base-eco-3 | nothing |
-| top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4, on top-base-eco-6 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending |
+| top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4, on top-base-eco-6 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending. The committed flow does not build this database again: its clean build reads setup -33.3 ps after the third round and stops in the fourth (release-1.0) |
 | bank, final | **SIGNOFF PASS** (29 passed) | bank-final-data, on bank-final-swap-3 | nothing |
-| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its ECO | slew 322.4 ps against 320 on one pin at SS, and its levels check, which read the final bank when it was open; to be built again on the views of the bank after its ECO |
+| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its ECO | slew 322.4 ps against 320 on one pin at SS, and its levels check, which read the final bank when it was open; being built again on the views of the bank after its ECO: second ECO round done (top-final-eco-10), with a shift hold miss of 15.0 ps at FF |
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,7 +86,8 @@ to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
 | sign-off | SIGNOFF PASS at both levels | bank base, top base and bank final **SIGNOFF PASS**; top final SIGNOFF OPEN | bank-base-eco, top-base-eco4, bank-final-data, top-final-eco3 |
 
 Closed: the base revision at both levels, its scan shift, flat timing and
-floorplan comparison. The final bank, signed off after its ECO, which
+floorplan comparison, the top on a database that the committed flow no
+longer builds (see above). The final bank, signed off after its ECO, which
 routes as little as it can in three steps. Its slow clock leaves are
 regrouped, each half of a leaf's sinks on a buffer at its own centre, and
 only the nets whose pins changed are routed again
@@ -91,10 +114,15 @@ release bars (release-1.0). CI passed on `bba7941` (ci-bba7941).
 Open:
 
 - The final top: its last sign-off (top-final-eco3) is on the bank's views
-  before the bank's ECO, with one slew pin 2.4 ps over the limit, and it is
-  to be built again on the views of the bank after it. Its fourth round is
-  now the swap round (`10_eco`), which has not yet run on it. Its flat
-  timing has not been run on the bank after its ECO.
+  before the bank's ECO, with one slew pin 2.4 ps over the limit. Built
+  again on the views of the bank after it, its second ECO round leaves one
+  shift hold path 15.0 ps short at FF, into `u_lookup_front.u_address_gate`
+  from `lookup_valid` (top-final-eco-10), which its third (edits) and
+  fourth (swap, `10_eco`) rounds are not made to fix. Its flat timing has
+  not been run on the bank after its ECO.
+- The base top as the committed flow builds it (release run): setup -33.3
+  ps at SS and 7 slew pins after its third ECO round, and a fourth round
+  that stops on a cell of the earlier layout; not signed off (see above).
 - The base top has 4,407 hold buffers against the plan's 1,600.
 - Release 1.0 (below).
 
@@ -123,22 +151,26 @@ and outline.
 Release 1.0 has not been made. It is to be the result of one `make -j2
 signoff SIGNOFF_FLAGS=--release` from a clean clone, which builds both
 revisions from RTL to GDS through their ECO rounds, runs `signoff run
---release` whole on every level, and then our own checks. A first such run,
-from a clean clone of `d3e2f50` at 11:54 UTC on 2026-12-26 and continued on
-later commits, repeated the working build's figures exactly and signed off
-the base bank with the release bars (**SIGNOFF PASS**, 28 passed). Its
-folder was lost when the machine was replaced, so the run began again from
-nothing on `fba3d68` at 22:44 UTC, and was continued in the same folder on
-`c5288d9`, at 01:48 UTC on 2026-12-27 on `d99b1c3`, which carries the
-final bank's swap round, and at 02:29 UTC on `39b8017`, with the final top's
-folder removed so that the final top is built on the swapped bank's views. In it the base bank again ended **SIGNOFF PASS**
-with the signed-off figures, and the final bank's round wrote the same
-netlist as the working build's. The final bank's release sign-off failed
-exactly its two open misses then. The final bank's ECO then gained its
-regrouping round (`768ea96`), and the run was continued at 05:24 UTC on
-`20237bf` with the final top's folder removed again, keeping the base top's
-routed stage. Its record is release-1.0 in the run
-records.
+--release` whole on every level, and then our own checks. The run under way
+began from a clean clone of `fba3d68` at 22:44 UTC on 2026-12-26 and has
+been continued in its folder on later commits, each time from the stages
+that it had finished (the first such run, from `d3e2f50`, was lost with its
+machine). In it the base bank ends **SIGNOFF PASS** with the release bars at
+every continuation, with the signed-off figures. On 2026-12-27 the final
+revision's part was stopped at 07:07 UTC, while the final bank's ECO gained
+its data regrouping round, and started again at 07:58 on `66f6865` with
+`make VARIANT=final signoff-revision SIGNOFF_FLAGS=--release`, the line that
+`make signoff` runs for it, while the base's part went on. The final bank's
+ECO there wrote a routed netlist identical, byte for byte, to the working
+build's, and its release sign-off ended **SIGNOFF PASS** (29 passed, 70
+minutes with the ECO). The final top was then built on its views; its routed
+stage is identical to top-final-route-3, and its first ECO round went through
+the same violation counts as top-final-eco-9. The base's part ended at 11:20
+UTC: the base bank **SIGNOFF PASS**, its scan shift and the `clk_axi` phase
+check PASS, and the base top FAIL, since its fourth ECO round stopped (see
+[Status](#status)), which failed the base top's scan shift and flat timing
+steps too, for want of its database. At landing the final top was in its
+second ECO round. Its record is release-1.0 in the run records.
 
 The base's chain sets its length, which the stages' own times give as about
 twelve hours at 8 threads: the bank's flow (2.2 h) and ECO (2.1 h), the
