@@ -31,10 +31,12 @@ again, it routes clean (top-final-route-3); its first ECO round reads
 setup +2.6 ps at SS, shift hold -14.6 ps at FF and 18 slew pins at SS
 (top-final-eco-9), and its second setup +10.2 ps, hold +0.9 ps at FF in
 func and -15.0 ps in shift, 5 slew pins at SS and 12 routing violations
-for the third round (top-final-eco-10). The shift hold miss is one path,
-from the `lookup_valid` port to a clock gate's enable, which no later round
-repairs as they stand; it needs a hold edit in shift mode. The third and
-swap rounds and the sign-off had not finished. Release 1.0 has not been made, because its
+for the third round (top-final-eco-10), and its third setup +13.0 ps, one
+slew pin at each corner, hold -1.4 ps at FF in func and -17.1 ps in shift,
+routed clean (top-final-eco-11). The shift hold miss is one path, from the
+`lookup_valid` port to a clock gate's enable, which no later round repairs
+as they stand; it needs a hold edit in shift mode. The swap round and the
+sign-off had not finished. Release 1.0 has not been made, because its
 clean build of both revisions takes about twelve hours and had not finished
 (see [Release](#release)).
 
@@ -61,7 +63,7 @@ to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
 | bank, base | **SIGNOFF PASS** (28 passed) | bank-base-eco, on bank-base-eco-3 | nothing |
 | top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4, on top-base-eco-6 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending. The committed flow does not build this database again: its clean build reads setup -33.3 ps after the third round and stops in the fourth (release-1.0) |
 | bank, final | **SIGNOFF PASS** (29 passed) | bank-final-data, on bank-final-swap-3 | nothing |
-| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its ECO | slew 322.4 ps against 320 on one pin at SS, and its levels check, which read the final bank when it was open; being built again on the views of the bank after its ECO: second ECO round done (top-final-eco-10), with a shift hold miss of 15.0 ps at FF |
+| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its ECO | slew 322.4 ps against 320 on one pin at SS, and its levels check, which read the final bank when it was open; being built again on the views of the bank after its ECO: third ECO round done (top-final-eco-11), with hold misses of 17.1 ps at FF in shift and 1.4 ps in func |
 
 | target | limit | measured | run |
 |---|---|---|---|
