@@ -119,8 +119,9 @@ Open:
   before the bank's ECO, with one slew pin 2.4 ps over the limit. Built
   again on the views of the bank after it, its second ECO round leaves one
   shift hold path 15.0 ps short at FF, into `u_lookup_front.u_address_gate`
-  from `lookup_valid` (top-final-eco-10), which its third (edits) and
-  fourth (swap, `10_eco`) rounds are not made to fix. Its flat timing has
+  from `lookup_valid` (top-final-eco-10), 17.1 ps after the third, with
+  func hold 1.4 ps short (top-final-eco-11); its third (edits) and fourth
+  (swap, `10_eco`) rounds are not made to fix a miss of that size. Its flat timing has
   not been run on the bank after its ECO.
 - The base top as the committed flow builds it (release run): setup -33.3
   ps at SS and 7 slew pins after its third ECO round, and a fourth round
