@@ -47,6 +47,42 @@ proc round3_slack {direction pin min_max} {
     return $worst
 }
 
+# u_lookup_front.u_address_gate: the enable of the lookup address's clock gate comes from the
+# lookup_valid port through the port's hold and input buffers, and the gate's clock arrives about
+# 70 ps after the port registers' mean clock, where the shift SDC puts the port with no minimum
+# delay. On the top built on the final bank's views after its ECO, the second round left that
+# enable 15.0 ps short of hold at FF in shift, and the third 17.1 ps in shift and 1.4 ps in func
+# (top-final-eco-10, -11); its setup slack in func is 373.7 ps at SS. Here the enable gets a hold
+# buffer of its own (an HB4xp67, about 36 ps at FF and 110 ps at SS), placed at the gate, while its
+# hold slack in this session is under 10 ps and its setup slack over 150 ps.
+set gate_name {u_lookup_front.u_address_gate.u_cell}
+set gate [$block findInst $gate_name]
+if {$gate eq "NULL" || [$gate findITerm ENA] eq "NULL" || [[$gate findITerm ENA] getNet] eq "NULL"} {
+    utl::warn FLW 946 "$gate_name: no clock gate with a connected enable, left as it is"
+} else {
+    set enable [$gate findITerm ENA]
+    set enable_pin [round3_pin $gate ENA]
+    set enable_setup [round3_slack -to $enable_pin max]
+    set enable_hold [round3_slack -to $enable_pin min]
+    if {$enable_hold < 10 && $enable_setup > 150} {
+        set enable_net [$enable getNet]
+        lassign [eco_names eco_enable_hold_ eco_enable_hold_net_] pad_name pad_output_name
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] $pad_name]
+        set pad_output [odb::dbNet_create $block $pad_output_name]
+        [$pad findITerm A] connect $enable_net
+        [$pad findITerm Y] connect $pad_output
+        $enable disconnect
+        $enable connect $pad_output
+        $pad setLocation {*}[$gate getLocation]
+        $pad setPlacementStatus PLACED
+        utl::info FLW 947 [format "%s/ENA: hold %.1f ps, setup %.1f ps, now behind %s on %s" \
+            $gate_name $enable_hold $enable_setup $pad_name [$enable_net getName]]
+    } else {
+        utl::info FLW 948 [format "%s/ENA: hold %.1f ps, setup %.1f ps, left as it is" \
+            $gate_name $enable_hold $enable_setup]
+    }
+}
+
 # bank_lookup_valid[2]: its own driver for the long wire, from two delay stages above the root,
 # where the paths that it launches into bank 2 keep more than 45 ps of hold slack
 set late_name {u_lookup_front.bank_lookup_valid\[2\]$_SDFF_PP0_}

@@ -202,7 +202,8 @@ $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 # no repair (flow/top/eco_final_round3.tcl): clock buffers of their own for the two lookup port
 # registers that the port edit could not move, and larger drivers for the 8 pins over the slew
 # limit. A repair round with a 30% slew margin routed 698 nets again and had 99 violations left
-# after 15 iterations (top-final-eco-6).
+# after 15 iterations (top-final-eco-6). On the top built on the final bank's views after its ECO,
+# the round also gives the lookup address gate's enable a hold buffer of its own (top-final-eco-12).
 TOP_ECO_ROUND3_base = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_PORT_OUTPUTS=1 \
 	ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
 TOP_ECO_ROUND3_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL="flow/top/eco_final_round3.tcl flow/common/eco_slew_upsize.tcl"
@@ -216,13 +217,13 @@ $(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_R
 # (flow/top/eco_base_round4.tcl), and nothing repaired. The final's fourth round routes nothing:
 # one that made the driver of its last slew pin larger had the routing of that net take the pin
 # from 322.4 to 353.6 ps (top-final-eco-8), so it swaps cells between LVT, RVT and SLVT on the
-# routed database instead (flow/common/eco_vt_swap.tcl, as the final bank's ECO does).
+# routed database instead (flow/common/eco_vt_swap.tcl, as the final bank's ECO does). The call
+# stays on one line: a line break before its last argument put a tab into the unquoted
+# SWAP_RCX_RULES assignment, and the shell ran the rules file as a command.
 ifeq ($(VARIANT),final)
 $(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(BANK_BUILD)/abstract/views.stamp flow/common/eco_vt_swap.tcl \
 		constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
-	$(call vt_swap_round,$(TOP_RESULTS)/9_eco.odb,$(TOP_RESULTS)/10_eco.odb,$(TOP_BUILD)/swap,constraints/eresma_btb,\
-		$(call top_setting,SLOW_LIB_FILES),$(call top_setting,FAST_LIB_FILES),$(call top_setting,TYPICAL_LIB_FILES),\
-		$(call top_setting,RCX_RULES))
+	$(call vt_swap_round,$(TOP_RESULTS)/9_eco.odb,$(TOP_RESULTS)/10_eco.odb,$(TOP_BUILD)/swap,constraints/eresma_btb,$(call top_setting,SLOW_LIB_FILES),$(call top_setting,FAST_LIB_FILES),$(call top_setting,TYPICAL_LIB_FILES),$(call top_setting,RCX_RULES))
 else
 $(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/top/eco_base_round4.tcl
 	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_base_round4.tcl)

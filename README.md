@@ -34,9 +34,12 @@ func and -15.0 ps in shift, 5 slew pins at SS and 12 routing violations
 for the third round (top-final-eco-10), and its third setup +13.0 ps, one
 slew pin at each corner, hold -1.4 ps at FF in func and -17.1 ps in shift,
 routed clean (top-final-eco-11). The shift hold miss is one path, from the
-`lookup_valid` port to a clock gate's enable, which no later round repairs
-as they stand; it needs a hold edit in shift mode. The swap round and the
-sign-off had not finished. Release 1.0 has not been made, because its
+`lookup_valid` port to a clock gate's enable. The third round now gives
+that enable a hold buffer of its own, which takes func hold to +2.7 ps and
+leaves shift hold -12.6 ps at FF on another port path, `lookup_addr[6]` into
+`u_lookup_front.bank_lookup_addr[6]` (top-final-eco-12). The swap round had
+not run: its Makefile call ran the extraction rules file as a command, and
+is fixed. No sign-off has read the rebuilt final top. Release 1.0 has not been made, because its
 clean build of both revisions takes about twelve hours and had not finished
 (see [Release](#release)).
 
@@ -63,7 +66,7 @@ to a file of its own), recorded in [Runs](runs/runs.rst). Only a whole
 | bank, base | **SIGNOFF PASS** (28 passed) | bank-base-eco, on bank-base-eco-3 | nothing |
 | top, base | **SIGNOFF PASS** (29 passed) | top-base-eco4, on top-base-eco-6 | nothing at sign-off; 4,407 hold buffers against the plan's derivation of about 1,600, and two surviving mutants, both listed in signoff/pending. The committed flow does not build this database again: its clean build reads setup -33.3 ps after the third round and stops in the fourth (release-1.0) |
 | bank, final | **SIGNOFF PASS** (29 passed) | bank-final-data, on bank-final-swap-3 | nothing |
-| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its ECO | slew 322.4 ps against 320 on one pin at SS, and its levels check, which read the final bank when it was open; being built again on the views of the bank after its ECO: third ECO round done (top-final-eco-11), with hold misses of 17.1 ps at FF in shift and 1.4 ps in func |
+| top, final | SIGNOFF OPEN (28 passed) | top-final-eco3, on top-final-eco-7, on the bank's views before its ECO | slew 322.4 ps against 320 on one pin at SS, and its levels check, which read the final bank when it was open; being built again on the views of the bank after its ECO: third ECO round done (top-final-eco-12), with a shift hold miss of 12.6 ps at FF |
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -120,8 +123,10 @@ Open:
   again on the views of the bank after it, its second ECO round leaves one
   shift hold path 15.0 ps short at FF, into `u_lookup_front.u_address_gate`
   from `lookup_valid` (top-final-eco-10), 17.1 ps after the third, with
-  func hold 1.4 ps short (top-final-eco-11); its third (edits) and fourth
-  (swap, `10_eco`) rounds are not made to fix a miss of that size. Its flat timing has
+  func hold 1.4 ps short (top-final-eco-11). With the third round's new
+  hold edit for that enable, func hold is +2.7 ps and shift hold -12.6 ps
+  at FF on `lookup_addr[6]` (top-final-eco-12); the swap round (`10_eco`)
+  is not made to fix a miss of that size. Its flat timing has
   not been run on the bank after its ECO.
 - The base top as the committed flow builds it (release run): setup -33.3
   ps at SS and 7 slew pins after its third ECO round, and a fourth round
