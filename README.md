@@ -226,5 +226,5 @@ and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
 phase check of both revisions. From a clean clone of `bba7941` it passed in
 about 32 minutes, with an empty HOME, on 15 cores shared with the release run
 and the final top's flow (ci-bba7941).
-Later commits change only the README and the run records. Build results go
+Later commits change the README, the run records, the final top's third ECO round and the call of its swap round, which `make ci` does not run. Build results go
 to `build/`.
