@@ -83,6 +83,9 @@ if {$gate eq "NULL" || [$gate findITerm ENA] eq "NULL" || [[$gate findITerm ENA]
     }
 }
 
+# Port input registers short of hold in shift, as on the base: flow/top/eco_port_hold.tcl
+source [file join [file dirname [info script]] eco_port_hold.tcl]
+
 # bank_lookup_valid[2]: its own driver for the long wire, from two delay stages above the root,
 # where the paths that it launches into bank 2 keep more than 45 ps of hold slack
 set late_name {u_lookup_front.bank_lookup_valid\[2\]$_SDFF_PP0_}

@@ -117,29 +117,29 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # As the bank's: slew, setup and hold in both modes on extracted wires, then the changed nets are
 # routed again. It reads the banks as they are signed off, the views of their ECO included, and
 # the merged GDS takes their ECO's layout.
-# Two rounds. The first (7_eco) takes the routed top's misses, and may leave routing violations:
-# on the base its hold buffers crowded the channel above u_bank1 at the dispatcher's port[1]
-# registers, and four violations stood there after 20 iterations (top-base-eco-2). The second
-# (8_eco) reads the first's result and its violation report, repairs nothing, and routes those
-# nets afresh; it must route clean. A second round that also repaired the slew misses (39
-# repeaters on long nets in the channel under the notch) rerouted 311 nets there and ended with
-# 367 violations (top-base-eco-3), so the slew misses that the first round's placement estimates
-# hid stay as they are.
-# The first round's hold margin: 20 ps on the base, as its round was run (4,407 hold buffers after
-# it, most of them on scan links between 10 and 20 ps), and 10 ps on the final, as in the flow.
+# Four rounds, the same on both revisions. The first (7_eco) repairs the routed top's misses on
+# its extraction, with a 10 ps hold margin, and routes every signal net afresh, global and
+# detailed, with the flow's 20 iterations. The second (8_eco) repairs setup and slew on the
+# first's extraction and routes the changed nets; it may leave routing violations. The third
+# (9_eco) makes edits only, for the misses that the second leaves, and routes those and the
+# violations clean. The fourth (10_eco) swaps cells between LVT, RVT and SLVT and routes nothing.
+# The base was first closed with rounds that routed only the changed nets and their neighbours,
+# with a 20 ps hold margin (4,407 hold buffers, top-base-eco-2 to -6); a clean build of the
+# committed flow at 8 threads routed the base differently from the 5-thread run that was signed
+# off, and those rounds, tuned on that layout, read setup -176.3, -357.4 and -33.3 ps after each
+# (release-1.0), on nets that their routing laid long. So the base now takes the final's rounds.
 TOP_SIGNOFF_STAGE_base = 10_eco
 TOP_SIGNOFF_STAGE_final = 10_eco
 TOP_SIGNOFF_STAGE ?= $(TOP_SIGNOFF_STAGE_$(VARIANT))
-TOP_ECO_HOLD_MARGIN_base = 20
+TOP_ECO_HOLD_MARGIN_base = 10
 TOP_ECO_HOLD_MARGIN_final = 10
-# How the first round routes: on the base, the changed nets and those of the cells within 0.5 um
-# in the row of a changed cell, incrementally. On the final that routed 1,327 nets again and
-# stayed at 5,200 violations from the 5th to the 11th iteration (top-final-eco-2), and with the
-# cells within 2 um and a row up and down (3,003 nets) its global routing had not ended after 85
-# minutes on one thread (top-final-eco-3). So the final's first round routes every signal net
-# afresh, global and detailed, with the flow's 20 iterations, and its second round routes what
-# violations that leaves.
-TOP_ECO_ROUND1_base = ECO_NEIGHBOUR_REACH=0.5 ECO_NEIGHBOUR_ROWS=0
+# How the first round routes: incrementally, the changed nets and those of the cells within 0.5 um
+# in the row of a changed cell, routed 1,327 nets again on the final and stayed at 5,200 violations
+# from the 5th to the 11th iteration (top-final-eco-2), and with the cells within 2 um and a row up
+# and down (3,003 nets) its global routing had not ended after 85 minutes on one thread
+# (top-final-eco-3). So the first round routes every signal net afresh, and the second round
+# routes what violations that leaves.
+TOP_ECO_ROUND1_base = ECO_ROUTE_ALL=1
 TOP_ECO_ROUND1_final = ECO_ROUTE_ALL=1
 BANK_SIGNOFF_GDS = $(CURDIR)/$(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
 BANK_NETLIST = $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).v
@@ -182,52 +182,42 @@ top-eco: $(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds
 $(TOP_RESULTS)/7_eco.odb: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_INPUTS)
 	$(call top_eco_round,6_final,7_eco,eco,$(TOP_BUILD)/reports/5_route_drc.rpt,$(TOP_ECO_HOLD_MARGIN_$(VARIANT)),1,0,$(TOP_ECO_ROUND1_$(VARIANT)))
 
-# The second round only routes on the base. On the final, the first round's fresh routing came out
-# clean but moved setup to -37.3 ps at SS and left 17 slew pins, on nets that it routed longer
-# (top-final-eco-4), so the final's second round repairs setup and slew on its extraction.
-# Its routing may leave violations for a later round.
-TOP_ECO_ROUND2_ROUTE_ONLY_base = 1
+# The second round: the first round's fresh routing came out clean on the final but moved setup
+# to -37.3 ps at SS and left 17 slew pins, on nets that it routed longer (top-final-eco-4), so the
+# second round repairs setup and slew on its extraction. Its routing may leave violations for the
+# third round.
+TOP_ECO_ROUND2_ROUTE_ONLY_base = 0
 TOP_ECO_ROUND2_ROUTE_ONLY_final = 0
-TOP_ECO_ROUND2_ALLOW_VIOLATIONS_base = 0
+TOP_ECO_ROUND2_ALLOW_VIOLATIONS_base = 1
 TOP_ECO_ROUND2_ALLOW_VIOLATIONS_final = 1
 $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,$(TOP_ECO_ROUND2_ALLOW_VIOLATIONS_$(VARIANT)),$(TOP_ECO_ROUND2_ROUTE_ONLY_$(VARIANT)))
 
-# The base's third round takes the misses that sign-off found on the second's result
-# (top-base-eco-4): 15 pins over the slew limit, on repeaters 150 um apart along the channel under
-# the notch and on a 300 um bank write-data net, and the clk_axi_phase register 60.4 ps before
-# the port registers' mean at SS. It repairs slew with a 10% margin and nothing else, and its
-# port edit counts the registers that launch onto outputs.
-# The final's third round takes the misses of its second's sign-off (top-final-eco) with edits and
-# no repair (flow/top/eco_final_round3.tcl): clock buffers of their own for the two lookup port
-# registers that the port edit could not move, and larger drivers for the 8 pins over the slew
-# limit. A repair round with a 30% slew margin routed 698 nets again and had 99 violations left
-# after 15 iterations (top-final-eco-6). On the top built on the final bank's views after its ECO,
-# the round also gives the lookup address gate's enable a hold buffer of its own (top-final-eco-12).
-TOP_ECO_ROUND3_base = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_PORT_OUTPUTS=1 \
-	ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
-TOP_ECO_ROUND3_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL="flow/top/eco_final_round3.tcl flow/common/eco_slew_upsize.tcl"
+# The third round makes edits and repairs nothing: the final's for the misses of its second
+# round's sign-off (flow/top/eco_final_round3.tcl): clock buffers of their own for the two lookup
+# port registers that the port edit could not move, a hold buffer for the lookup address gate's
+# enable (top-final-eco-12), and, as on the base, hold buffers for port input registers that are
+# short of hold in shift (flow/top/eco_port_hold.tcl); then larger drivers for the pins over the
+# slew limit (flow/common/eco_slew_upsize.tcl). A repair round with a 30% slew margin routed 698
+# nets again and had 99 violations left after 15 iterations (top-final-eco-6).
+TOP_ECO_ROUND3_EDIT_base = flow/top/eco_port_hold.tcl flow/common/eco_slew_upsize.tcl
 TOP_ECO_ROUND3_EDIT_final = flow/top/eco_final_round3.tcl flow/common/eco_slew_upsize.tcl
+TOP_ECO_ROUND3_base = ECO_EDITS_ONLY=1 ECO_EDIT_TCL="$(TOP_ECO_ROUND3_EDIT_base)"
+TOP_ECO_ROUND3_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL="$(TOP_ECO_ROUND3_EDIT_final)"
 TOP_ECO_ROUND3_ROUTE_ONLY_base = 0
 TOP_ECO_ROUND3_ROUTE_ONLY_final = 0
-$(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_ROUND3_EDIT_$(VARIANT))
+$(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_ROUND3_EDIT_$(VARIANT)) \
+		flow/top/eco_port_hold.tcl
 	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,0,$(TOP_ECO_ROUND3_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND3_$(VARIANT)))
 
-# The base's fourth round: one buffer at the end of the last pin over the slew limit made smaller
-# (flow/top/eco_base_round4.tcl), and nothing repaired. The final's fourth round routes nothing:
-# one that made the driver of its last slew pin larger had the routing of that net take the pin
-# from 322.4 to 353.6 ps (top-final-eco-8), so it swaps cells between LVT, RVT and SLVT on the
-# routed database instead (flow/common/eco_vt_swap.tcl, as the final bank's ECO does). The call
-# stays on one line: a line break before its last argument put a tab into the unquoted
-# SWAP_RCX_RULES assignment, and the shell ran the rules file as a command.
-ifeq ($(VARIANT),final)
+# The fourth round routes nothing: one that made the driver of the final's last slew pin larger
+# had the routing of that net take the pin from 322.4 to 353.6 ps (top-final-eco-8), so it swaps
+# cells between LVT, RVT and SLVT on the routed database instead (flow/common/eco_vt_swap.tcl, as
+# the final bank's ECO does). The call stays on one line: a line break before its last argument put
+# a tab into the unquoted SWAP_RCX_RULES assignment, and the shell ran the rules file as a command.
 $(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(BANK_BUILD)/abstract/views.stamp flow/common/eco_vt_swap.tcl \
 		constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
 	$(call vt_swap_round,$(TOP_RESULTS)/9_eco.odb,$(TOP_RESULTS)/10_eco.odb,$(TOP_BUILD)/swap,constraints/eresma_btb,$(call top_setting,SLOW_LIB_FILES),$(call top_setting,FAST_LIB_FILES),$(call top_setting,TYPICAL_LIB_FILES),$(call top_setting,RCX_RULES))
-else
-$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/top/eco_base_round4.tcl
-	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/top/eco_base_round4.tcl)
-endif
 
 $(TOP_RESULTS)/%_eco.v $(TOP_RESULTS)/%_eco.spef: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.gds ; @test -f $@
