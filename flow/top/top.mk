@@ -190,8 +190,15 @@ TOP_ECO_ROUND2_ROUTE_ONLY_base = 0
 TOP_ECO_ROUND2_ROUTE_ONLY_final = 0
 TOP_ECO_ROUND2_ALLOW_VIOLATIONS_base = 1
 TOP_ECO_ROUND2_ALLOW_VIOLATIONS_final = 1
+# On the base, the port edit of the second round also counts the registers that launch onto the
+# outputs, as sign-off does: the base top's u_clocking.clk_axi_phase register, which drives its
+# port alone from a short leaf, stood 60.4 ps before the port registers' mean at SS against 55.5
+# (top-base-eco-4), and a round that counted it closed that (top-base-eco-5). The final's port
+# skew met its limit without it (50.0 ps, top-final-eco3).
+TOP_ECO_ROUND2_base = ECO_PORT_OUTPUTS=1 ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
+TOP_ECO_ROUND2_final =
 $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
-	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,$(TOP_ECO_ROUND2_ALLOW_VIOLATIONS_$(VARIANT)),$(TOP_ECO_ROUND2_ROUTE_ONLY_$(VARIANT)))
+	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,$(TOP_ECO_ROUND2_ALLOW_VIOLATIONS_$(VARIANT)),$(TOP_ECO_ROUND2_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND2_$(VARIANT)))
 
 # The third round makes edits and repairs nothing: the final's for the misses of its second
 # round's sign-off (flow/top/eco_final_round3.tcl): clock buffers of their own for the two lookup
