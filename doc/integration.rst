@@ -43,8 +43,9 @@ The banks route signals on M1 to M6 and carry supply straps up to M7, which
 are their supply pins. The top routes signals on M1 to M7, and M8 and M9 over
 the block carry only our supply mesh. In practice the routers start at M2 in
 both levels, and M1 holds only the cells' pins and rails. In the signed-off
-base top, 12,583 um of its 349,778 um of signal wire is on M7 and none on M1
-(top-base-eco4).
+final top, 4,130 um of its 342,365 um of signal wire is on M7 and none on M1
+(release-1.0); in the base top signed off on its earlier layout, 12,583 um of
+349,778 um (top-base-eco4).
 
 In the top's floorplan the notch has no rows, a placement blockage and a
 routing obstruction on every layer. The top's LEF abstract leaves it open, so the micro-op cache can use all layers there. The
@@ -62,9 +63,11 @@ pins, pin order and outline with the routed base database, and
 ``make floorplan-compare`` compares every macro and bank by name, place and
 orientation. On the final bank both pass against the base (bank-final-r1),
 and the frozen check passes again after its ECO (bank-final-data).
-The routed final top passes ``make floorplan-compare`` against the routed
-base top on its third ECO round, and its frozen check passes there
-(top-final-eco3). The comparison fails
+The routed final top passed ``make floorplan-compare`` against the routed
+base top on an earlier third ECO round (top-final-eco3), and its frozen
+check passes in its release sign-off (release-1.0); the comparison has not
+run on the final top as signed off, since the base top on the layout that
+the flow builds is not yet done. The comparison fails
 on a layout with one bank moved by 0.54 um, and names it (compare-probe-1).
 The frozen check fails on a copy of the final bank with one pin moved by
 0.144 um, and names the pin (frozen-probe-1).
@@ -234,24 +237,24 @@ measured these mean arrivals on the routed and extracted levels:
      - 179
      - bank-final-r1
    * - top final, ``clk`` from the block's pin
-     - 496
-     - 377
-     - 310
-     - top-final-eco3
+     - 499
+     - 380
+     - 313
+     - release-1.0
    * - top final, ``clk_axi`` from the block's pin
-     - 485
-     - 367
-     - 301
-     - top-final-eco3
+     - 488
+     - 370
+     - 304
+     - release-1.0
 
-The final bank's tree is 18 ps longer at SS than the base's, and the final
-top's arrivals are 4 to 5 ps earlier than the base top's. The final top is
-not signed off (it is open on one slew pin and on the final bank), and its
-figures are on the final bank's views before that bank's ECO, which
-changes some of the bank's port paths, so they will move when it is built
-again. Its third ECO round gave two lookup port registers
-clock buffers of their own, and its port skew reads 50.0 ps at most against
-55.6 (top-final-eco3).
+The final bank's tree is 18 ps longer at SS than the base's. The final
+top's figures are those of its release sign-off, on the views of the final
+bank after its ECO; its arrivals are 1 ps earlier than the base top's
+figures above, which come from the base top signed off on an earlier
+layout (top-base-eco4) that the committed flow does not build again. The
+final top's third ECO round gave two lookup port registers clock buffers of
+their own, and its port skew reads 54.9 ps at most against 55.6 at SS, on
+``u_lookup_front.bank_lookup_addr[5]`` (release-1.0).
 
 Resets
 ------
@@ -292,8 +295,8 @@ Port budgets
 ------------
 
 The block's port delays count from the mean clock arrival at its registers,
-not from the ``clk`` pin. In the base top that arrival is 500 ps after the pin
-at SS (top-base-eco4, see `Clocks`_), and the chip's side of each path has the figure of the
+not from the ``clk`` pin. In the final top as signed off that arrival is
+499 ps after the pin at SS (release-1.0, see `Clocks`_), and the chip's side of each path has the figure of the
 outside column, counted from the same arrival. Every input is constrained with a ``BUFx2_ASAP7_75t_R`` driver and
 every output with a 5 fF load. Minimum delays are 0 ps, and the clock
 uncertainty is 33 ps for setup and 8 ps for hold.
@@ -395,14 +398,15 @@ leave out and the bank's own sign-off judges. The top's SDC sets the
 banks' ``scan_in`` pins as endpoints. Flat, those pins are no endpoints, so
 the flat run sets the same exception through them. The paths into the SRAM
 macros rest on the kit's typical-only macro models, so every figure on those
-paths is an estimate. Flat timing of the final revision, on its top's third
-ECO round and the final bank before its ECO, neither signed off, reads setup +0.6 ps flat and +8.7 ps on
-the views at SS, and hold -3.1 ps flat and +3.1 ps on the views at FF
-(flat-final-2), so the worst setup slack on the views stands 8.1 ps above
-the flat one at SS. The flat hold miss is the final bank's own, on the scan
-links into ``u_lookup.compare_key[13]``, which the bank's ECO has since
-closed in the bank alone (+1.3 ps at FF, bank-final-data); flat timing
-has not yet been run on the bank after its ECO.
+paths is an estimate. Flat timing of the final revision as signed off (both levels after their
+ECO rounds, release-1.0) reads setup +11.9 ps flat and +21.0 ps on the
+views at SS, +154.0 and +169.4 ps at TT, +228.9 and +251.1 ps at FF, and
+hold +1.3 ps flat and +5.6 ps on the views at FF, +13.1 and +14.2 ps at TT,
++24.5 and +26.3 ps at SS. So the views read the final's setup 9 to 22 ps
+and its hold 1 to 4 ps better than flat timing does, and flat timing
+passes at every corner. The worst flat hold endpoint at FF is a scan link
+inside each bank (``u_lookup.compare_key[39]``, +1.3 ps), which the views
+leave out and the bank's own sign-off judges, at the same +1.3 ps.
 
 Power and IR drop
 -----------------
@@ -425,22 +429,26 @@ the chip's grid above the M9 straps is not part of that budget.
    * - bank, base
      - 22.8 mW
      - 0.45% (0.5%)
-     - bank-base-eco
+     - release-1.0
    * - bank, final
      - 23.9 mW
      - 0.45% (0.5%)
-     - bank-final-data
-   * - whole block, base
+     - release-1.0
+   * - whole block, base, on the earlier layout
      - 122.9 mW
      - 0.81% VDD, 0.82% VSS in the top (1.5%)
      - top-base-eco4
    * - whole block, final
      - 127.1 mW
-     - 0.81% VDD, 0.82% VSS in the top (1.5%)
-     - top-final-eco3, not signed off
+     - 1.45% VDD, 0.82% VSS in the top (1.5%)
+     - release-1.0
 
-The base block's worst path from the M9 straps to a cell therefore drops at
-most 0.82% + 0.45% = 1.27% of the 2%. The analysis counts 3 mW for each
+The final block's worst path from the M9 straps to a cell therefore drops at
+most 1.45% + 0.45% = 1.90% of the 2%. Its worst VDD drop in the top (10.1 mV)
+is at one repeater, ``wire6710``, at (334.9, 111.8) um on the notch's lower
+edge, where the M8 and M9 mesh stops; before the final's ECO rounds the top
+read 0.81%. A repeater placed there by a later ECO can take the top over
+its 1.5%, so that edge wants a closer look before any further ECO. The analysis counts 3 mW for each
 ``fakeram_256x128``, 2 mW for each ``fakeram_256x64`` and 1.5 mW for each
 ``fakeregfile_128x64``, 46 mW of macro power for the block. These power and
 IR figures are estimates, because the macro power is the figure assumed by
@@ -456,10 +464,11 @@ the repository. The bank is handed off from the stage that its views for the
 top were written from. Nothing is rebuilt, and a level whose database is
 missing fails its target by name while the others are still written. Each level is
 handed off from the stage that it is signed off from: the base bank after
-its ECO round (``7_eco``), the base top after its fourth (``10_eco``), and
-the final bank after its ECO (``7_eco``), which is not signed off,
-and the final top, which is not signed off, after its fourth (``10_eco``),
-which is to be built on the views of the bank after its ECO. The pin order for the
+its ECO round (``7_eco``), the base top after its fourth (``10_eco``), which
+is not yet signed off on the layout that the flow builds, the final bank
+after its ECO (``7_eco``), and the final top after its fourth (``10_eco``).
+The release run wrote the final revision's views from its signed-off
+databases (release-1.0). The pin order for the
 neighbours is handed over as the committed pin-order files themselves, which
 the table under `Pin order`_ describes.
 
