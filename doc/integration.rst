@@ -63,11 +63,12 @@ pins, pin order and outline with the routed base database, and
 ``make floorplan-compare`` compares every macro and bank by name, place and
 orientation. On the final bank both pass against the base (bank-final-r1),
 and the frozen check passes again after its ECO (bank-final-data).
-The routed final top passed ``make floorplan-compare`` against the routed
-base top on an earlier third ECO round (top-final-eco3), and its frozen
-check passes in its release sign-off (release-1.0); the comparison has not
-run on the final top as signed off, since the base top on the layout that
-the flow builds is not yet done. The comparison fails
+The final top as signed off passes the comparison against the base top's
+routed stage, whose banks and macros the ECO rounds do not move
+(compare-final-4), and its frozen check passes in its release sign-off
+(release-1.0). ``make floorplan-compare`` itself reads the base top's last
+ECO stage, which the flow has not yet made on its current layout. The
+comparison fails
 on a layout with one bank moved by 0.54 um, and names it (compare-probe-1).
 The frozen check fails on a copy of the final bank with one pin moved by
 0.144 um, and names the pin (frozen-probe-1).

@@ -71,7 +71,7 @@ SIGNOFF PASS counts as signed off.
 
 Closed: the final revision at both levels, with the release bars, its scan
 shift, flat timing and `clk_axi` phase checks; the base bank; the
-comparison of the final's banks and macros with the base's (compare-final-3)
+comparison of the final's banks and macros with the base's, on the final as signed off against the base bank after its ECO and the base top's routed stage, whose banks and macros the ECO rounds do not move (compare-final-4)
 and the frozen check of the final's pins, pin order and outline against the
 base's routed top, which passes in the final top's sign-off. The final top
 was closed in four ECO rounds, the same rounds that the base now takes: the
@@ -169,10 +169,12 @@ closed: its third ECO round read setup -844.7 ps at SS on its extraction,
 so its fourth round was stopped and its sign-off not run (see
 [Status](#status)). Release 1.0 waits for the base top.
 The four-state simulation passed for both revisions (`make four-state`).
-The floorplan comparison, which `make signoff` runs after both revisions,
+The floorplan comparison, as `make signoff` runs it after both revisions,
 and the manifest of the hand-off views, which `make handoff` writes for all
-four levels and revisions, need the base top and have not run on this
-layout. The record is release-1.0 in the run records.
+four levels and revisions, need the base top's last stage and have not run
+on this layout; its script, run by hand on the final as signed off against
+the base bank after its ECO and the base top's routed stage, passes
+(compare-final-4). The record is release-1.0 in the run records.
 
 ## Tools
 
