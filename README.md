@@ -25,12 +25,16 @@ PASS** (29 passed) and the final top **SIGNOFF PASS** (30 passed), with
 their scan shift, flat timing and `clk_axi` phase checks passing. The base
 bank is signed off with the release bars in the same run (**SIGNOFF PASS**,
 28 passed). The base top is **not signed off** on the layout that the
-committed flow builds: its ECO rounds on that layout read setup -21.9 ps at SS after the
-first round, which routes every signal net afresh and left 5 routing
-violations at the corner of the channel under the notch, -26.8 ps after the
-second, which left 60 violations there, and -844.7 ps after the third,
-whose routing cleared them with detours, one net of 106 fF among them
-(release-1.0). Its fourth round and its sign-off have not run on it.
+committed flow builds. Its first ECO round, which routes every signal net
+afresh, left 5 routing violations at the corner of the channel under the
+notch, and its second 60 there; timed one corner at a time, as sign-off
+times, those results read setup +7.9 and +20.0 ps at SS. Its third round
+routed the violations clean with long detours (one net of 106 fF), which
+took setup to -678.4 ps at SS (release-1.0). Its fourth round and its
+sign-off have not run on it. The rounds' own checks, with three corners in
+one session, read the second round's setup as -26.8 ps: there clk_axi, a
+generated clock, takes a latency mixed from the corners, about 125 ps
+short at SS, so the ECO misjudges every clk to clk_axi path.
 
 The base top had been signed off before (top-base-eco4, SIGNOFF PASS on
 top-base-eco-6), on a layout that the committed flow does not build again:
@@ -42,13 +46,13 @@ SIGNOFF PASS counts as signed off.
 | level, revision | verdict | run | open |
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (28 passed, release bars) | release-1.0 (`bank-signoff-base`), on the base bank's ECO round | nothing |
-| top, base | not signed off (no sign-off run on this layout) | release-1.0 | setup -21.9 ps at SS at best (first ECO round, 5 routing violations), -844.7 ps after the third round; see Open |
+| top, base | not signed off (no sign-off run on this layout) | release-1.0, top-base-trial-1 | routing violations at the notch's corner (60 after the second ECO round, whose setup reads +20.0 ps at SS one corner at a time), and the third round's detours (-678.4 ps); see Open |
 | bank, final | **SIGNOFF PASS** (29 passed, release bars) | release-1.0 (`bank-signoff-final`), on bank-final-data-1 and bank-final-swap-3 | nothing |
 | top, final | **SIGNOFF PASS** (30 passed, release bars) | release-1.0 (`top-signoff-final`), on top-final-swap-1 | nothing |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; bank final +11.0 ps; top final +20.4 ps; top base not closed (-21.9 ps at best, on its ECO round's extraction) | release-1.0 |
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; bank final +11.0 ps; top final +20.4 ps; top base not closed (+20.0 ps at SS after its second ECO round, with 60 routing violations left; -678.4 ps after its third) | release-1.0 |
 | hold, 8 ps | 0 ps | bank base +3.0 ps at FF; bank final +1.3 ps at FF; top final +5.6 ps at FF, func and shift; top base +1.4 ps at FF after its first ECO round (on its extraction) | release-1.0 |
 | hold buffers, top | about 1,600, derived in the plan | final 2,674; base 2,547 after its first ECO round (2,173 at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF) | top-final-eco-13, top-base-groute-2, hold-count-1, release-1.0 |
 | flat timing across the hierarchy | as the top | final, flat: setup +11.9 ps at SS, hold +1.3 ps at FF (on the views +21.0 and +5.6 ps); base: not run on the layout that the flow builds | release-1.0 (`flat-timing-final`) |
@@ -94,16 +98,23 @@ Open:
 
 - The base top on the layout that the committed flow builds (release-1.0).
   Its routed stage stops at the flow's 20 iterations with 4 violations, and
-  its ECO rounds lose setup on the paths from `u_clocking.axi_reset` to the
-  `u_axi_slave.bank_*` registers, which cross the channel under the notch's
-  corner, where every round's routing leaves its violations (within 10 um of
-  (225, 110) um): -21.9 ps after the first round, -26.8 ps after the second
-  (60 violations), and -844.7 ps after the third, whose routing cleared the
-  violations with long detours. The repairs read +14.9 and +16.2 ps on their
-  estimates. The earlier base top, routed at 5 threads, was signed off
-  (top-base-eco4) but is not what the flow builds. The next step is to
-  relieve that corner for the base (fewer new cells and nets there, or
-  routing its crossing nets on the upper layers) before its rounds.
+  every ECO round's routing leaves violations within 10 um of (225, 110) um,
+  the corner of the channel under the notch: 5 after the first round, 60
+  after the second, 28 after a trial third round that routed every signal
+  net afresh (top-base-trial-1). Timed one corner at a time, setup reads
+  +7.9, +20.0 and +16.8 ps at SS on those three results. The committed
+  third round routes the second's violations clean, but with detours that
+  take setup to -678.4 ps. The earlier base top, routed at 5 threads, was
+  signed off (top-base-eco4) but is not what the flow builds. The next step
+  is to route the base's corner clean without detours, from the second
+  round's result.
+- The ECO rounds' checks and repairs time the three corners in one session,
+  where clk_axi, a generated clock, takes a latency mixed from the corners
+  (289 ps at SS, against 414 ps with SS alone on the base). So they read
+  every clk to clk_axi path more than 100 ps worse than sign-off does, report
+  setup misses there that sign-off does not see (-21.9 and -26.8 ps on the
+  base's first two rounds), and repair those paths needlessly. The final
+  top passed its sign-off with the same rounds.
 - The final top's static IR drop on VDD is 1.45% against 1.5%, at one
   repeater (`wire6710`) on the notch's lower edge, where the M8 and M9 mesh
   stops; it was 0.81% before the ECO rounds placed a repeater there. Its
