@@ -23,14 +23,14 @@ the release run (release-1.0, on commit `17de75d`, its final top built there
 and in the working build byte for byte alike): the final bank **SIGNOFF
 PASS** (29 passed) and the final top **SIGNOFF PASS** (30 passed), with
 their scan shift, flat timing and `clk_axi` phase checks passing. The base
-bank is signed off with the release bars in the same run (**SIGNOFF PASS**,
-28 passed). The base top is **not signed off** on the layout that the
+bank is signed off with the release bars in the same run, continued on
+`a9cafc8` (**SIGNOFF PASS**, 28 passed). The base top is **not signed off** on the layout that the
 committed flow builds. Its first ECO round, which routes every signal net
 afresh, left 5 routing violations at the corner of the channel under the
 notch, and its second 60 there; timed one corner at a time, as sign-off
 times, those results read setup +7.9 and +20.0 ps at SS. Its third round
 routed the violations clean with long detours (one net of 106 fF), which
-took setup to -678.4 ps at SS (release-1.0). Its fourth round and its
+took setup to -678.4 ps at SS (release-1.0, top-base-trial-1). Its fourth round and its
 sign-off have not run on it. The rounds' own checks, with three corners in
 one session, read the second round's setup as -26.8 ps: there clk_axi, a
 generated clock, takes a latency mixed from the corners, about 125 ps
@@ -53,7 +53,7 @@ SIGNOFF PASS counts as signed off.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; bank final +11.0 ps; top final +20.4 ps; top base not closed (+20.0 ps at SS after its second ECO round, with 60 routing violations left; -678.4 ps after its third) | release-1.0 |
-| hold, 8 ps | 0 ps | bank base +3.0 ps at FF; bank final +1.3 ps at FF; top final +5.6 ps at FF, func and shift; top base +1.4 ps at FF after its first ECO round (on its extraction) | release-1.0 |
+| hold, 8 ps | 0 ps | bank base +3.0 ps at FF; bank final +1.3 ps at FF; top final +5.6 ps at FF, func and shift; top base +1.4 ps at FF after its first ECO round (on its three-corner check) | release-1.0 |
 | hold buffers, top | about 1,600, derived in the plan | final 2,674; base 2,547 after its first ECO round (2,173 at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF) | top-final-eco-13, top-base-groute-2, hold-count-1, release-1.0 |
 | flat timing across the hierarchy | as the top | final, flat: setup +11.9 ps at SS, hold +1.3 ps at FF (on the views +21.0 and +5.6 ps); base: not run on the layout that the flow builds | release-1.0 (`flat-timing-final`) |
 | insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | release-1.0 |
