@@ -123,12 +123,19 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # first's extraction and routes the changed nets; it may leave routing violations. The third
 # (9_eco) makes edits only, for the misses that the second leaves, and routes those and the
 # violations clean. The fourth (10_eco) swaps cells between LVT, RVT and SLVT and routes nothing.
+# On the base, whose rounds leave their routing violations at the corner of the channel under the
+# notch, the third round routes every signal net afresh, and may leave violations; a round that
+# only routes those afresh follows (10_eco), and the swap round comes last (11_eco). A third round
+# that routed only the second's 43 violation nets and its changed nets ended clean with detours
+# that took setup to -678.4 ps at SS (top-base-eco-9); routing every net left 28 violations at the
+# corner and setup +16.8 ps (top-base-trial-1), and routing those afresh ended clean at +16.6 ps,
+# timed with SS alone (top-base-trial-2).
 # The base was first closed with rounds that routed only the changed nets and their neighbours,
 # with a 20 ps hold margin (4,407 hold buffers, top-base-eco-2 to -6); a clean build of the
 # committed flow at 8 threads routed the base differently from the 5-thread run that was signed
 # off, and those rounds, tuned on that layout, read setup -176.3, -357.4 and -33.3 ps after each
 # (release-1.0), on nets that their routing laid long. So the base now takes the final's rounds.
-TOP_SIGNOFF_STAGE_base = 10_eco
+TOP_SIGNOFF_STAGE_base = 11_eco
 TOP_SIGNOFF_STAGE_final = 10_eco
 TOP_SIGNOFF_STAGE ?= $(TOP_SIGNOFF_STAGE_$(VARIANT))
 TOP_ECO_HOLD_MARGIN_base = 10
@@ -209,22 +216,34 @@ $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 # nets again and had 99 violations left after 15 iterations (top-final-eco-6).
 TOP_ECO_ROUND3_EDIT_base = flow/top/eco_port_hold.tcl flow/common/eco_slew_upsize.tcl
 TOP_ECO_ROUND3_EDIT_final = flow/top/eco_final_round3.tcl flow/common/eco_slew_upsize.tcl
-TOP_ECO_ROUND3_base = ECO_EDITS_ONLY=1 ECO_EDIT_TCL="$(TOP_ECO_ROUND3_EDIT_base)"
+TOP_ECO_ROUND3_base = ECO_EDITS_ONLY=1 ECO_EDIT_TCL="$(TOP_ECO_ROUND3_EDIT_base)" ECO_ROUTE_ALL=1
 TOP_ECO_ROUND3_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL="$(TOP_ECO_ROUND3_EDIT_final)"
 TOP_ECO_ROUND3_ROUTE_ONLY_base = 0
 TOP_ECO_ROUND3_ROUTE_ONLY_final = 0
+TOP_ECO_ROUND3_ALLOW_VIOLATIONS_base = 1
+TOP_ECO_ROUND3_ALLOW_VIOLATIONS_final = 0
 $(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_ROUND3_EDIT_$(VARIANT)) \
 		flow/top/eco_port_hold.tcl
-	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,0,$(TOP_ECO_ROUND3_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND3_$(VARIANT)))
+	$(call top_eco_round,8_eco,9_eco,eco3,$(TOP_RESULTS)/8_eco_drc.rpt,0,$(TOP_ECO_ROUND3_ALLOW_VIOLATIONS_$(VARIANT)),$(TOP_ECO_ROUND3_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND3_$(VARIANT)))
 
 # The fourth round routes nothing: one that made the driver of the final's last slew pin larger
 # had the routing of that net take the pin from 322.4 to 353.6 ps (top-final-eco-8), so it swaps
 # cells between LVT, RVT and SLVT on the routed database instead (flow/common/eco_vt_swap.tcl, as
 # the final bank's ECO does). The call stays on one line: a line break before its last argument put
 # a tab into the unquoted SWAP_RCX_RULES assignment, and the shell ran the rules file as a command.
-$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(BANK_BUILD)/abstract/views.stamp flow/common/eco_vt_swap.tcl \
+ifeq ($(VARIANT),base)
+# The base's route-only round, for the third round's violations at the notch's corner
+$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS)
+	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,1)
+TOP_SWAP_INPUT = 10_eco
+TOP_SWAP_OUTPUT = 11_eco
+else
+TOP_SWAP_INPUT = 9_eco
+TOP_SWAP_OUTPUT = 10_eco
+endif
+$(TOP_RESULTS)/$(TOP_SWAP_OUTPUT).odb: $(TOP_RESULTS)/$(TOP_SWAP_INPUT).odb $(BANK_BUILD)/abstract/views.stamp flow/common/eco_vt_swap.tcl \
 		constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
-	$(call vt_swap_round,$(TOP_RESULTS)/9_eco.odb,$(TOP_RESULTS)/10_eco.odb,$(TOP_BUILD)/swap,constraints/eresma_btb,$(call top_setting,SLOW_LIB_FILES),$(call top_setting,FAST_LIB_FILES),$(call top_setting,TYPICAL_LIB_FILES),$(call top_setting,RCX_RULES))
+	$(call vt_swap_round,$(TOP_RESULTS)/$(TOP_SWAP_INPUT).odb,$(TOP_RESULTS)/$(TOP_SWAP_OUTPUT).odb,$(TOP_BUILD)/swap,constraints/eresma_btb,$(call top_setting,SLOW_LIB_FILES),$(call top_setting,FAST_LIB_FILES),$(call top_setting,TYPICAL_LIB_FILES),$(call top_setting,RCX_RULES))
 
 $(TOP_RESULTS)/%_eco.v $(TOP_RESULTS)/%_eco.spef: $(TOP_RESULTS)/%_eco.odb ; @test -f $@
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.gds ; @test -f $@

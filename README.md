@@ -104,10 +104,12 @@ Open:
   net afresh (top-base-trial-1). Timed one corner at a time, setup reads
   +7.9, +20.0 and +16.8 ps at SS on those three results. The committed
   third round routes the second's violations clean, but with detours that
-  take setup to -678.4 ps. The earlier base top, routed at 5 threads, was
-  signed off (top-base-eco4) but is not what the flow builds. The next step
-  is to route the base's corner clean without detours, from the second
-  round's result.
+  take setup to -678.4 ps. A trial third round that routed every net
+  afresh, followed by a round that routed its 28 violations afresh, ended
+  clean with setup +16.6 ps at SS with SS alone (top-base-trial-2); the
+  flow's base now takes those two rounds ahead of its swap round, and has
+  not yet run them itself. The earlier base top, routed at 5 threads, was
+  signed off (top-base-eco4) but is not what the flow builds.
 - The ECO rounds' checks and repairs time the three corners in one session,
   where clk_axi, a generated clock, takes a latency mixed from the corners
   (289 ps at SS, against 414 ps with SS alone on the base). So they read
@@ -205,7 +207,7 @@ Icarus Verilog.
 | `make VARIANT=base bank-scan-sim` | scan shift simulation through the bank's four chains after its ECO |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
-| `make VARIANT=base top-eco` | the four ECO rounds on the routed top, the same on both revisions, against the banks' signed-off views: the first (`7_eco`) repairs slew, setup and hold (10 ps margin) and routes every signal net afresh, the second (`8_eco`) repairs what that moved and routes the changed nets, the third (`9_eco`) makes edits only (hold buffers for port input registers short of hold, larger drivers for the slew pins, and on the final the clocks of two lookup port registers and a hold buffer for the lookup address gate's enable), and the fourth (`10_eco`) swaps cells between LVT, RVT and SLVT and routes nothing |
+| `make VARIANT=base top-eco` | the four ECO rounds on the routed top, the same on both revisions, against the banks' signed-off views: the first (`7_eco`) repairs slew, setup and hold (10 ps margin) and routes every signal net afresh, the second (`8_eco`) repairs what that moved and routes the changed nets, the third (`9_eco`) makes edits only (hold buffers for port input registers short of hold, larger drivers for the slew pins, and on the final the clocks of two lookup port registers and a hold buffer for the lookup address gate's enable), and the fourth (`10_eco`) swaps cells between LVT, RVT and SLVT and routes nothing. On the base the third round routes every signal net afresh, a route-only round (`10_eco`) routes its violations at the notch's corner afresh, and the swap round comes last (`11_eco`) |
 | `make VARIANT=base top-scan-sim` | scan shift through the top's four chains with the banks' netlists |
 | `make VARIANT=base axi-phase-check` | RTL check that every bank's clk_axi gate is enabled with the top's |
 | `make handoff` | the hand-off views of every level and revision, with a manifest |
