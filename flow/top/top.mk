@@ -125,7 +125,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # violations clean. The fourth (10_eco) swaps cells between LVT, RVT and SLVT and routes nothing.
 # On the base, whose rounds leave their routing violations at the corner of the channel under the
 # notch, the third round routes every signal net afresh, and may leave violations; a round that
-# only routes those afresh follows (10_eco), and the swap round comes last (11_eco). A third round
+# routes those afresh and makes the drivers of slew pins larger follows (10_eco), and the swap
+# round comes last (11_eco). A third round
 # that routed only the second's 43 violation nets and its changed nets ended clean with detours
 # that took setup to -678.4 ps at SS (top-base-eco-9); routing every net left 28 violations at the
 # corner and setup +16.8 ps (top-base-trial-1), and routing those afresh ended clean at +16.6 ps,
@@ -232,9 +233,12 @@ $(TOP_RESULTS)/9_eco.odb: $(TOP_RESULTS)/8_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_R
 # the final bank's ECO does). The call stays on one line: a line break before its last argument put
 # a tab into the unquoted SWAP_RCX_RULES assignment, and the shell ran the rules file as a command.
 ifeq ($(VARIANT),base)
-# The base's route-only round, for the third round's violations at the notch's corner
-$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS)
-	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,1)
+# The base's round for the third round's violations at the notch's corner: it routes their nets
+# afresh and, since the swap round after it left three pins up to 333.9 ps over the slew limit on
+# the trial (top-base-trial-3), makes the drivers of the pins over the limit larger first, as the
+# final's third round does, routing their nets too.
+$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/common/eco_slew_upsize.tcl
+	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/common/eco_slew_upsize.tcl)
 TOP_SWAP_INPUT = 10_eco
 TOP_SWAP_OUTPUT = 11_eco
 else
