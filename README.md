@@ -106,9 +106,12 @@ Open:
   third round routes the second's violations clean, but with detours that
   take setup to -678.4 ps. A trial third round that routed every net
   afresh, followed by a round that routed its 28 violations afresh, ended
-  clean with setup +16.6 ps at SS with SS alone (top-base-trial-2); the
-  flow's base now takes those two rounds ahead of its swap round, and has
-  not yet run them itself. The earlier base top, routed at 5 threads, was
+  clean with setup +16.6 ps at SS with SS alone (top-base-trial-2), and the
+  swap round on that passed sign-off's slack and clock checks (setup +7.6
+  ps, hold +7.2 ps) and failed slew on three pins, up to 333.9 ps against
+  320 (top-base-trial-3, `--only`). The flow's base now takes those rounds,
+  with slew drivers made larger in the round after the third; the release
+  run was making them at landing, and no sign-off has read the result. The earlier base top, routed at 5 threads, was
   signed off (top-base-eco4) but is not what the flow builds.
 - The ECO rounds' checks and repairs time the three corners in one session,
   where clk_axi, a generated clock, takes a latency mixed from the corners
@@ -180,7 +183,9 @@ databases. The base's part was continued on `a9cafc8`: its bank ends
 **SIGNOFF PASS** with the release bars (28 passed), and its top is not
 closed: its third ECO round read setup -844.7 ps at SS on its extraction,
 so its fourth round was stopped and its sign-off not run (see
-[Status](#status)). Release 1.0 waits for the base top.
+[Status](#status)). The base top's rounds now in the flow were started in
+the release run's folder at 18:11 UTC on `1a85539` (`make VARIANT=base
+top-eco`) and were running at landing. Release 1.0 waits for the base top.
 The four-state simulation passed for both revisions (`make four-state`).
 The floorplan comparison, as `make signoff` runs it after both revisions,
 and the manifest of the hand-off views, which `make handoff` writes for all
@@ -207,7 +212,7 @@ Icarus Verilog.
 | `make VARIANT=base bank-scan-sim` | scan shift simulation through the bank's four chains after its ECO |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
-| `make VARIANT=base top-eco` | the four ECO rounds on the routed top, the same on both revisions, against the banks' signed-off views: the first (`7_eco`) repairs slew, setup and hold (10 ps margin) and routes every signal net afresh, the second (`8_eco`) repairs what that moved and routes the changed nets, the third (`9_eco`) makes edits only (hold buffers for port input registers short of hold, larger drivers for the slew pins, and on the final the clocks of two lookup port registers and a hold buffer for the lookup address gate's enable), and the fourth (`10_eco`) swaps cells between LVT, RVT and SLVT and routes nothing. On the base the third round routes every signal net afresh, a route-only round (`10_eco`) routes its violations at the notch's corner afresh, and the swap round comes last (`11_eco`) |
+| `make VARIANT=base top-eco` | the four ECO rounds on the routed top, the same on both revisions, against the banks' signed-off views: the first (`7_eco`) repairs slew, setup and hold (10 ps margin) and routes every signal net afresh, the second (`8_eco`) repairs what that moved and routes the changed nets, the third (`9_eco`) makes edits only (hold buffers for port input registers short of hold, larger drivers for the slew pins, and on the final the clocks of two lookup port registers and a hold buffer for the lookup address gate's enable), and the fourth (`10_eco`) swaps cells between LVT, RVT and SLVT and routes nothing. On the base the third round routes every signal net afresh, a round (`10_eco`) makes the drivers of slew pins larger and routes the third's violations at the notch's corner afresh, and the swap round comes last (`11_eco`) |
 | `make VARIANT=base top-scan-sim` | scan shift through the top's four chains with the banks' netlists |
 | `make VARIANT=base axi-phase-check` | RTL check that every bank's clk_axi gate is enabled with the top's |
 | `make handoff` | the hand-off views of every level and revision, with a manifest |
