@@ -78,7 +78,7 @@ shift, flat timing and `clk_axi` phase checks; the base bank; the
 comparison of the final's banks and macros with the base's, on the final as signed off against the base bank after its ECO and the base top's routed stage, whose banks and macros the ECO rounds do not move (compare-final-4)
 and the frozen check of the final's pins, pin order and outline against the
 base's routed top, which passes in the final top's sign-off. The final top
-was closed in four ECO rounds, the same rounds that the base now takes: the
+was closed in four ECO rounds, of which the base now takes the first two: the
 first repairs on the routed top's extraction with a 10 ps hold margin and
 routes every signal net afresh (top-final-eco-9), the second repairs what
 that moved (top-final-eco-10), the third makes edits only: a hold buffer
@@ -92,7 +92,7 @@ limit, each group on a buffer at its own centre, routing only the changed
 nets, then swapping threshold-voltage flavours (bank-final-split-3,
 bank-final-data-1, bank-final-swap-3). The frozen check of sign-off and
 `make floorplan-compare` were each seen to fail on a moved pin or bank
-(frozen-probe-1, compare-probe-1). CI passed on `f5f6854` (ci-f5f6854).
+(frozen-probe-1, compare-probe-1). CI passed on `f98b349` (ci-f98b349).
 
 Open:
 
@@ -102,9 +102,9 @@ Open:
   the corner of the channel under the notch: 5 after the first round, 60
   after the second, 28 after a trial third round that routed every signal
   net afresh (top-base-trial-1). Timed one corner at a time, setup reads
-  +7.9, +20.0 and +16.8 ps at SS on those three results. The committed
-  third round routes the second's violations clean, but with detours that
-  take setup to -678.4 ps. A trial third round that routed every net
+  +7.9, +20.0 and +16.8 ps at SS on those three results. The third round
+  as it stood in the release run routed the second's violations clean, but
+  with detours that took setup to -678.4 ps (top-base-eco-9). A trial third round that routed every net
   afresh, followed by a round that routed its 28 violations afresh, ended
   clean with setup +16.6 ps at SS with SS alone (top-base-trial-2), and the
   swap round on that passed sign-off's slack and clock checks (setup +7.6
@@ -227,8 +227,8 @@ Icarus Verilog.
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
-phase check of both revisions. From a clean clone of `f5f6854` it passed in
-17 minutes 29 seconds, with an empty HOME, on 15 cores shared with the
-release run (ci-f5f6854). Later commits change only the README, the run
-records, the integration notes and signoff/pending. Build results go
+phase check of both revisions. From a clean clone of `f98b349` it passed in
+17 minutes 32 seconds, with an empty HOME, on 15 cores shared with the
+release run (ci-f98b349). Later commits change only the README and the run
+records. Build results go
 to `build/`.
