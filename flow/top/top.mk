@@ -236,9 +236,15 @@ ifeq ($(VARIANT),base)
 # The base's round for the third round's violations at the notch's corner: it routes their nets
 # afresh and, since the swap round after it left three pins up to 333.9 ps over the slew limit on
 # the trial (top-base-trial-3), makes the drivers of the pins over the limit larger first, as the
-# final's third round does, routing their nets too.
-$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) flow/common/eco_slew_upsize.tcl
-	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/common/eco_slew_upsize.tcl)
+# final's third round does, routing their nets too. Larger drivers alone left wire6526/A at
+# 329.7 ps, at the end of a 195 um net that the third round laid mostly on M2 under a BUFx24, and
+# the rerouting took one register 0.1 ps short of hold at FF after the swap round (sign-off on
+# top-base-trial-4). So the round also puts a repeater halfway along each wire whose far pin
+# stays over 300 ps (flow/common/eco_slew_split.tcl), and a hold buffer before each register pin
+# under 10 ps of hold with over 150 ps of setup (flow/common/eco_hold_pad.tcl).
+TOP_ECO_ROUND4_EDIT_base = flow/common/eco_slew_upsize.tcl flow/common/eco_slew_split.tcl flow/common/eco_hold_pad.tcl
+$(TOP_RESULTS)/10_eco.odb: $(TOP_RESULTS)/9_eco.odb $(TOP_ECO_INPUTS) $(TOP_ECO_ROUND4_EDIT_base)
+	$(call top_eco_round,9_eco,10_eco,eco4,$(TOP_RESULTS)/9_eco_drc.rpt,0,0,0,ECO_EDITS_ONLY=1 ECO_EDIT_TCL="$(TOP_ECO_ROUND4_EDIT_base)")
 TOP_SWAP_INPUT = 10_eco
 TOP_SWAP_OUTPUT = 11_eco
 else
