@@ -29,20 +29,20 @@ eresma_bank-final,timed_endpoints,17358
 eresma_bank-final,wire_length_um,199238
 eresma_btb-base,bench_insertions_per_kcycle,1875
 eresma_btb-base,bench_lookup_latency_cycles,5
-eresma_btb-base,cell_area_um2,3423.81
+eresma_btb-base,cell_area_um2,3243.9
 eresma_btb-base,core_area_um2,99716.7
 eresma_btb-base,die_area_um2,99958.1
 eresma_btb-base,excepted_endpoints,312
 eresma_btb-base,exceptions,12
-eresma_btb-base,hold_slack_ns,0.008327
+eresma_btb-base,hold_slack_ns,0.009775
 eresma_btb-base,max_delays_ns,1.111
 eresma_btb-base,multicycles,3
 eresma_btb-base,period_ns,1.111
-eresma_btb-base,power_mw,122.951
-eresma_btb-base,setup_slack_ns,0.012014
+eresma_btb-base,power_mw,122.927
+eresma_btb-base,setup_slack_ns,0.007614
 eresma_btb-base,synth_cells,15481
 eresma_btb-base,timed_endpoints,15314
-eresma_btb-base,wire_length_um,349778
+eresma_btb-base,wire_length_um,341603
 eresma_btb-final,bench_insertions_per_kcycle,1875
 eresma_btb-final,bench_lookup_latency_cycles,5
 eresma_btb-final,cell_area_um2,3209.34
