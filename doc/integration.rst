@@ -43,9 +43,8 @@ The banks route signals on M1 to M6 and carry supply straps up to M7, which
 are their supply pins. The top routes signals on M1 to M7, and M8 and M9 over
 the block carry only our supply mesh. In practice the routers start at M2 in
 both levels, and M1 holds only the cells' pins and rails. In the signed-off
-final top, 4,130 um of its 342,365 um of signal wire is on M7 and none on M1
-(release-1.0); in the base top signed off on its earlier layout, 12,583 um of
-349,778 um (top-base-eco4).
+final top, 4,130 um of its 342,365 um of signal wire is on M7 and none on M1,
+and in the base top 2,627 um of 341,603 um (release-1.0).
 
 In the top's floorplan the notch has no rows, a placement blockage and a
 routing obstruction on every layer. The top's LEF abstract leaves it open, so the micro-op cache can use all layers there. The
@@ -63,11 +62,8 @@ pins, pin order and outline with the routed base database, and
 ``make floorplan-compare`` compares every macro and bank by name, place and
 orientation. On the final bank both pass against the base (bank-final-r1),
 and the frozen check passes again after its ECO (bank-final-data).
-The final top as signed off passes the comparison against the base top's
-routed stage, whose banks and macros the ECO rounds do not move
-(compare-final-4), and its frozen check passes in its release sign-off
-(release-1.0). ``make floorplan-compare`` itself reads the base top's last
-ECO stage, which the flow has not yet made on its current layout. The
+``make floorplan-compare`` passes on both levels as signed off, and the final
+top's frozen check passes in its release sign-off (release-1.0). The
 comparison fails
 on a layout with one bank moved by 0.54 um, and names it (compare-probe-1).
 The frozen check fails on a copy of the final bank with one pin moved by
@@ -208,15 +204,15 @@ measured these mean arrivals on the routed and extracted levels:
      - FF
      - run
    * - top base, ``clk`` from the block's pin
-     - 500
-     - 381
-     - 313
-     - top-base-eco4
-   * - top base, ``clk_axi`` from the block's pin
      - 490
-     - 372
-     - 306
-     - top-base-eco4
+     - 374
+     - 309
+     - release-1.0
+   * - top base, ``clk_axi`` from the block's pin
+     - 477
+     - 363
+     - 300
+     - release-1.0
    * - bank base, ``clk`` from the bank's pin
      - 245
      - 179
@@ -248,14 +244,14 @@ measured these mean arrivals on the routed and extracted levels:
      - 304
      - release-1.0
 
-The final bank's tree is 18 ps longer at SS than the base's. The final
-top's figures are those of its release sign-off, on the views of the final
-bank after its ECO; its arrivals are 1 ps earlier than the base top's
-figures above, which come from the base top signed off on an earlier
-layout (top-base-eco4) that the committed flow does not build again. The
-final top's third ECO round gave two lookup port registers clock buffers of
-their own, and its port skew reads 54.9 ps at most against 55.6 at SS, on
-``u_lookup_front.bank_lookup_addr[5]`` (release-1.0).
+The final bank's tree is 18 ps longer at SS than the base's. Both tops'
+figures are those of their release sign-offs, each on the views of its own
+bank after its ECO, and the final top's clk arrives 9 ps later at SS than
+the base's. The final top's third ECO round gave two lookup port registers
+clock buffers of their own, and its port skew reads 54.9 ps at most against
+55.6 at SS, on ``u_lookup_front.bank_lookup_addr[5]``. The base top's reads
+43.3 ps at SS and 48.8 ps at FF, on ``u_lookup_front.bank_lookup_valid[2]``
+at FF (release-1.0).
 
 Resets
 ------
@@ -363,11 +359,11 @@ three ways. They leave out the bank's own derates, because the top derates
 the bank as a cell. They drop the bank's ``clk_axi`` and time its AXI
 registers from ``clk`` through the gate. And they hold only the bank's
 boundary paths, so a path inside a bank is judged by the bank's own
-sign-off alone. Flat timing read the signed-off base both ways at every
-corner (the banks after their ECO round, the top after its fourth,
-recorded with top-base-eco-6):
+sign-off alone. Flat timing read the base as signed off both ways at every
+corner (the banks after their ECO round, the top after its swap round,
+release-1.0):
 
-.. list-table:: Worst slack of the base block (ps, top-base-eco-6)
+.. list-table:: Worst slack of the base block (ps, release-1.0)
    :header-rows: 1
 
    * - corner
@@ -376,22 +372,22 @@ recorded with top-base-eco-6):
      - hold, flat
      - hold, on the views
    * - SS
-     - +22.0
-     - +13.0
+     - +7.3
+     - +8.1
      - +24.3
-     - +31.6
+     - +33.2
    * - TT
-     - +173.6
-     - +174.9
+     - +150.6
+     - +160.5
      - +9.7
-     - +17.5
+     - +17.8
    * - FF
-     - +252.0
-     - +261.5
+     - +229.2
+     - +244.8
      - +3.0
-     - +8.3
+     - +9.8
 
-Setup at SS reads 9.0 ps better flat. Hold reads 5 to 8 ps worse flat at
+Setup at SS reads 0.8 ps worse flat. Hold reads 7 to 9 ps worse flat at
 every corner, and the flat worst hold endpoints are scan links inside the
 banks (``u_queue.slot_gen[3].data[23]`` at TT and FF), which the views
 leave out and the bank's own sign-off judges. The top's SDC sets the
@@ -435,10 +431,10 @@ the chip's grid above the M9 straps is not part of that budget.
      - 23.9 mW
      - 0.45% (0.5%)
      - release-1.0
-   * - whole block, base, on the earlier layout
+   * - whole block, base
      - 122.9 mW
      - 0.81% VDD, 0.82% VSS in the top (1.5%)
-     - top-base-eco4
+     - release-1.0
    * - whole block, final
      - 127.1 mW
      - 1.45% VDD, 0.82% VSS in the top (1.5%)
@@ -465,11 +461,10 @@ the repository. The bank is handed off from the stage that its views for the
 top were written from. Nothing is rebuilt, and a level whose database is
 missing fails its target by name while the others are still written. Each level is
 handed off from the stage that it is signed off from: the base bank after
-its ECO round (``7_eco``), the base top after its fourth (``10_eco``), which
-is not yet signed off on the layout that the flow builds, the final bank
-after its ECO (``7_eco``), and the final top after its fourth (``10_eco``).
-The release run wrote the final revision's views from its signed-off
-databases (release-1.0). The pin order for the
+its ECO round (``7_eco``), the base top after its swap round (``11_eco``),
+the final bank after its ECO (``7_eco``), and the final top after its swap
+round (``10_eco``). The release run wrote the views of both revisions from
+their signed-off databases, with the manifest (release-1.0). The pin order for the
 neighbours is handed over as the committed pin-order files themselves, which
 the table under `Pin order`_ describes.
 
