@@ -134,8 +134,8 @@ and outline.
 
 ## Release
 
-Release 1.0 is the design as signed off in the release run, on the commit
-that carries this section (the tag `release-1.0`). The release run is
+Release 1.0 is commit `ccfdf23` (tag `release-1.0`), the design as signed
+off in the release run. CI passed on it (ci-ccfdf23). The release run is
 `make signoff SIGNOFF_FLAGS=--release` in a folder of its own, started
 from a clean clone of `fba3d68` at 22:44 UTC on 2026-12-26, which builds
 both revisions from RTL to GDS through their ECO rounds, runs
@@ -204,7 +204,6 @@ Icarus Verilog.
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
-phase check of both revisions. From a clean clone of `16cb0db` it passed in
-21 minutes 36 seconds, with an empty HOME, on 15 cores shared with other
-runs (ci-16cb0db). Later commits change only the README, the documents,
-signoff/pending and the run records. Build results go to `build/`.
+phase check of both revisions. From a clean clone of `ccfdf23` it passed in
+15 minutes 56 seconds, with an empty HOME (ci-ccfdf23). Later commits change
+only the README and the run records. Build results go to `build/`.
