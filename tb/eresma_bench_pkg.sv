@@ -1937,6 +1937,65 @@ package eresma_bench_pkg;
         check_counters();
       end
 
+      // Hit on the victim of a held write, after which the lookups let the half go.
+      // The write must wait through the hit's compare cycle and be cancelled when the
+      // hit reaches the mark queue, although the half is free by then. Each line goes
+      // to all four banks, so the recent-line filter is off.
+      set_control(32'h1);
+      begin
+        logic [47:0] pool;
+        logic [47:0] incoming;
+        logic [31:0] retries_before [4];
+        logic [31:0] retries_after [4];
+        int gap;
+        pool = new_region();
+        incoming = new_region();
+        gap = 20;
+        for (int b = 0; b < 4; b++)
+          for (int h = 0; h < 2; h++)
+            for (int delay = 0; delay < 3; delay++)
+              send_block(pool, b, 9'h1E0 + 8 * delay + 4 * h, 4'b1111);
+        settle();
+        read_retries(retries_before);
+        for (int b = 0; b < 4; b++) begin
+          for (int h = 0; h < 2; h++) begin
+            for (int delay = 0; delay < 3; delay++) begin
+              set = 9'h1E0 + 8 * delay + 4 * h;
+              send_block(incoming, b, set, 4'b0001);
+              for (int k = 0; k < gap + 2 + delay; k++) begin
+                if (k == gap)
+                  send_idle(1);
+                else if (k == gap + 1 + delay)
+                  send_lookup(block_pc(pool, b, set, 0));
+                else
+                  send_lookup(hold_address(hold_region, b, h, 104 + k % 2));
+              end
+              wait_lookups_done();
+              cycles(20);
+            end
+          end
+        end
+        settle();
+        read_retries(retries_after);
+        for (int b = 0; b < 4; b++)
+          if (final_revision && retries_after[b] - retries_before[b] != 6)
+            fail($sformatf("write let go after a hit: bank %0d retried %0d of 6 writes", b,
+                           retries_after[b] - retries_before[b]));
+        for (int b = 0; b < 4; b++) begin
+          for (int h = 0; h < 2; h++) begin
+            for (int delay = 0; delay < 3; delay++) begin
+              set = 9'h1E0 + 8 * delay + 4 * h;
+              expect_hit(block_pc(incoming, b, set, 0), 1'b1, "write let go after a hit: new entry");
+              if (final_revision)
+                expect_hit(block_pc(pool, b, set, 0), 1'b1, "write let go after a hit: hit entry");
+              probe_block(pool, b, set);
+            end
+          end
+        end
+        check_counters();
+      end
+      set_control(32'h3);
+
       // Insertion choosing way 2 while a lookup hits way 2
       begin
         bit raced [24];
@@ -2093,8 +2152,9 @@ package eresma_bench_pkg;
       // Round three, final revision only, in the sets that took no hit so far. The
       // four entries that should be left there (rounds one and two, and the third of
       // round zero) come again with new targets and must all be duplicates, which
-      // touch nothing. Then hits on way 1 and way 2, and one more new candidate: only
-      // the touch of way 2 turns its victim from way 3 to way 0.
+      // touch nothing. The tree then points at way 1. Hits on way 3 and then way 1
+      // turn it to way 2, and one more new candidate evicts way 2. Both hit ways are
+      // protected, so losing either touch moves the victim to way 0.
       if (final_revision) begin
         round_three = new_region();
         send_every_set(incoming, 4'b0111, 1'b1);
@@ -2103,7 +2163,7 @@ package eresma_bench_pkg;
           for (int set = 0; set < 512; set++)
             for (int b = 0; b < 4; b++)
               if (insert_only(b, set))
-                send_lookup(block_pc(slot == 0 ? round_zero : incoming, b, set, 2));
+                send_lookup(slot == 0 ? block_pc(incoming, b, set, 0) : block_pc(round_zero, b, set, 2));
         wait_lookups_done();
         send_every_set(round_three, 4'b0001, 1'b1);
       end
