@@ -64,7 +64,7 @@ databases identical, byte for byte, to the working build's.
 | DRC, LVS | clean | every level and revision: pass | release-1.0 |
 | scan shift through every chain | each chain out after its length | every level and revision: pass | release-1.0 (`bank-scan-sim`, `top-scan-sim`) |
 | coverage | 90% of lines and branches | 100% at the final top; at least 96.8% at every level and revision | release-1.0, Verification |
-| mutants | 26 of 30, 14 of 20 in control | met at every level and revision (top base 29 of 30 and 19 of 20); survivors listed in signoff/pending | release-1.0, survivors-1 |
+| mutants | 26 of 30, 14 of 20 in control | met at every level and revision (top base 29 of 30 and 19 of 20); survivors listed in signoff/pending; the final top's three control survivors are caught by the bench since the release (29 of 30, 20 of 20) | release-1.0, survivors-1, survivors-2 |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
 | top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) synthesized; 21,132 (base) and 21,031 (final) placed | release-1.0 |
 | all cells, both levels | about 97,000 | 86,853 (base), 104,379 (final) | release-1.0 |
@@ -106,9 +106,11 @@ Open:
   margin is 0.05%.
 - The tops' hold buffers (base 2,551, final 2,674) stand above the plan's
   derivation of about 1,600.
-- Mutants that survive the bench: two at the base top and four at the
-  final top, three of them in the banks' PLRU and expiry logic, which the
-  bench does not yet catch (signoff/pending).
+- Mutants that survive the bench: at the base top a counter clear that an
+  AXI reset cuts and a two-cycle later entry into reset, at the final top
+  the same counter clear (signoff/pending, survivors-1). The release's
+  final top also let three through in the banks' PLRU and cancel logic,
+  which the bench catches since the release (survivors-2).
 - The final bank's logic share (+24% over the base) and the base bank's
   utilization in the final outline (43.8%) stay as listed.
 
@@ -205,5 +207,5 @@ levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
 phase check of both revisions. From a clean clone of `ccfdf23` it passed in
-15 minutes 56 seconds, with an empty HOME (ci-ccfdf23). Later commits change
-only the README and the run records. Build results go to `build/`.
+15 minutes 56 seconds, with an empty HOME (ci-ccfdf23). Build results go to
+`build/`.
