@@ -206,6 +206,8 @@ Icarus Verilog.
 levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
-phase check of both revisions. From a clean clone of `ccfdf23` it passed in
-15 minutes 56 seconds, with an empty HOME (ci-ccfdf23). Build results go to
-`build/`.
+phase check of both revisions. It passed on the release commit `ccfdf23`
+in 15 minutes 56 seconds and on `0d95a79`, which adds the bench of
+survivors-2, in 17 minutes 20 seconds, each from a clean clone with an
+empty HOME (ci-ccfdf23, ci-0d95a79). Later commits change only the README
+and the run records. Build results go to `build/`.
