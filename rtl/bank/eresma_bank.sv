@@ -189,6 +189,9 @@ module eresma_bank
   logic claim_valid;
   logic claim_half;
   logic claim_repeat;
+  logic [SET_WIDTH-1:0] claim_set;
+  logic claim_repeat_hit;
+  logic [1:0] claim_repeat_way;
   logic [ROW_WIDTH-1:0] read_row;
   logic [1:0] write_now;
   logic [1:0][63:0] tag_data;
@@ -223,6 +226,9 @@ module eresma_bank
     .claim_valid       (claim_valid),
     .claim_half        (claim_half),
     .claim_repeat      (claim_repeat),
+    .claim_set         (claim_set),
+    .claim_repeat_hit  (claim_repeat_hit),
+    .claim_repeat_way  (claim_repeat_way),
     .read_row          (read_row),
     .write_now         (write_now),
     .tag_data          (tag_data),
@@ -433,6 +439,10 @@ module eresma_bank
       .compare_repeat      (compare_repeat),
       .compare_repeat_hit  (compare_repeat_hit),
       .compare_repeat_way  (compare_repeat_way),
+      .claim_repeat        (claim_valid && claim_repeat),
+      .claim_set           (claim_set),
+      .claim_repeat_hit    (claim_repeat_hit),
+      .claim_repeat_way    (claim_repeat_way),
       .check_set           (check_set[half]),
       .filter_set          (filter_set[half]),
       .filter_tag          (filter_tag[half]),

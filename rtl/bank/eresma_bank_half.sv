@@ -47,6 +47,10 @@ module eresma_bank_half
   input  logic                         compare_repeat,
   input  logic                         compare_repeat_hit,
   input  logic [1:0]                   compare_repeat_way,
+  input  logic                         claim_repeat,
+  input  logic [SET_WIDTH-1:0]         claim_set,
+  input  logic                         claim_repeat_hit,
+  input  logic [1:0]                   claim_repeat_way,
 
   output logic [SET_WIDTH-1:0]         check_set,
   output logic [SET_WIDTH-1:0]         filter_set,
@@ -414,11 +418,19 @@ module eresma_bank_half
 
     assign mark_write = check_valid && check_mark && way_same_tag[check_way] && !way_protect[check_way];
 
-    // Hold the write while a lookup of its set is in the compare stage and may still
-    // hit the victim. A read lookup's way is not known before the macro data, so any
-    // read of the set holds; a repeated lookup holds only if its saved hit is the victim.
-    assign pending_held = pending_insert && compare_valid && compare_set == pending_set
-                       && (!compare_repeat || (compare_repeat_hit && compare_repeat_way == pending_way));
+    // Hold the write while a lookup of its set may still hit the victim: in the compare
+    // stage, and for a repeated lookup also in the input register, where it claims no
+    // macro cycle and its saved answer, read before the write, is already fixed. A read
+    // lookup's way is not known before the macro data, so any read of the set holds; a
+    // repeated lookup holds only if its saved hit is the victim.
+    logic held_by_compare;
+    logic held_by_claim;
+
+    assign held_by_compare = compare_valid && compare_set == pending_set
+                          && (!compare_repeat || (compare_repeat_hit && compare_repeat_way == pending_way));
+    assign held_by_claim = claim_repeat && claim_set == pending_set
+                        && claim_repeat_hit && claim_repeat_way == pending_way;
+    assign pending_held = pending_insert && (held_by_compare || held_by_claim);
 
     // A mark on the victim, queued or coming from the result stage, cancels the write
     // and sends the candidate back through the read. Its first pseudo-LRU update stays.

@@ -21,6 +21,9 @@ module eresma_bank_lookup
   output logic                              claim_valid,
   output logic                              claim_half,
   output logic                              claim_repeat,
+  output logic [SET_WIDTH-1:0]              claim_set,
+  output logic                              claim_repeat_hit,
+  output logic [1:0]                        claim_repeat_way,
   output logic [ROW_WIDTH-1:0]              read_row,
   input  logic [1:0]                        write_now,
   input  logic [1:0][63:0]                  tag_data,
@@ -137,6 +140,7 @@ module eresma_bank_lookup
   assign claim_valid = input_valid && !sweep_active;
   assign claim_half = input_half;
   assign claim_repeat = input_repeat;
+  assign claim_set = key_set(input_key);
   assign read_request[0] = claim_valid && !input_repeat && !input_half;
   assign read_request[1] = claim_valid && !input_repeat && input_half;
 
@@ -173,6 +177,11 @@ module eresma_bank_lookup
   assign compare_tag = tag_of(address_of(compare_key));
   assign compare_repeat_hit = saved_answer[compare_half].hit;
   assign compare_repeat_way = saved_answer[compare_half].way;
+
+  // A repeat in the input register answers with its half's saved answer. Where the compare
+  // stage holds a read of the same key instead, that read already holds any write to the set.
+  assign claim_repeat_hit = saved_answer[input_half].hit;
+  assign claim_repeat_way = saved_answer[input_half].way;
 
   // Way match: valid, folded tag equal, slot at or after the lookup's slot. The
   // smallest such slot wins, and the way number breaks a tie. Both halves are matched

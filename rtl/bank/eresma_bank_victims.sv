@@ -83,10 +83,10 @@ module eresma_bank_victims
   always_comb begin
     visible = {entry, evicted};
     if (!arriving[0]) begin
-      visible[1] = '0;
+      visible[0] = '0;
     end
     if (!arriving[1]) begin
-      visible[0] = '0;
+      visible[1] = '0;
     end
     if (arriving != 2'b00) begin
       visible[DEPTH+1] = '0;

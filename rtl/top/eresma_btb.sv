@@ -50,6 +50,7 @@ module eresma_btb (
   // Clocks and resets
   logic       clk_axi;
   logic       core_reset;
+  logic       fill_ready_reset;
   logic       dispatch_reset;
   logic       axi_reset;
   logic [3:0] bank_rst_n;
@@ -147,6 +148,7 @@ module eresma_btb (
     .clk_axi(clk_axi),
     .clk_axi_phase(clk_axi_phase),
     .core_reset(core_reset),
+    .fill_ready_reset(fill_ready_reset),
     .dispatch_reset(dispatch_reset),
     .axi_reset(axi_reset),
     .bank_rst_n(bank_rst_n),
@@ -158,6 +160,7 @@ module eresma_btb (
   eresma_fill_port #(.RING_LINES(RING_LINES)) u_fill_port (
     .clk(clk),
     .reset(core_reset),
+    .ready_reset(fill_ready_reset),
     .scan_en(scan_en),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),

@@ -1,6 +1,12 @@
 // Reset synchronizers, the clk_axi phase and its clock gate
 //
-// Both reset pins are synchronized on clk and handed out as registered, synchronous resets.
+// Both reset pins are synchronized on clk and handed out as synchronous resets. The core
+// reset is registered once more after its synchronizer; fill_ready is cleared from the
+// synchronizer's output, one edge ahead of it, so that the fill port takes no line at the edge at
+// which the fill path enters reset. The AXI reset is asserted straight from its synchronizer, so
+// that the first clk_axi edge that sees the synchronized assertion resets the AXI slave, and is
+// released from a register at the end of the hold count, before the banks' AXI resets, which
+// take one register more.
 // clk_axi is clk gated on every other cycle by a free-running phase toggle that only the
 // release of axi_aresetn restarts, so a core reset never moves the clk_axi edges. The toggle
 // reaches the banks one cycle ahead of our own gate enable because every bank registers its
@@ -13,6 +19,7 @@ module eresma_clocking (
   output logic       clk_axi,
   output logic       clk_axi_phase,
   output logic       core_reset,
+  output logic       fill_ready_reset,
   output logic       dispatch_reset,
   output logic       axi_reset,
   output logic [3:0] bank_rst_n,
@@ -35,6 +42,7 @@ module eresma_clocking (
   logic       gate_enable;
   logic [3:0] hold_count;
   logic       axi_reset_next;
+  logic       axi_reset_held;
 
   // Synchronizers
   eresma_sync u_core_sync (
@@ -50,6 +58,8 @@ module eresma_clocking (
   );
 
   // Core domain resets
+  assign fill_ready_reset = !core_sync_n;
+
   always_ff @(posedge clk) begin
     core_reset <= !core_sync_n;
     core_reset_history <= {core_reset_history[1:0], core_reset};
@@ -93,8 +103,10 @@ module eresma_clocking (
   assign axi_reset_next = !axi_sync_n || (hold_count != 4'd0);
 
   always_ff @(posedge clk) begin
-    axi_reset <= axi_reset_next;
+    axi_reset_held <= axi_reset_next;
     bank_axi_aresetn <= {4{!axi_reset_next}};
   end
+
+  assign axi_reset = !axi_sync_n || axi_reset_held;
 
 endmodule

@@ -9,6 +9,7 @@ module eresma_fill_port #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         ready_reset,
   input  logic         scan_en,
   input  logic         fill_valid,
   output logic         fill_ready,
@@ -79,11 +80,19 @@ module eresma_fill_port #(
       reserved <= '0;
       release_read <= 1'b0;
       warm <= 1'b0;
-      fill_ready <= 1'b0;
     end else begin
       reserved <= reserved_next;
       release_read <= ring_read;
       warm <= 1'b1;
+    end
+  end
+
+  // fill_ready falls one edge ahead of the rest of the fill path (ready_reset is the reset
+  // synchronizer's output), so no line is taken at the edge at which the path enters reset.
+  always_ff @(posedge clk) begin
+    if (reset || ready_reset) begin
+      fill_ready <= 1'b0;
+    end else begin
       fill_ready <= warm && room_next;
     end
   end
