@@ -136,9 +136,8 @@ $(BANK_BUILD)/images/routed.png: $(BANK_RESULTS)/6_final.gds flow/bank/route_ima
 # second driver, and splits long high-fanout data nets into local groups (flow/common/eco_fanout.tcl),
 # then routes the changed nets. Setup keeps 20 ps and hold 10 ps, as in the flow. New nets are
 # estimated from the placement until they are routed, and the slew margin covers the difference.
-# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so shift is
-# repaired and checked with scan_en free (and launching nothing), which times every gated register
-# on both its inputs.
+# Shift times scan_en as an input like scan_in, so its constraints hold no test enable at 1 (through
+# such a gate OpenSTA passes no rising edge), and every gated register is timed on both its inputs.
 # A clock leaf is split where a pin is within the clock margin of the 60 ps limit. The base's round
 # took 20%, as for data (48 ps: five leaves, bank-base-eco-3). On the final, 48 ps caught 20 leaves,
 # 19 of them under the limit, and the moved arrivals cost setup and hold in u_lookup
@@ -157,7 +156,6 @@ define bank_eco_round
 	ECO_INPUT=$(BANK_RESULTS)/$(1).odb ECO_OUTPUT=$(BANK_RESULTS)/$(2).odb ECO_WORK=$(BANK_BUILD)/$(3) \
 		ECO_MODES="func shift" \
 		ECO_SDC_func=constraints/eresma_bank.func.sdc ECO_SDC_shift=constraints/eresma_bank.shift.sdc \
-		ECO_FREE_PORTS_shift=scan_en \
 		ECO_CORNERS="SS FF TT" ECO_LIBS_SS="$(call corner_libs,SLOW)" \
 		ECO_LIBS_FF="$(call corner_libs,FAST)" ECO_LIBS_TT="$(call corner_libs,TYPICAL)" \
 		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
@@ -216,7 +214,7 @@ endif
 define vt_swap_round
 	mkdir -p $(3)
 	SWAP_INPUT=$(1) SWAP_OUTPUT=$(2) SWAP_WORK=$(3) SWAP_MODES="func shift" \
-		SWAP_SDC_func=$(4).func.sdc SWAP_SDC_shift=$(4).shift.sdc SWAP_FREE_PORTS_shift=scan_en \
+		SWAP_SDC_func=$(4).func.sdc SWAP_SDC_shift=$(4).shift.sdc \
 		SWAP_CORNERS="SS FF TT" SWAP_LIBS_SS="$(5)" SWAP_LIBS_FF="$(6)" SWAP_LIBS_TT="$(7)" \
 		SWAP_THREADS=$(NUM_CORES) SWAP_SLEW_MARGIN=5 SWAP_DATA_SLEW=320 SWAP_CLOCK_SLEW=60 \
 		SWAP_CLOCK_CORNER=TT SWAP_CLOCK_SWAPS=0 SWAP_SETUP_MARGIN=3 SWAP_HOLD_MARGIN=5 SWAP_DONT_USE='' \

@@ -24,9 +24,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
-# Scan enable is held low. The scan inputs keep a timing check of their own, so the chain links
-# still get hold repair here, and only the enable's own buffer tree is not timed, because it is
-# static in both modes.
+# Scan enable is held low in this mode and timed in shift. The scan inputs keep a timing check of
+# their own, so the chain links still get hold repair here.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

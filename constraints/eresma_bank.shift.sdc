@@ -3,7 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # Shift clock
-# With scan_en high every clock gate passes clk, the AXI gate too, so shift has one clock.
+# Every clock gate passes clk here, the AXI gate too, so shift has one clock. scan_en is not held
+# by case analysis: it is an input like scan_in, timed against clk with the port budget below,
+# and the clock gates' test enables are timed from it.
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -17,9 +19,6 @@ set_timing_derate -late 1.05 -net_delay
 # The tag and target macros have a typical view only, so they take twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-
-# Scan enable is held on for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -25,9 +25,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Scan enable is held off in sign-off. The flow leaves it free, so that the shift paths through
-# the scan inputs get hold repair from the same constraints. scan_en itself changes only in
-# shift, where the shift constraints time it at 100 MHz, so the flow checks no setup from it.
+# Scan enable is held low in sign-off, and its setup and hold are timed in shift. The flow leaves
+# it free, so that the shift paths through the scan inputs, and scan_en's own, get hold repair
+# from these constraints, and checks no setup from it.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
@@ -94,6 +94,7 @@ set_multicycle_path -setup 2 -start -through $bank_axi_outputs -to [get_clocks c
 set_multicycle_path -hold 1 -start -through $bank_axi_outputs -to [get_clocks clk_axi]
 
 # Phase, scan and resets
+# In sign-off scan_en's delays here time nothing, since it is held low.
 set_output_delay {*}$core -max 500 [get_ports {clk_axi_phase scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {clk_axi_phase scan_out[*]}]
 set_input_delay {*}$core -max 555 [get_ports {scan_en scan_in[*]}]

@@ -3,6 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # Shift clock
+# Every clock gate passes clk here, clk_axi's too, so shift has one clock. scan_en is not held by
+# case analysis: it is timed against clk like scan_in, into the top's flops and clock gates and
+# through the banks' views into theirs.
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -17,16 +20,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Shift holds scan_en high, which also opens every clock gate, clk_axi included.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Every port against the shift clock
 set core [at_mean_arrival clk]
-set data_inputs [get_ports -filter "direction == input" {fill_* lookup_* axi_* scan_in[*]}]
+set data_inputs [get_ports -filter "direction == input" {fill_* lookup_* axi_* scan_en scan_in[*]}]
 set_input_delay {*}$core -max 5000 $data_inputs
 set_input_delay {*}$core -min 0 $data_inputs
 set_output_delay {*}$core -max 5000 [all_outputs]

@@ -23,6 +23,10 @@ if {$stage in {6_final 7_eco}} {
     estimate_parasitics -placement
 }
 
+# The functional constraints hold scan_en low, which would leave it no arc. The top times it in
+# shift, so the view is written with it free.
+unset_case_analysis [get_ports scan_en]
+
 # write_timing_model gives no arc to registers of a clock generated inside the block, so the
 # AXI4-Lite ports would have none. The view drops clk_axi, and those registers are timed from clk
 # through their gate. Their arcs then count from every clk edge, and the top's own clk_axi

@@ -10,8 +10,9 @@
 # Here each register pin that a data input reaches with under ECO_PORT_HOLD_SLACK ps of hold
 # slack (20 by default) in this session, which reads the functional mode, and whose setup slack
 # stays over 150 ps, gets a hold buffer of its own (an HB4xp67, about 36 ps at FF and 110 ps at
-# SS), placed at the register. The scan and reset inputs are left out: the shift SDC frees
-# scan_en, and the resets have no hold check. Each pin is named with what was done to it.
+# SS), placed at the register. The scan and reset inputs are left out: the functional mode that
+# this session reads holds scan_en, the round's own repair serves the scan inputs in shift, and the
+# resets have no hold check. Each pin is named with what was done to it.
 
 set port_hold_limit 20
 if {[info exists ::env(ECO_PORT_HOLD_SLACK)]} {

@@ -162,7 +162,6 @@ define top_eco_round
 	ECO_INPUT=$(TOP_RESULTS)/$(1).odb ECO_OUTPUT=$(TOP_RESULTS)/$(2).odb ECO_WORK=$(TOP_BUILD)/$(3) \
 		ECO_MODES="func shift" \
 		ECO_SDC_func=constraints/eresma_btb.func.sdc ECO_SDC_shift=constraints/eresma_btb.shift.sdc \
-		ECO_FREE_PORTS_shift=scan_en \
 		ECO_CORNERS="SS FF TT" ECO_LIBS_SS="$(call top_setting,SLOW_LIB_FILES)" \
 		ECO_LIBS_FF="$(call top_setting,FAST_LIB_FILES)" ECO_LIBS_TT="$(call top_setting,TYPICAL_LIB_FILES)" \
 		ECO_THREADS=$(NUM_CORES) ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=$(5) \
