@@ -10,7 +10,10 @@ resource. Both revisions, ``base`` and ``final``, have exactly the same ports.
 
 All times are in cycles of ``clk`` (1111 ps) unless stated. Cycle 0 is the
 cycle in which a request is presented on the ports; it is sampled at the rising
-edge that ends cycle 0.
+edge that ends cycle 0. For a reset, cycle F is the cycle at whose closing edge
+the reset pin is first sampled low, so the output of its two-flop synchronizer
+is low from cycle F + 2. The synchronized release is the first cycle in which
+that output is high again.
 
 Addresses and entries
 ---------------------
@@ -182,8 +185,9 @@ Line fill
 A line is transferred in each cycle in which ``fill_valid`` and ``fill_ready``
 are both high. ``fill_ready`` is a registered credit signal: it is high only
 while the staging ring can take every line already in flight plus one more.
-It is low while ``rst_n`` is asserted and for at least the two cycles after
-its synchronized release.
+For a reset of ``rst_n`` it is low from cycle F + 3 until at least the second
+cycle after the synchronized release. A line can still be taken up to cycle
+F + 2, and the reset clears it with the rest of the core domain.
 
 For each accepted line:
 
@@ -225,8 +229,9 @@ For each accepted line:
      - [30:25] = 011011
      - SignExtend(imm14 [18:5] : 00)
 
-When the recent-line filter is disabled (``CONTROL.filter_enable`` = 0) every
-line goes on to predecode. When the fill path is disabled
+When the recent-line filter is disabled (``CONTROL.filter_enable`` = 0) it
+still compares and records lines as it does when enabled, but it drops none,
+so every line goes on to predecode. When the fill path is disabled
 (``CONTROL.fill_enable`` = 0) accepted lines are dropped before the filter and
 not counted as filtered.
 
@@ -253,10 +258,11 @@ no answer. A lookup taken during the tag sweep that follows every release of
 ``rst_n`` is answered as a miss. The sweep lasts 256 cycles and ends at most
 262 cycles after ``rst_n`` rises.
 
-In the final revision a lookup that hits an unprotected entry while the bank's
+In the final revision a lookup that would queue a new mark while the bank's
 mark queue has no room is answered as a miss and counted
-(``MARK_FULL_MISSES``). Every hit reported on the ports is therefore
-protected: the entry is never evicted afterwards.
+(``MARK_FULL_MISSES``). A hit on an entry whose mark is already queued or in
+flight needs no new mark and is answered as a hit. Every hit reported on the
+ports is therefore protected: the entry is never evicted afterwards.
 
 AXI4-Lite
 ---------
@@ -270,9 +276,11 @@ Reads and writes are independent. A write is taken once both its address and
 its data have arrived, in either order or together; one write and one read are
 in progress at a time. Addresses 0x000 to 0x0FF are the top's registers, and
 0x100 * (n + 1) to 0x100 * (n + 1) + 0xFF are bank n's. Addresses from 0x500
-up, and unmapped offsets, read as zero and ignore writes. A read and a write to
-one register in progress together may complete in either order: the read
-returns the old or the new value.
+up, and unmapped offsets, read as zero and ignore writes. Write-only registers
+read as zero. A write changes a register or clears counters only when
+``axi_wstrb[0]`` is high, and the other strobe bits are ignored. A read and a
+write to one register in progress together may complete in either order: the
+read returns the old or the new value.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -350,7 +358,7 @@ returns the old or the new value.
      - ``BANK_CONTROL``
      - RW
      - 0x1
-     - bit 0 ``bank_enable``: when 0, candidates are taken from the queue and discarded, and lookups are still answered
+     - bit 0 ``bank_enable``: when 0, candidates are taken from the queue and discarded, lookups are still answered and marks are still written. During the tag sweep the queue holds its candidates and neither issues nor discards them.
    * - 0x04
      - ``BANK_COUNTER_CLEAR``
      - WO
@@ -412,9 +420,10 @@ returns the old or the new value.
      - 0
      - final: insertion writes cancelled at W and checked again
 
-Counters are 32 bits and wrap. They count in the ``clk`` domain and are reset
-by ``rst_n``; configuration registers are in the ``clk_axi`` domain and reset
-by ``axi_aresetn``. In the base revision the final-only counters read zero.
+Bits that these tables do not name read as zero and ignore writes. Counters
+are 32 bits and wrap. They count in the ``clk`` domain and are reset by
+``rst_n``; configuration registers are in the ``clk_axi`` domain and reset by
+``axi_aresetn``. In the base revision the final-only counters read zero.
 
 Resets
 ------
@@ -444,10 +453,12 @@ The ``clk_axi`` clock keeps running while ``axi_aresetn`` is low, so the AXI
 registers are reset by it. At the synchronized release the phase restarts, and
 the AXI domain is held in reset for four more ``clk_axi`` cycles. The AXI ports
 take no transfer (``axi_awready``, ``axi_wready`` and ``axi_arready`` low, and
-``axi_bvalid`` and ``axi_rvalid`` low) from the synchronized assertion of
-``axi_aresetn`` until the first ``clk_axi`` edge after that hold ends, which is
-at most 16 ``clk`` cycles after ``axi_aresetn`` rises. A master reads
-``clk_axi_phase`` again after every ``axi_aresetn``.
+``axi_bvalid`` and ``axi_rvalid`` low) from the cycle after the first
+``clk_axi`` edge that ends cycle F + 2 of ``axi_aresetn`` or a later one,
+which is cycle F + 3 or F + 4 by the phase. They take none until the first
+``clk_axi`` edge after that hold ends, which is at most 16 ``clk`` cycles after
+``axi_aresetn`` rises. A master reads ``clk_axi_phase`` again after every
+``axi_aresetn``.
 
 A reset of ``rst_n`` alone leaves the ``clk_axi`` edges where they were and
 does not disturb an AXI transfer in progress; a counter read during it returns
@@ -615,6 +626,12 @@ AXI against resets
    A transfer whose handshake completes before the AXI-domain reset reaches the
    slave may be lost; the master is reset with it. ``rst_n`` alone never affects
    an AXI handshake.
+
+Counter clear against events
+   The clear of a write of 1 to bit 0 of ``COUNTER_CLEAR`` or
+   ``BANK_COUNTER_CLEAR`` takes effect in one cycle between the write
+   handshake and four ``clk`` cycles after the write response. An event in
+   those cycles may be counted before or after the clear.
 
 Configuration against traffic
    A change of ``bank_enable``, ``fill_enable`` or ``filter_enable`` takes

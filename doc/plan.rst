@@ -325,8 +325,9 @@ Tag sweep and configuration
 After each release of ``rst_n`` each bank writes zero rows to all 256 rows of
 both tag macros, the two halves in parallel. The target macros are not
 cleared, because a target field is only read through a valid tag. During the
-sweep lookups are answered as misses, the queue takes candidates but issues
-none, and ``BANK_STATUS`` bit 0 is set.
+sweep lookups are answered as misses, the queue takes candidates but neither
+issues nor discards any, whatever ``bank_enable`` holds, and ``BANK_STATUS``
+bit 0 is set.
 
 ``bank_enable`` (``BANK_CONTROL`` bit 0) turns the bank's insertions off. The
 queue then empties at one candidate per cycle, each discarded, and lookups are
@@ -364,9 +365,12 @@ Two more rules cover the cycles between C and the write.
 
 1. Write hold. The pending write waits while a lookup of the same set is in
    its compare cycle, or is in the bank's result stage with a hit on the
-   victim way, until that hit has reached the mark queue. The lookup read the
-   row before the write and may report the victim as a hit, so the write must
-   not land before the mark exists.
+   victim way, until that hit has reached the mark queue. A repeated lookup of
+   the same set whose saved hit is the victim way also holds the write in its
+   bank input register cycle, since it reads no macro and so does not take the
+   half from the write. The lookup read the row before the write and may
+   report the victim as a hit, so the write must not land before the mark
+   exists.
 2. Re-check. In the cycle of the write, the victim's {set, way} is compared
    with every queued and in-flight mark. On a match the write is cancelled and
    counted (``WRITE_RETRIES``), and the candidate moves to the half's retry
@@ -379,10 +383,10 @@ before it is written or dropped.
 The mark queue does not drop marks. The compare cycle of a lookup that would
 queue a mark checks for room, counting the mark that the result stage is about
 to add. If there is none, the lookup is answered as a miss and counted
-(``MARK_FULL_MISSES``), so every hit reported on the ports is protected.
-Lookups can hold a half for as long as they like, so this is what bounds the
-queue. The saved result of a half stays the read result, and the rule is
-applied again to each repeat.
+(``MARK_FULL_MISSES``), so every hit reported on the ports is protected. Such
+a lookup does not touch the pseudo-LRU state. Lookups can hold a half for as
+long as they like, so this is what bounds the queue. The saved result of a
+half stays the read result, and the rule is applied again to each repeat.
 
 
 Insertion rate
