@@ -330,7 +330,7 @@ uncertainty is 33 ps for setup and 8 ps for hold.
      - ``clk``
      - 500 ps
      - 578 ps
-   * - ``scan_en``, ``scan_in`` (in)
+   * - ``scan_in`` (in)
      - ``clk``
      - 555 ps
      - 523 ps
@@ -339,16 +339,20 @@ uncertainty is 33 ps for setup and 8 ps for hold.
      - 
      - at most 1111 ps from the pin to the synchronizer
 
-In ``shift`` every port has 5000 ps outside the block in and out of the
-10 ns period, and ``scan_en`` is held high. In ``func`` it is held low, and
+In ``func``, ``scan_en`` is held at 0 by case analysis and is not timed, and
 the setup paths along the scan chains through the banks are false paths, as
-"Eresma-BTB plan" explains under its clocks.
+"Eresma-BTB plan" explains under its clocks. In ``shift`` every port has
+5000 ps outside the block in and out of the 10 ns period. ``scan_en`` is then
+timed against ``clk`` like ``scan_in``, into the banks as well, since the
+banks' timing views keep its arcs. It is high throughout the shift, so every
+clock gate passes ``clk``.
 
 The bank's budgets are the top's share of each path and apply only when
-the top is rebuilt. Dispatch, credit, result, reset, phase and scan pins have
-555 ps outside the bank, the lookup inputs 700 ps, the AXI4-Lite pins
-1100 ps on the bank's ``clk_axi``, and ``scan_out`` 300 ps in ``func`` and
-4000 ps in ``shift``.
+the top is rebuilt. In ``func``, dispatch, credit, result, reset, phase and
+``scan_in`` pins have 555 ps outside the bank, the lookup inputs 700 ps, the
+AXI4-Lite pins 1100 ps on the bank's ``clk_axi``, and ``scan_out`` 300 ps,
+while ``scan_en`` is held at 0 and not timed. In ``shift`` the bank's inputs,
+``scan_en`` included, have 5000 ps and ``scan_out`` 4000 ps.
 
 Timing on the bank views
 ------------------------

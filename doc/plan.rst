@@ -578,8 +578,10 @@ fails if any bank's gate enable differs from the top's in any cycle after
 both are known. On the routed base top of top-base-route-1 the write address
 into ``u_bank3`` went from -29.0 ps to +1082 ps with these paths.
 
-In ``shift`` the clock gates are held open by ``scan_en``, so ``clk_axi`` is
-``clk`` and the mode has one clock at 100 MHz.
+In ``shift``, ``scan_en`` is high for the whole test, so every clock gate
+passes ``clk``, ``clk_axi`` is ``clk``, and the mode has one clock at
+100 MHz. The constraints do not hold ``scan_en`` high there but time it as
+an input (see `Timing budgets`_).
 
 The top's ``func`` constraints have two false paths inside ``clk``, for setup
 only: through the banks' ``scan_out`` pins and to their ``scan_in`` pins. The
@@ -1062,14 +1064,18 @@ mean clock arrival at the registers.
      - 1100 ps
      - 1100 ps
      - ``clk_axi``
-   * - ``clk_axi_phase``, ``scan_en`` and other ports
+   * - ``clk_axi_phase``, ``scan_in``, ``scan_out``
      - 555 ps
      - 500 ps
      - ``clk``
 
-In ``shift``, all ports have 5 ns in and out of the 10 ns period. ``rst_n``
-and ``axi_aresetn`` are asynchronous and bounded by a maximum delay of one
-``clk`` period to their synchronizers.
+At both levels ``scan_en`` is held at 0 by case analysis in ``func`` and is
+not timed there. In ``shift``, all ports have 5 ns in and out of the 10 ns
+period with a minimum of 0 ps, and at both levels ``scan_en`` is timed
+against ``clk`` with that budget, like ``scan_in``. The bank's timing views
+keep the arcs of ``scan_en``, so the top times it into the banks in
+``shift``. ``rst_n`` and ``axi_aresetn`` are asynchronous and bounded by a
+maximum delay of one ``clk`` period to their synchronizers.
 
 Every functional input goes straight into a port register placed next to its
 pins, and every functional output comes from one. The fill port register has
@@ -1091,7 +1097,7 @@ are placed.
      - delay outside the bank
      - left inside the bank
      - clock
-   * - ``fill_*``, ``rst_n``, ``axi_aresetn``, ``clk_axi_phase``, ``scan_*`` (inputs)
+   * - ``fill_*``, ``rst_n``, ``axi_aresetn``, ``clk_axi_phase``, ``scan_in`` (inputs)
      - 555 ps
      - 523 ps
      - ``clk``
