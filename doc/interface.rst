@@ -276,8 +276,10 @@ Reads and writes are independent. A write is taken once both its address and
 its data have arrived, in either order or together; one write and one read are
 in progress at a time. Addresses 0x000 to 0x0FF are the top's registers, and
 0x100 * (n + 1) to 0x100 * (n + 1) + 0xFF are bank n's. Addresses from 0x500
-up, and unmapped offsets, read as zero and ignore writes. Write-only registers
-read as zero. A write changes a register or clears counters only when
+up, and unmapped offsets, read as zero and ignore writes. Address bits 1:0 are
+ignored by every read and by writes to the top's registers, but a write to a
+bank register takes effect only at its word address, with bits 1:0 zero.
+Write-only registers read as zero. A write changes a register or clears counters only when
 ``axi_wstrb[0]`` is high, and the other strobe bits are ignored. A read and a
 write to one register in progress together may complete in either order: the
 read returns the old or the new value.
