@@ -65,12 +65,19 @@ package eresma_bench_pkg;
     bit axi_low;
     longint axi_first_low;
     longint axi_rise;
+    longint axi_quiet_from;
     int axi_generation;
     longint last_accept_cycle;
     int max_latency;
+    bit ready_history [64];
+    bit taken_history [64];
+    bit phase_history [64];
+    bit axi_active_history [64];
+    bit axi_write_history [64];
     longint latency_fifo [$];
     presented_t presented [$];
     answer_t results [int];
+    longint probe_cycles [int];
     int next_id;
 
     // Drivers
@@ -182,6 +189,7 @@ package eresma_bench_pkg;
         if (!axi_low) begin
           axi_low = 1'b1;
           axi_first_low = cycle;
+          axi_quiet_from = cycle + 6;
           model.reset_axi();
           aw_count = 0;
           w_count = 0;
@@ -216,7 +224,9 @@ package eresma_bench_pkg;
         end
       end
 
-      if (cycle >= core_first_low + 4 && (core_low || cycle <= core_rise + 3) && vif.fill_ready)
+      ready_history[cycle % 64] = vif.fill_ready;
+      taken_history[cycle % 64] = vif.fill_valid && vif.fill_ready;
+      if (cycle >= core_first_low + 3 && (core_low || cycle <= core_rise + 3) && vif.fill_ready)
         fail($sformatf("fill_ready is high %0d cycles after rst_n fell and %0d after it rose", cycle - core_first_low,
                        cycle - core_rise));
       if (cycle > 8 && vif.fill_ready !== fill_ready_at_drive)
@@ -269,6 +279,8 @@ package eresma_bench_pkg;
 
       if (vif.lookup_valid && vif.rst_n) begin
         presented.push_back('{cycle: cycle, addr: vif.lookup_addr, id: lookup_id_now, epoch: epoch});
+        if (lookup_id_now != 0)
+          probe_cycles[lookup_id_now] = cycle;
         if (cycle > core_rise + 6)
           latency_fifo.push_back(cycle);
       end
@@ -301,8 +313,15 @@ package eresma_bench_pkg;
       axi_edge = (vif.clk_axi_phase === 1'b1);
       checking = cycle > 30 && !axi_low && cycle > axi_rise + 24;
 
-      // AXI domain in reset
-      if (cycle >= axi_first_low + 6 && (axi_low || cycle <= axi_rise + 8) && cycle > 6) begin
+      phase_history[cycle % 64] = axi_edge;
+      axi_active_history[cycle % 64] = now.awready || now.wready || now.arready || now.bvalid || now.rvalid;
+      axi_write_history[cycle % 64] = axi_edge && ((vif.axi_awvalid && now.awready) || (vif.axi_wvalid && now.wready));
+
+      // AXI domain in reset, from the cycle after the first clk_axi edge that
+      // closes F+2 or F+3, where F is the first cycle sampled low
+      if (axi_edge && cycle >= axi_first_low + 2 && cycle <= axi_first_low + 3 && cycle + 1 < axi_quiet_from)
+        axi_quiet_from = cycle + 1;
+      if (cycle >= axi_quiet_from && (axi_low || cycle <= axi_rise + 8) && cycle > 6) begin
         if (now.awready || now.wready || now.arready || now.bvalid || now.rvalid)
           fail($sformatf("AXI port active %0d cycles after axi_aresetn fell and %0d after it rose: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b",
                          cycle - axi_first_low, cycle - axi_rise, now.awready, now.wready, now.arready, now.bvalid, now.rvalid));
@@ -2073,6 +2092,11 @@ package eresma_bench_pkg;
         end
         check_counters();
       end
+
+      // Evicted entry as the next candidate, on empty sets
+      core_reset(4);
+      wait_sweep();
+      evicted_entry_follows();
     endtask
 
     // Pseudo-LRU replacement in every set of every bank: four entries in each set,
@@ -2399,6 +2423,245 @@ package eresma_bench_pkg;
         end
         check_counters();
       end
+
+      // Repeat against an eviction, on empty sets
+      core_reset(4);
+      wait_sweep();
+      repeat_against_eviction();
+    endtask
+
+    // Victim filter against the very next candidate of the half. Way 0 of the set
+    // holds E0 (slot 2 of its block), the other ways hold three more entries, and
+    // the pseudo-LRU state points at way 0. A new branch X in slot 1 of the same
+    // block then evicts E0, and E0 follows in the same line (form 0) or alone in
+    // the next line (form 1). Each form and half has a bank of its own. The lines
+    // repeat, so the recent-line filter is off.
+    function int follow_set(int form, int h);
+      return 9'h140 + 16 * form + 9 * h;
+    endfunction
+
+    task evicted_entry_follows();
+      logic [47:0] entry_region;
+      logic [47:0] other_regions [3];
+      logic [511:0] first_lines [4];
+      logic [511:0] data;
+      logic [31:0] rejects_before [4];
+      logic [31:0] rejects_after [4];
+      entry_region = new_region();
+      for (int i = 0; i < 3; i++)
+        other_regions[i] = new_region();
+      set_control(32'h1);
+
+      // E0 into way 0, then ways 1 to 3
+      for (int b = 0; b < 4; b++) begin
+        int set;
+        set = follow_set(b / 2, b % 2);
+        first_lines[b] = block_line(entry_region, b, set, 4'b0100);
+        send_line(line_of(entry_region, set), first_lines[b]);
+        for (int i = 0; i < 3; i++)
+          send_block(other_regions[i], b, set, 4'b0001);
+      end
+      settle();
+      for (int b = 0; b < 4; b++)
+        rd(bank_register(b, BANK_VICTIM_REJECTS), rejects_before[b]);
+
+      // X, then E0
+      for (int b = 0; b < 4; b++) begin
+        int set;
+        set = follow_set(b / 2, b % 2);
+        data = add_block(first_lines[b], entry_region, b, set, 4'b0010);
+        if (b / 2 == 0) begin
+          send_line(line_of(entry_region, set), data);
+        end else begin
+          send_line(line_of(entry_region, set), block_line(entry_region, b, set, 4'b0010));
+          send_line(line_of(entry_region, set), first_lines[b]);
+        end
+      end
+      settle();
+      for (int b = 0; b < 4; b++) begin
+        rd(bank_register(b, BANK_VICTIM_REJECTS), rejects_after[b]);
+        if (final_revision && rejects_after[b] - rejects_before[b] != 1)
+          fail($sformatf("evicted entry next (%s, half %0d, bank %0d): VICTIM_REJECTS went up by %0d, expected 1",
+                         outcome_word(b / 2 == 0, "E0 after X in one line", "E0 alone in the line after X"), b % 2, b,
+                         rejects_after[b] - rejects_before[b]));
+      end
+
+      // E0 gone, X and the other three kept
+      for (int b = 0; b < 4; b++) begin
+        int set;
+        set = follow_set(b / 2, b % 2);
+        if (final_revision) begin
+          expect_hit(block_pc(entry_region, b, set, 2), 1'b0, "evicted entry next: E0 written again");
+          expect_hit(block_pc(entry_region, b, set, 1), 1'b1, "evicted entry next: X");
+          for (int i = 0; i < 3; i++)
+            expect_hit(block_pc(other_regions[i], b, set, 0), 1'b1, "evicted entry next: entry of ways 1 to 3");
+        end else begin
+          probe_block(entry_region, b, set);
+          for (int i = 0; i < 3; i++)
+            send_lookup(block_pc(other_regions[i], b, set, 0));
+        end
+      end
+      set_control(32'h3);
+      check_counters();
+    endtask
+
+    // A repeated lookup against the eviction of its entry. In set S of a bank, A
+    // sits in way 0 and ways 1 to 3 are protected. Five hits in the other half
+    // fill the mark queue, so the lookup of A right after them is answered as a
+    // miss, and its read, a hit on way 0, stays as the half's saved result. The
+    // marks drain, then a line with X, a new branch of S, comes, and the repeat of
+    // A follows it by one of REPEAT_DELAYS cycles, which sweeps the cycle of X's
+    // write. A repeat that hits must keep A, so X's write is cancelled and X is
+    // dropped with all four ways protected.
+    localparam int REPEAT_DELAYS = 6;
+    localparam int FIRST_REPEAT_DELAY = 6;
+    localparam int HELD_IDLE = 12;
+
+    function int repeat_set(int step);
+      return 9'h180 + 8 * step + step % 2;
+    endfunction
+
+    // Sets of the other half for the five hits and for the held insertion
+    function int mark_pool_set(int step, int index);
+      return 8 * (5 * step + index) + 1 - step % 2;
+    endfunction
+
+    function int held_set(int step);
+      return 9'h1C0 + 8 * step + 1 - step % 2;
+    endfunction
+
+    task repeat_against_eviction();
+      logic [47:0] entry_region;
+      logic [47:0] x_region;
+      logic [47:0] pool_region;
+      logic [47:0] y_region;
+      logic [47:0] hold_region;
+      logic [47:0] way_regions [3];
+      logic [511:0] data;
+      bit repeat_hit [REPEAT_DELAYS][4];
+      longint delay_seen [REPEAT_DELAYS][4];
+      logic [31:0] retries [REPEAT_DELAYS][4];
+      logic [31:0] drops [REPEAT_DELAYS][4];
+      logic [31:0] retries_before [4];
+      logic [31:0] drops_before [4];
+      int raced [4];
+      entry_region = new_region();
+      x_region = new_region();
+      pool_region = new_region();
+      y_region = new_region();
+      hold_region = new_region();
+      for (int i = 0; i < 3; i++)
+        way_regions[i] = new_region();
+      set_control(32'h1);
+
+      // A, then ways 1 to 3, in every bank; one entry in each pool set
+      for (int step = 0; step < REPEAT_DELAYS; step++) begin
+        data = filler_line();
+        for (int b = 0; b < 4; b++)
+          data = add_block(data, entry_region, b, repeat_set(step), 4'b0001);
+        send_line(line_of(entry_region, repeat_set(step)), data);
+        for (int i = 0; i < 3; i++) begin
+          data = filler_line();
+          for (int b = 0; b < 4; b++)
+            data = add_block(data, way_regions[i], b, repeat_set(step), 4'b0001);
+          send_line(line_of(way_regions[i], repeat_set(step)), data);
+        end
+        for (int j = 0; j < 5; j++) begin
+          data = filler_line();
+          for (int b = 0; b < 4; b++)
+            data = add_block(data, pool_region, b, mark_pool_set(step, j), 4'b0001);
+          send_line(line_of(pool_region, mark_pool_set(step, j)), data);
+        end
+      end
+      settle();
+
+      // Protect ways 1 to 3
+      for (int step = 0; step < REPEAT_DELAYS; step++)
+        for (int b = 0; b < 4; b++)
+          for (int i = 0; i < 3; i++) begin
+            send_lookup(block_pc(way_regions[i], b, repeat_set(step), 0));
+            send_idle(4);
+          end
+      wait_lookups_done();
+      cycles(20);
+      for (int b = 0; b < 4; b++) begin
+        rd(bank_register(b, BANK_WRITE_RETRIES), retries_before[b]);
+        rd(bank_register(b, BANK_PROTECTED_DROPS), drops_before[b]);
+      end
+
+      for (int step = 0; step < REPEAT_DELAYS; step++) begin
+        for (int b = 0; b < 4; b++) begin
+          logic [47:0] entry;
+          int id;
+          int first_id;
+          entry = block_pc(entry_region, b, repeat_set(step), 0);
+
+          // Five hits in the other half fill the mark queue, and A comes next. Y, an
+          // insertion in the other half, reads it in the one idle cycle and waits there
+          // to write, because a mark taken in A's read cycle would leave room for A.
+          send_line(line_of(y_region, held_set(step)), block_line(y_region, b, held_set(step), 4'b0001));
+          for (int k = 0; k < HELD_IDLE + 4; k++) begin
+            if (k == HELD_IDLE)
+              send_idle(1);
+            else
+              send_lookup(hold_address(hold_region, b, 1 - step % 2, 250 + k % 2));
+          end
+          for (int j = 0; j < 5; j++)
+            send_lookup(block_pc(pool_region, b, mark_pool_set(step, j), 0));
+          first_id = send_probe(entry);
+          send_idle(12);
+          wait_lookups_done();
+          if (final_revision && results.exists(first_id) && results[first_id].hit)
+            fail($sformatf("repeat against an eviction, bank %0d: A hit beside a full mark queue", b));
+          results.delete(first_id);
+          probe_cycles.delete(first_id);
+
+          // X, and the repeat of A
+          send_line(line_of(x_region, repeat_set(step)), block_line(x_region, b, repeat_set(step), 4'b0001));
+          send_idle(FIRST_REPEAT_DELAY + step);
+          id = send_probe(entry);
+          wait_fill_empty();
+          wait_lookups_done();
+          cycles(16);
+          repeat_hit[step][b] = results.exists(id) && results[id].hit;
+          delay_seen[step][b] = probe_cycles.exists(id) ? probe_cycles[id] - last_accept_cycle : -1;
+          results.delete(id);
+          probe_cycles.delete(id);
+          rd(bank_register(b, BANK_WRITE_RETRIES), retries[step][b]);
+          rd(bank_register(b, BANK_PROTECTED_DROPS), drops[step][b]);
+          retries[step][b] -= retries_before[b];
+          drops[step][b] -= drops_before[b];
+          retries_before[b] += retries[step][b];
+          drops_before[b] += drops[step][b];
+          if (trace)
+            $display("trace: repeat against an eviction, bank %0d, repeat %0d cycles after X: hit %0b, retries %0d, protected drops %0d",
+                     b, delay_seen[step][b], repeat_hit[step][b], retries[step][b], drops[step][b]);
+        end
+      end
+      settle();
+
+      // A hit by its repeat stays and X is dropped
+      for (int b = 0; b < 4; b++)
+        raced[b] = 0;
+      for (int step = 0; step < REPEAT_DELAYS; step++) begin
+        for (int b = 0; b < 4; b++) begin
+          string what;
+          what = $sformatf("repeat against an eviction, bank %0d, repeat %0d cycles after X", b, delay_seen[step][b]);
+          if (!final_revision || !repeat_hit[step][b])
+            continue;
+          if (retries[step][b] == 1)
+            raced[b]++;
+          if (drops[step][b] != 1)
+            fail($sformatf("%s: the repeat hit A, PROTECTED_DROPS went up by %0d, expected 1", what, drops[step][b]));
+          expect_hit(block_pc(entry_region, b, repeat_set(step), 0), 1'b1, {what, ": the repeat hit A, then A"});
+          expect_hit(block_pc(x_region, b, repeat_set(step), 0), 1'b0, {what, ": the repeat hit A, then X"});
+        end
+      end
+      for (int b = 0; b < 4; b++)
+        if (final_revision && raced[b] == 0)
+          fail($sformatf("repeat against an eviction, bank %0d: no repeat met X's write (no hit with a retried write)", b));
+      set_control(32'h3);
+      check_counters();
     endtask
 
     // Full sets of the queued-mark scenarios: the half is (s / 2) % 2, and the set five
@@ -2676,6 +2939,11 @@ package eresma_bench_pkg;
       logic [31:0] old;
       bit ok;
 
+      // Port handshakes around each reset, cycle by cycle
+      fill_ready_across_core_reset();
+      axi_ready_across_axi_reset(1'b1);
+      axi_ready_across_axi_reset(1'b0);
+
       // Each reset alone, both together, and overlapping, in mid traffic
       traffic_with_reset(0, 4 + below(3));
       traffic_with_reset(1, 4 + below(3));
@@ -2840,6 +3108,126 @@ package eresma_bench_pkg;
 
       credits_across_core_reset();
       clear_cut_by_axi_reset();
+    endtask
+
+    // fill_ready around a core reset of the minimum length, with a new line on
+    // offer in every cycle. F is the first cycle in which rst_n is sampled low.
+    task fill_ready_across_core_reset();
+      logic [47:0] region;
+      longint first_low;
+      longint rise;
+      longint back;
+      stop_traffic();
+      region = new_region();
+      for (int i = 0; i < 48; i++)
+        send_line(region + 48'(64 * i), {16{NOP}});
+      cycles(6 + below(4));
+      core_reset(4);
+      cycles(12);
+      first_low = core_first_low;
+      rise = core_rise;
+
+      if (!ready_history[first_low % 64])
+        fail("fill_ready across a core reset: fill_ready was already low in cycle F, so no line was taken up to the reset");
+      for (longint c = first_low + 3; c <= rise + 3; c++) begin
+        if (ready_history[c % 64])
+          fail($sformatf("fill_ready across a core reset: fill_ready high in cycle F+%0d, rst_n low in F to F+%0d",
+                         c - first_low, rise - first_low - 1));
+        if (taken_history[c % 64])
+          fail($sformatf("fill_ready across a core reset: the line taken at the edge closing F+%0d is lost to the reset",
+                         c - first_low));
+      end
+      back = -1;
+      for (longint c = rise; c <= rise + 11 && back < 0; c++)
+        if (ready_history[c % 64])
+          back = c;
+      $display("fill_ready across a core reset: high again in F+%0d, rst_n sampled high from F+%0d", back - first_low,
+               rise - first_low);
+      wait_fill_empty();
+    endtask
+
+    // AXI readies around an AXI reset of the minimum length, with a clk_axi edge
+    // closing F or not, and a write on offer at every clk_axi edge. The ports
+    // must be quiet from the cycle after the first clk_axi edge that closes F+2
+    // or later. The release count was measured on the RTL whose AXI reset was
+    // asserted one register later; the earlier assertion must leave it as it was.
+    localparam int AXI_RELEASE_CYCLES = 15;
+
+    task axi_ready_across_axi_reset(bit edge_closes_first);
+      longint first_low;
+      longint rise;
+      longint quiet;
+      longint back;
+      int waited;
+      string phase_text;
+      phase_text = outcome_word(edge_closes_first, "clk_axi edges closing F, F+2, F+4", "clk_axi edges closing F+1, F+3");
+      while (read_busy || write_busy)
+        @(negedge vif.clk);
+      read_busy = 1'b1;
+      write_busy = 1'b1;
+
+      // Writes of CONTROL's reset value, offered throughout
+      axi_wait_edge();
+      vif.axi_awaddr = REG_CONTROL;
+      vif.axi_wdata = 32'h3;
+      vif.axi_wstrb = 4'hF;
+      vif.axi_awvalid = 1'b1;
+      vif.axi_wvalid = 1'b1;
+      vif.axi_bready = 1'b1;
+      cycles(6 + below(6));
+      while (vif.clk_axi_phase !== edge_closes_first)
+        @(negedge vif.clk);
+      vif.axi_aresetn = 1'b0;
+      cycles(4);
+      vif.axi_aresetn = 1'b1;
+      cycles(24);
+      first_low = axi_first_low;
+      rise = axi_rise;
+
+      if (phase_history[first_low % 64] != edge_closes_first)
+        fail($sformatf("AXI readies across an AXI reset (%s): clk_axi_phase %0b in F", phase_text,
+                       phase_history[first_low % 64]));
+      quiet = phase_history[(first_low + 2) % 64] ? first_low + 3 : first_low + 4;
+      back = -1;
+      for (longint c = rise; c <= rise + 20 && back < 0; c++)
+        if (axi_active_history[c % 64] && !axi_active_history[(c - 1) % 64])
+          back = c;
+      for (longint c = quiet; c < rise || (c < back && back >= 0); c++) begin
+        if (axi_active_history[c % 64])
+          fail($sformatf("AXI readies across an AXI reset (%s): AXI port active in cycle F+%0d", phase_text,
+                         c - first_low));
+        if (axi_write_history[c % 64])
+          fail($sformatf("AXI readies across an AXI reset (%s): a write handshake at the edge closing F+%0d is lost to the reset",
+                         phase_text, c - first_low));
+      end
+      $display("AXI readies across an AXI reset (%s): quiet from F+%0d, back %0d cycles after the release",
+               phase_text, quiet - first_low, back - rise);
+      if (back - rise != AXI_RELEASE_CYCLES)
+        fail($sformatf("AXI readies across an AXI reset (%s): ports back %0d cycles after axi_aresetn was sampled high, expected %0d",
+                       phase_text, back - rise, AXI_RELEASE_CYCLES));
+
+      // Let the last write finish
+      waited = 0;
+      while ((vif.axi_awvalid || vif.axi_wvalid) && waited < 100) begin
+        axi_wait_edge();
+        waited++;
+        if (vif.axi_awvalid && axi_seen.awready)
+          vif.axi_awvalid = 1'b0;
+        if (vif.axi_wvalid && axi_seen.wready)
+          vif.axi_wvalid = 1'b0;
+      end
+      while (!axi_seen.bvalid && waited < 100) begin
+        axi_wait_edge();
+        waited++;
+      end
+      if (waited >= 100)
+        fail($sformatf("AXI readies across an AXI reset (%s): the write after the release got no response", phase_text));
+      repeat (4)
+        axi_wait_edge();
+      vif.axi_bready = 1'b0;
+      read_busy = 1'b0;
+      write_busy = 1'b0;
+      expect_register(REG_CONTROL, 32'h3, 32'h3, "CONTROL after an AXI reset with writes on offer");
     endtask
 
     // During the tag sweep a bank's queue takes candidates but issues none, so a
@@ -3037,6 +3425,7 @@ package eresma_bench_pkg;
       axi_low = 1'b0;
       axi_first_low = 1000000;
       axi_rise = 0;
+      axi_quiet_from = 1000006;
       axi_generation = 0;
       last_accept_cycle = 0;
       max_latency = 0;
