@@ -1,18 +1,18 @@
 name,figure,value
 eresma_bank-base,bench_insertions_per_kcycle,1875
 eresma_bank-base,bench_lookup_latency_cycles,5
-eresma_bank-base,cell_area_um2,3216.6
+eresma_bank-base,cell_area_um2,3141.98
 eresma_bank-base,core_area_um2,11765.9
 eresma_bank-base,die_area_um2,11959.8
 eresma_bank-base,excepted_endpoints,0
-eresma_bank-base,exceptions,2
-eresma_bank-base,hold_slack_ns,0.002998
+eresma_bank-base,exceptions,1
+eresma_bank-base,hold_slack_ns,0.001236
 eresma_bank-base,period_ns,1.111
-eresma_bank-base,power_mw,22.8297
-eresma_bank-base,setup_slack_ns,0.038369
-eresma_bank-base,synth_cells,20789
-eresma_bank-base,timed_endpoints,14378
-eresma_bank-base,wire_length_um,147805
+eresma_bank-base,power_mw,22.8774
+eresma_bank-base,setup_slack_ns,0.03327
+eresma_bank-base,synth_cells,19705
+eresma_bank-base,timed_endpoints,17756
+eresma_bank-base,wire_length_um,137350
 eresma_bank-final,bench_insertions_per_kcycle,1875
 eresma_bank-final,bench_lookup_latency_cycles,5
 eresma_bank-final,cell_area_um2,3988.52
