@@ -173,8 +173,11 @@ define bank_eco_round
 	grep -A100 '^ECO: summary' $(BANK_BUILD)/$(3)/eco.log
 endef
 
-# The final's ECO is three steps. First its slow clock leaves are regrouped, each group of sinks on
-# a buffer at its own centre (flow/common/eco_clock_regroup.tcl), and only the nets whose pins
+# The final's ECO is four steps. First a repair round as the base's: the routed final bank read
+# setup -24.0 ps at SS on the pseudo-LRU update paths, 28 slew pins on one 48-load net of that
+# logic, and hold -131.4 ps in shift from scan_en, and after the round +23.1 ps, no slew pin over
+# the limit and +4.1 ps at FF (bank-final-repair-1). Then its slow clock leaves are regrouped, each
+# group of sinks on a buffer at its own centre (flow/common/eco_clock_regroup.tcl), and only the nets whose pins
 # changed are routed again (ECO_NEIGHBOUR_REACH=0; a pin left without access goes through the
 # DRT-1231 retry). Each of the final's repair rounds lost setup where it routed its changed cells'
 # row neighbours' nets again (bank-final-cause-1), a split with those neighbours made another
@@ -194,8 +197,11 @@ BANK_SPLIT_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/common/eco_clock_regroup.t
 BANK_DATA_final = ECO_EDITS_ONLY=1 ECO_EDIT_TCL=flow/common/eco_data_regroup.tcl ECO_NEIGHBOUR_REACH=0 \
 	ECO_DATA_SLEW=320 ECO_DATA_MARGIN=0 ECO_DATA_FANOUT=16
 ifeq ($(VARIANT),final)
-$(BANK_RESULTS)/7_split.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS) flow/common/eco_clock_regroup.tcl
-	$(call bank_eco_round,6_final,7_split,split,$(BANK_BUILD)/reports/5_route_drc.rpt,$(BANK_SPLIT_final))
+$(BANK_RESULTS)/7_repair.odb: $(BANK_RESULTS)/6_final.odb $(BANK_ECO_INPUTS)
+	$(call bank_eco_round,6_final,7_repair,repair,$(BANK_BUILD)/reports/5_route_drc.rpt,)
+
+$(BANK_RESULTS)/7_split.odb: $(BANK_RESULTS)/7_repair.odb $(BANK_ECO_INPUTS) flow/common/eco_clock_regroup.tcl
+	$(call bank_eco_round,7_repair,7_split,split,$(BANK_RESULTS)/7_repair_drc.rpt,$(BANK_SPLIT_final))
 
 $(BANK_RESULTS)/7_data.odb: $(BANK_RESULTS)/7_split.odb $(BANK_ECO_INPUTS) flow/common/eco_data_regroup.tcl
 	$(call bank_eco_round,7_split,7_data,data,$(BANK_RESULTS)/7_split_drc.rpt,$(BANK_DATA_final))
