@@ -15,18 +15,18 @@ eresma_bank-base,timed_endpoints,17756
 eresma_bank-base,wire_length_um,137350
 eresma_bank-final,bench_insertions_per_kcycle,1875
 eresma_bank-final,bench_lookup_latency_cycles,5
-eresma_bank-final,cell_area_um2,3988.52
+eresma_bank-final,cell_area_um2,4016.02
 eresma_bank-final,core_area_um2,11765.9
 eresma_bank-final,die_area_um2,11959.8
 eresma_bank-final,excepted_endpoints,0
-eresma_bank-final,exceptions,2
-eresma_bank-final,hold_slack_ns,0.001309
+eresma_bank-final,exceptions,1
+eresma_bank-final,hold_slack_ns,0.007315
 eresma_bank-final,period_ns,1.111
-eresma_bank-final,power_mw,23.8867
-eresma_bank-final,setup_slack_ns,0.011023
-eresma_bank-final,synth_cells,25779
-eresma_bank-final,timed_endpoints,17358
-eresma_bank-final,wire_length_um,199238
+eresma_bank-final,power_mw,23.9117
+eresma_bank-final,setup_slack_ns,0.023268
+eresma_bank-final,synth_cells,25792
+eresma_bank-final,timed_endpoints,21490
+eresma_bank-final,wire_length_um,195481
 eresma_btb-base,bench_insertions_per_kcycle,1875
 eresma_btb-base,bench_lookup_latency_cycles,5
 eresma_btb-base,cell_area_um2,3243.9

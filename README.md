@@ -18,101 +18,111 @@ Runs and their records are in [runs/](runs/).
 
 ## Status
 
-Release 1.0 is made. Both revisions are signed off at both levels with the
-release bars, in the release run (release-1.0): the final bank **SIGNOFF
-PASS** (29 passed) and the final top **SIGNOFF PASS** (30 passed) on commit
-`17de75d`, and the base bank **SIGNOFF PASS** (28 passed) and the base top
-**SIGNOFF PASS** (29 passed) on `24a09df`, each revision with its scan
-shift, flat timing and `clk_axi` phase checks passing. The four-state
-simulation and the floorplan comparison of the final with the base pass,
-and `make handoff` wrote the views of all four levels and revisions with
-their manifest. The release run was made in parts, on the commits named
-in its record, and not as one uninterrupted `make signoff`.
+Release 1.0 (`ccfdf23`, tag `release-1.0`) was signed off at every level
+and revision with the release bars (see Release). Four RTL faults were
+found in it, and `scan_en` was timed in no sign-off mode. All five are
+repaired on `main`, and the repaired design is being laid out and signed
+off again, so **it is not yet signed off at the tops**:
 
-The base top is signed off on the layout that the committed flow builds
-(8 threads). It takes the final's first two ECO rounds, then a third that
-routes every signal net afresh and leaves 28 routing violations at the
-corner of the channel under the notch, then a round that makes the drivers
-of slew pins larger, puts a repeater halfway along five long wires in that
-channel (one of them 195 um, mostly on M2, whose far pin read 335 ps of
-slew) and a hold buffer before four register pins near a hold miss, and
-routes those changes and the violations afresh, clean, and last the swap
-round (top-base-trial-5). The release run's third and later rounds wrote
-databases identical, byte for byte, to the working build's.
+- `fill_ready` is cleared from the core reset synchronizer's output and is
+  low from cycle F+3 of a reset of `rst_n` (F being the cycle at whose end
+  the pin is first sampled low); it was high in F+3 and lost the line
+  taken at the end of F+3.
+- The AXI reset is asserted straight from its synchronizer's output, so
+  the AXI ports take no transfer from the cycle after the first `clk_axi`
+  edge that closes F+2 or later; in one `clk_axi` phase they took one more
+  write, which the reset lost. The release is as before.
+- Final revision: a repeated lookup in the bank input register whose saved
+  hit is the victim way holds the pending insertion's write, so a reported
+  hit is never evicted in that cycle.
+- Final revision: the victim filter shows each half's own eviction to that
+  half's next candidate (the two eviction registers' masks were crossed).
+- `scan_en` is timed in `shift` at both levels like `scan_in` (5000 ps in,
+  0 ps minimum, clock gates passing `clk`), the ECO rounds repair it there,
+  and the bank's views keep its arcs so that the top times it into the
+  banks. In `func` it is held low.
 
-| level, revision | verdict | run | open |
+The bench checks each fault and was seen to fail on release 1.0's RTL
+(bench-faults-1). The base bank's RTL is proven equivalent to release
+1.0's, but its netlist came out of synthesis smaller and was laid out
+again (repair-1).
+
+| level, revision | verdict on the repaired design | run | open |
 |---|---|---|---|
-| bank, base | **SIGNOFF PASS** (28 passed, release bars) | release-1.0 (`bank-signoff-base`), on the base bank's ECO round | nothing |
-| top, base | **SIGNOFF PASS** (29 passed, release bars) | release-1.0 (`top-signoff-base`), on the swap round after top-base-trial-5's rounds | nothing |
-| bank, final | **SIGNOFF PASS** (29 passed, release bars) | release-1.0 (`bank-signoff-final`), on bank-final-data-1 and bank-final-swap-3 | nothing |
-| top, final | **SIGNOFF PASS** (30 passed, release bars) | release-1.0 (`top-signoff-final`), on top-final-swap-1 | nothing |
+| bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-2, on `7_eco` built from `2307159` | nothing |
+| bank, final | **SIGNOFF PASS** (30 passed, release bars) | bank-final-signoff-2, on `7_eco` after a new repair round and the regroup, data and swap rounds, built from `46df5e5` | nothing |
+| top, base | not signed off | first ECO round done (top-base-eco-10) | the second and later ECO rounds, then sign-off; after the first round, setup -340.0 ps at SS on wires from bank 0's lookup results and 68 slew pins |
+| top, final | not signed off | global route stopped with congestion (top-final-groute-3) | 125 overflows in the channel between bank 1 and the notch; then routing, ECO rounds and sign-off |
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; bank final +11.0 ps; top base +7.6 ps; top final +20.4 ps | release-1.0 |
-| hold, 8 ps | 0 ps | bank base +3.0 ps at FF; bank final +1.3 ps at FF; top base +9.8 ps and top final +5.6 ps at FF, func and shift | release-1.0 |
-| hold buffers, top | about 1,600, derived in the plan | base 2,551; final 2,674 (2,173 in the base at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF) | release-1.0, top-final-eco-13, top-base-groute-2, hold-count-1 |
-| flat timing across the hierarchy | as the top | base, flat: setup +7.3 ps at SS, hold +3.0 ps at FF (on the views +8.1 and +9.8 ps); final, flat: +11.9 and +1.3 ps (on the views +21.0 and +5.6 ps) | release-1.0 (`flat-timing-base`, `flat-timing-final`) |
-| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | release-1.0 |
-| lookup latency | at most 5 cycles | 5, both revisions | release-1.0 |
-| bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | bank-final-place-q8 |
-| bank starting utilization, base | near 51% | 43.8% in the final outline (miss; the final logic is 24% larger, see sizes-1) | bank-final-place-q8, sizes-1 |
-| SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 11.5% (2,424 of 21,132), top final 10.1% (2,122 of 21,031) | bank-base-route-2, bank-final-swap-3, release-1.0 |
-| channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | top-final-place-1 |
-| plain channel under P3 | no overflow | 0 overflow on the whole top | top-base-groute-2 |
-| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 1.45% VDD (one repeater at the notch's lower edge), 0.82% VSS | release-1.0 |
-| DRC, LVS | clean | every level and revision: pass | release-1.0 |
-| scan shift through every chain | each chain out after its length | every level and revision: pass | release-1.0 (`bank-scan-sim`, `top-scan-sim`) |
-| coverage | 90% of lines and branches | 100% at the final top; at least 96.8% at every level and revision | release-1.0, Verification |
-| mutants | 26 of 30, 14 of 20 in control | met at every level and revision (top base 29 of 30 and 19 of 20); survivors listed in signoff/pending; the final top's three control survivors are caught by the bench since the release (29 of 30, 20 of 20) | release-1.0, survivors-1, survivors-2 |
-| bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | Cell counts, sizes-1 |
-| top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) synthesized; 21,132 (base) and 21,031 (final) placed | release-1.0 |
-| all cells, both levels | about 97,000 | 86,853 (base), 104,379 (final) | release-1.0 |
-| sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at every level and revision, with the release bars | release-1.0 |
+The table below gives release 1.0's figures and the repaired
+design's where a run has measured them.
 
-Closed: both revisions at both levels, with the release bars, their scan
-shift, flat timing and `clk_axi` phase checks, the hand-off views of all
-four and their manifest; the comparison of the final's banks and macros
-with the base's (`make floorplan-compare`, release-1.0) and the frozen
-check of the final's pins, pin order and outline against the base's routed
-top, which passes in the final top's sign-off. The frozen check of sign-off
-and `make floorplan-compare` were each seen to fail on a moved pin or bank
-(frozen-probe-1, compare-probe-1). The final top was closed in four ECO
-rounds: the first repairs on the routed top's extraction with a 10 ps hold
-margin and routes every signal net afresh (top-final-eco-9), the second
-repairs what that moved (top-final-eco-10), the third makes edits only (a
-hold buffer for the lookup address gate's enable, hold buffers for six port
-input registers that the shift mode read short of hold, clock buffers for
-two lookup port registers and larger drivers for five slew pins, routing 64
-nets, top-final-eco-13), and the fourth swaps 262 cells between LVT, RVT
-and SLVT and routes nothing (top-final-swap-1). The final bank was closed
-by regrouping its slow clock leaves and its one data net over the slew
-limit, each group on a buffer at its own centre, routing only the changed
-nets, then swapping threshold-voltage flavours (bank-final-split-3,
-bank-final-data-1, bank-final-swap-3).
+| target | limit | release 1.0 (release-1.0) | repaired design | run |
+|---|---|---|---|---|
+| core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; bank final +11.0 ps; top base +7.6 ps; top final +20.4 ps | bank base +33.3 ps; bank final +23.3 ps; tops not yet | bank-base-signoff-2, bank-final-signoff-2 |
+| hold, 8 ps | 0 ps | bank base +3.0 ps at FF; bank final +1.3 ps at FF; top base +9.8 ps and top final +5.6 ps at FF, func and shift | bank base +1.2 ps at FF; bank final +7.3 ps at FF; tops not yet | bank-base-signoff-2, bank-final-signoff-2 |
+| `scan_en` in `shift` | 0 ps setup and hold slack | not timed | bank base: hold +52.8 ps at FF, setup +3093.5 ps at SS; tops not yet | repair-1 |
+| hold buffers, top | about 1,600, derived in the plan | base 2,551; final 2,674 (2,173 in the base at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF) | base 2,116 at global route, 2,229 after the first ECO round | release-1.0, top-final-eco-13, top-base-groute-2, hold-count-1, top-base-groute-3 |
+| flat timing across the hierarchy | as the top | base, flat: setup +7.3 ps at SS, hold +3.0 ps at FF (on the views +8.1 and +9.8 ps); final, flat: +11.9 and +1.3 ps (on the views +21.0 and +5.6 ps) | not yet | release-1.0 (`flat-timing-base`, `flat-timing-final`) |
+| insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | 1875, both revisions | release-1.0, bench-faults-1 |
+| lookup latency | at most 5 cycles | 5, both revisions | 5, both revisions | release-1.0, bench-faults-1 |
+| bank starting utilization, final | 55% | 55.0% of the rows, 52.9% placed | not yet measured | bank-final-place-q8 |
+| bank starting utilization, base | near 51% | 43.8% in the final outline (miss; the final logic is 24% larger, see sizes-1) | not yet measured (19,705 cells synthesized) | bank-final-place-q8, sizes-1 |
+| SLVT share | at most 28% of cells | bank base 17.7%, bank final 16.7%, top base 11.5% (2,424 of 21,132), top final 10.1% (2,122 of 21,031) | not yet counted | bank-base-route-2, bank-final-swap-3, release-1.0 |
+| channels between partitions | at most 12 um | 12 um by construction, checked by `check_floorplan.py top` | unchanged | top-final-place-1 |
+| plain channel under P3 | no overflow | 0 overflow on the whole top | 0 overflow on the base top | top-base-groute-2, top-base-groute-3 |
+| static IR drop | 2% per rail (0.5% bank, 1.5% top) | bank base 0.45%, bank final 0.45%; top base 0.81% VDD, 0.82% VSS; top final 1.45% VDD (one repeater at the notch's lower edge), 0.82% VSS | passed at both banks; tops not yet | release-1.0, bank-base-signoff-2, bank-final-signoff-2 |
+| DRC, LVS | clean | every level and revision: pass | both banks pass; tops not yet | release-1.0, bank-base-signoff-2, bank-final-signoff-2 |
+| scan shift through every chain | each chain out after its length | every level and revision: pass | not yet run | release-1.0 (`bank-scan-sim`, `top-scan-sim`) |
+| coverage | 90% of lines and branches | 100% at the final top; at least 96.8% at every level and revision | 100% at the final top and bank; at least 96.8% elsewhere | release-1.0, bench-faults-1 |
+| mutants | 26 of 30, 14 of 20 in control | met at every level and revision (top base 29 of 30 and 19 of 20) | met: top final 29 and 20, top base 29 and 19, bank final 28 and 20, bank base 29 and 20 | release-1.0, bench-faults-1 |
+| bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | 19,705 (base), 25,792 (final) | Cell counts, sizes-1, bank-base-signoff-2 |
+| top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) synthesized; 21,132 (base) and 21,031 (final) placed | not yet | release-1.0 |
+| all cells, both levels | about 97,000 | 86,853 (base), 104,379 (final) | not yet | release-1.0 |
+| sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at every level and revision, with the release bars | both banks; tops not yet | release-1.0, bank-base-signoff-2, bank-final-signoff-2 |
 
 Open:
 
+- The repaired design's tops are not laid out to sign-off. The base top's
+  first ECO round routed every net afresh and left setup -340.0 ps at SS
+  on unbuffered wires of about 100 fF from bank 0's `lookup_target` pins
+  to the result gates beside bank 1 (2.1 ns of slew at their far end), 68
+  slew pins and 14 routing violations; the AXI reset from its
+  synchronizer, new with the repair, read -383.6 ps at global route and
+  -106.0 ps after that round. The later rounds of the committed flow run
+  on it. The final top's global routing on the final bank's new views
+  stopped with 125 overflows (113 on M6) in a 2 um strip of the channel
+  between bank 1 and the notch, where the base top placed its lookup
+  result gates; the cause is not yet found (top-final-groute-3). The
+  base's later rounds and the final's third round were written for
+  release 1.0's layouts, and they act only where what they look for is
+  found.
+- A write to a bank register takes effect only at its word address (bits
+  1:0 zero), while reads and the top's registers ignore address bits 1:0;
+  "Eresma-BTB interface" says so. The RTL was not changed for it.
+- "Eresma-BTB interface" says that a lookup presented while `rst_n` is
+  asserted gets no answer; a lookup presented in cycle F-1 gets none
+  either, since its answer falls due after the pipeline is cleared. No
+  bench check covers that cycle.
 - The ECO rounds' checks and repairs time the three corners in one session,
   where clk_axi, a generated clock, takes a latency mixed from the corners
   (289 ps at SS, against 414 ps with SS alone on the base). So they read
   every clk to clk_axi path more than 100 ps worse than sign-off does
-  (-37.1 ps on the base's round after the third, where sign-off reads the
-  block's worst setup at +7.6 ps) and repair those paths needlessly. Both
-  tops passed their sign-off with it, and the flow still has it.
-- The final top's static IR drop on VDD is 1.45% against 1.5%, at one
-  repeater (`wire6710`) on the notch's lower edge, where the M8 and M9 mesh
-  stops; it was 0.81% before the ECO rounds placed a repeater there. Its
-  margin is 0.05%.
-- The tops' hold buffers (base 2,551, final 2,674) stand above the plan's
-  derivation of about 1,600.
+  (-37.1 ps on the base's round after the third in release 1.0, where
+  sign-off read the block's worst setup at +7.6 ps) and repair those paths
+  needlessly. The flow still has it.
+- Release 1.0's final top had a static IR drop on VDD of 1.45% against
+  1.5%, at one repeater (`wire6710`) on the notch's lower edge, where the
+  M8 and M9 mesh stops.
+- The tops' hold buffers (release 1.0: base 2,551, final 2,674) stand
+  above the plan's derivation of about 1,600.
 - Mutants that survive the bench: at the base top a counter clear that an
   AXI reset cuts and a two-cycle later entry into reset, at the final top
-  the same counter clear (signoff/pending, survivors-1). The release's
-  final top also let three through in the banks' PLRU and cancel logic,
-  which the bench catches since the release (survivors-2).
+  the same counter clear (signoff/pending, survivors-1), at the final bank
+  two in the order of the halves' first marks, and at the base bank an
+  increment of a counter that the base never counts (bench-faults-1).
 - The final bank's logic share (+24% over the base) and the base bank's
-  utilization in the final outline (43.8%) stay as listed.
+  utilization in the final outline stay as listed.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 Our own checks are `scripts/check_floorplan.py` (utilization, channel,
@@ -187,7 +197,7 @@ Icarus Verilog.
 | `make ci` | the landing checks, as CI runs them (`.ci/run`) |
 | `make VARIANT=base bank-gds` | the bank from RTL through routing and GDS, each stage restartable |
 | `make VARIANT=base bank-abstract` | the bank's LEF and Liberty (slow, typical, fast), one session a corner |
-| `make VARIANT=base bank-eco` | the ECO round on the routed bank, then its GDS: on the base it repairs slew, setup and hold in both modes on extracted wires and routes the changes; on the final it regroups its slow clock leaves and its one data net over the slew limit, each group on a buffer at its own centre, routing only the changed nets, then swaps cells between LVT, RVT and SLVT and routes nothing |
+| `make VARIANT=base bank-eco` | the ECO round on the routed bank, then its GDS: on the base it repairs slew, setup and hold in both modes on extracted wires and routes the changes; on the final it first repairs the same way, then regroups its slow clock leaves and any buffered data net over the slew limit, each group on a buffer at its own centre, routing only the changed nets, then swaps cells between LVT, RVT and SLVT and routes nothing |
 | `make VARIANT=base bank-scan-sim` | scan shift simulation through the bank's four chains after its ECO |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
@@ -207,7 +217,8 @@ levels for both revisions, the bank through placement with
 `signoff run --early` on it, the floorplan checks, the four-state simulation,
 and `signoff run --early` on the top's synthesized netlist, and the `clk_axi`
 phase check of both revisions. It passed on the release commit `ccfdf23`
-in 15 minutes 56 seconds and on `0d95a79`, which adds the bench of
-survivors-2, in 17 minutes 20 seconds, each from a clean clone with an
-empty HOME (ci-ccfdf23, ci-0d95a79). Later commits change only the README
-and the run records. Build results go to `build/`.
+in 15 minutes 56 seconds, and on `46df5e5`, which holds the repaired RTL,
+the bench of bench-faults-1 and the new constraints, in 25 minutes 16
+seconds on a loaded machine, each from a clean clone with an empty HOME
+(ci-ccfdf23, ci-46df5e5). Later commits change only the README, the run
+records and the recorded figures. Build results go to `build/`.
