@@ -93,7 +93,10 @@ Open:
   on it. The final top's global routing on the final bank's new views
   stopped with 125 overflows (113 on M6) in a 2 um strip of the channel
   between bank 1 and the notch, where the base top placed its lookup
-  result gates; the cause is not yet found (top-final-groute-3). The
+  result gates (top-final-groute-3). A trial that kept that corner at half
+  density during global placement routed with 0 overflow but began the
+  flow's repair at -765.4 ps on an AXI path (top-final-groute-4); it is
+  not in the flow. The
   base's later rounds and the final's third round were written for
   release 1.0's layouts, and they act only where what they look for is
   found.
