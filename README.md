@@ -26,17 +26,16 @@ off again, so **it is not yet signed off at the tops**:
 
 - `fill_ready` is cleared from the core reset synchronizer's output and is
   low from cycle F+3 of a reset of `rst_n` (F being the cycle at whose end
-  the pin is first sampled low); it was high in F+3 and lost the line
-  taken at the end of F+3.
+  the pin is first sampled low).
 - The AXI reset is asserted straight from its synchronizer's output, so
   the AXI ports take no transfer from the cycle after the first `clk_axi`
-  edge that closes F+2 or later; in one `clk_axi` phase they took one more
-  write, which the reset lost. The release is as before.
+  edge that closes F+2 or later. The release comes from a register after
+  the hold count.
 - Final revision: a repeated lookup in the bank input register whose saved
   hit is the victim way holds the pending insertion's write, so a reported
   hit is never evicted in that cycle.
 - Final revision: the victim filter shows each half's own eviction to that
-  half's next candidate (the two eviction registers' masks were crossed).
+  half's next candidate.
 - `scan_en` is timed in `shift` at both levels like `scan_in` (5000 ps in,
   0 ps minimum, clock gates passing `clk`), the ECO rounds repair it there,
   and the bank's views keep its arcs so that the top times it into the
