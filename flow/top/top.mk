@@ -37,7 +37,15 @@ TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	BANK_LIB_TYPICAL=$(BANK_LIB_TYPICAL) \
 	BANK_GDS=$(BANK_GDS) \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(TOP_DONT_USE)"
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	$(TOP_ORFS_$(VARIANT))
+
+# The final top holds the corner of the channel between bank 1 and the notch at half density
+# during global placement (see flow/top/pdn_channels_final.tcl); the base's global routing had no
+# overflow there (top-base-groute-3) and keeps the shared hooks.
+TOP_ORFS_final = POST_PDN_TCL=$(CURDIR)/flow/top/pdn_channels_final.tcl \
+	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/top/global_place_post_final.tcl \
+	TOP_CORNER_KEEPOUT="212.0 99.0 240.0 111.8"
 
 # Our hooks by the stage that reads them. ORFS tracks the RTL, the SDC and the hooks that it
 # names itself, but not these or its configuration, so a change cleans the stage that reads them.
@@ -45,6 +53,8 @@ TOP_FLOORPLAN_HOOKS = flow/top/floorplan.tcl flow/top/outline.tcl flow/top/pin_o
 	flow/top/macro_place.tcl flow/top/pdn.tcl flow/top/pdn_channels.tcl flow/common/scan_swap.tcl
 TOP_PLACE_HOOKS = flow/top/global_place_post.tcl flow/top/axi_pull.tcl flow/top/scan_stitch.tcl
 TOP_CTS_HOOKS = flow/top/cts_prepare.tcl flow/top/cts_repair.tcl
+TOP_FLOORPLAN_HOOKS_final = flow/top/pdn_channels_final.tcl
+TOP_PLACE_HOOKS_final = flow/top/global_place_post_final.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-gds top-check top-signoff signoff
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -72,11 +82,11 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) constraints/eresma_btb.func.sdc flow/top/
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS) $(BANK_LEF)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_HOOKS) $(TOP_FLOORPLAN_HOOKS_$(VARIANT)) $(BANK_LEF)
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_ORFS) floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_HOOKS) $(TOP_PLACE_HOOKS_$(VARIANT))
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) place
 
@@ -202,7 +212,11 @@ TOP_ECO_ROUND2_ALLOW_VIOLATIONS_final = 1
 # port alone from a short leaf, stood 60.4 ps before the port registers' mean at SS against 55.5
 # (top-base-eco-4), and a round that counted it closed that (top-base-eco-5). The final's port
 # skew met its limit without it (50.0 ps, top-final-eco3).
-TOP_ECO_ROUND2_base = ECO_PORT_OUTPUTS=1 ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn'
+# On the base of fb83d2a the second round's incremental routing of its 734 changed nets went from
+# 10,933 violations to 358 in 16 iterations, at about 8 minutes each, and back to 1,987 at the 17th
+# (top-base-eco-11), where the first round's fresh routing of every net had ended at 14 in 80
+# minutes (top-base-eco-10). So the base's second round routes every signal net afresh too.
+TOP_ECO_ROUND2_base = ECO_PORT_OUTPUTS=1 ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn' ECO_ROUTE_ALL=1
 TOP_ECO_ROUND2_final =
 $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,$(TOP_ECO_ROUND2_ALLOW_VIOLATIONS_$(VARIANT)),$(TOP_ECO_ROUND2_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND2_$(VARIANT)))
