@@ -254,7 +254,12 @@ this is the ordinary aliasing of a partial tag.
 
 A lookup presented while ``rst_n`` is asserted, or in the cycles before its
 synchronized release reaches the lookup port register, is not taken and gets
-no answer. A lookup taken during the tag sweep that follows every release of
+no answer. A reset of ``rst_n`` clears the lookup pipeline at the edge that
+closes cycle F + 3, so a lookup presented in cycle F - 2 or earlier is
+answered as usual, and one presented in cycle F - 1, whose answer falls due
+in F + 4, gets no answer. After a reset of the minimum length (``rst_n``
+sampled high from cycle F + 4), the first lookup taken is the one presented
+in cycle F + 7. A lookup taken during the tag sweep that follows every release of
 ``rst_n`` is answered as a miss. The sweep lasts 256 cycles and ends at most
 262 cycles after ``rst_n`` rises.
 

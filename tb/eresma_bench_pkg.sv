@@ -71,6 +71,8 @@ package eresma_bench_pkg;
     int max_latency;
     bit ready_history [64];
     bit taken_history [64];
+    bit presented_history [64];
+    bit answered_history [64];
     bit phase_history [64];
     bit axi_active_history [64];
     bit axi_write_history [64];
@@ -248,10 +250,13 @@ package eresma_bench_pkg;
 
       while (presented.size() > 0 && presented[0].cycle < cycle - 5)
         void'(presented.pop_front());
+      presented_history[cycle % 64] = 1'b0;
+      answered_history[cycle % 64] = 1'b0;
       if (presented.size() > 0 && presented[0].cycle == cycle - 5) begin
         presented_t entry;
         bit required;
         entry = presented.pop_front();
+        answered_history[entry.cycle % 64] = vif.lookup_resp_valid === 1'b1;
         required = cycle > 12 && !reset_near(entry.cycle - 6, entry.cycle + 2);
         if (trace)
           $display("trace %0d: lookup 0x%0h from cycle %0d: valid %0b hit %0b type %0d target 0x%0h", cycle,
@@ -278,6 +283,7 @@ package eresma_bench_pkg;
       end
 
       if (vif.lookup_valid && vif.rst_n) begin
+        presented_history[cycle % 64] = 1'b1;
         presented.push_back('{cycle: cycle, addr: vif.lookup_addr, id: lookup_id_now, epoch: epoch});
         if (lookup_id_now != 0)
           probe_cycles[lookup_id_now] = cycle;
@@ -2941,6 +2947,7 @@ package eresma_bench_pkg;
 
       // Port handshakes around each reset, cycle by cycle
       fill_ready_across_core_reset();
+      lookups_across_core_reset();
       axi_ready_across_axi_reset(1'b1);
       axi_ready_across_axi_reset(1'b0);
 
@@ -3144,6 +3151,44 @@ package eresma_bench_pkg;
       $display("fill_ready across a core reset: high again in F+%0d, rst_n sampled high from F+%0d", back - first_low,
                rise - first_low);
       wait_fill_empty();
+    endtask
+
+    // Lookups in every cycle around a core reset of the minimum length. A lookup
+    // presented in cycle F-2 or earlier is answered in F+3 or earlier, before
+    // the reset clears the pipeline at the edge closing F+3; one presented in
+    // F-1 falls due in F+4 and gets no answer, nor does any presented while
+    // rst_n is low (checked for every cycle by monitor_lookup).
+    task lookups_across_core_reset();
+      logic [47:0] region;
+      longint first_low;
+      longint rise;
+      longint back;
+      int lead;
+      stop_traffic();
+      region = new_region();
+      lead = 8 + below(4);
+      for (int i = 0; i < 40; i++)
+        send_lookup(region + 48'(16 * i));
+      cycles(lead);
+      core_reset(4);
+      wait_lookups_done();
+      first_low = core_first_low;
+      rise = core_rise;
+
+      for (longint c = first_low - lead + 2; c <= first_low - 1; c++) begin
+        if (!presented_history[c % 64])
+          fail($sformatf("lookups across a core reset: no lookup was presented in cycle F%0d", c - first_low));
+        else if (c <= first_low - 2 && !answered_history[c % 64])
+          fail($sformatf("lookups across a core reset: the lookup presented in cycle F%0d got no answer", c - first_low));
+        else if (c == first_low - 1 && answered_history[c % 64])
+          fail("lookups across a core reset: the lookup presented in cycle F-1 was answered in F+4, after the reset cleared the pipeline");
+      end
+      back = -1;
+      for (longint c = rise; c <= rise + 20 && back < 0; c++)
+        if (answered_history[c % 64])
+          back = c;
+      $display("lookups across a core reset: answered up to F-2, first answered again from F+%0d, rst_n sampled high from F+%0d",
+               back - first_low, rise - first_low);
     endtask
 
     // AXI readies around an AXI reset of the minimum length, with a clk_axi edge

@@ -102,10 +102,6 @@ Open:
 - A write to a bank register takes effect only at its word address (bits
   1:0 zero), while reads and the top's registers ignore address bits 1:0;
   "Eresma-BTB interface" says so. The RTL was not changed for it.
-- "Eresma-BTB interface" says that a lookup presented while `rst_n` is
-  asserted gets no answer; a lookup presented in cycle F-1 gets none
-  either, since its answer falls due after the pipeline is cleared. No
-  bench check covers that cycle.
 - The ECO rounds' checks and repairs time the three corners in one session,
   where clk_axi, a generated clock, takes a latency mixed from the corners
   (289 ps at SS, against 414 ps with SS alone on the base). So they read
