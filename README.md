@@ -48,10 +48,10 @@ again (repair-1).
 
 | level, revision | verdict on the repaired design | run | open |
 |---|---|---|---|
-| bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-2, on `7_eco` built from `2307159` | nothing |
-| bank, final | **SIGNOFF PASS** (30 passed, release bars) | bank-final-signoff-2, on `7_eco` after a new repair round and the regroup, data and swap rounds, built from `46df5e5` | nothing |
-| top, base | not signed off | first ECO round done (top-base-eco-10) | the second and later ECO rounds, then sign-off; after the first round, setup -340.0 ps at SS on wires from bank 0's lookup results and 68 slew pins |
-| top, final | not signed off | global route stopped with congestion (top-final-groute-3) | 125 overflows in the channel between bank 1 and the notch; then routing, ECO rounds and sign-off |
+| bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-3, on `7_eco` rebuilt from committed files on `56d8a20`, with the figures of bank-base-signoff-2 | nothing |
+| bank, final | **SIGNOFF PASS** (30 passed, release bars) on the build of `46df5e5`, which was lost with the machine | bank-final-signoff-2; being rebuilt (rebuild-1) | its sign-off on the rebuilt `7_eco` |
+| top, base | not signed off | rebuilt through global route (top-base-groute-4: 0 overflow, setup -383.6 ps at SS, as top-base-groute-3); in detailed routing | routing, the four ECO rounds and the swap round, then sign-off |
+| top, final | not signed off | global route in the flow with the keep-out: 0 overflow, but the flow's repair after it stood near -711 ps (top-final-groute-5, lost with the machine) | the rebuilt final bank's views, then global route, routing, ECO rounds and sign-off |
 
 The table below gives release 1.0's figures and the repaired
 design's where a run has measured them.
@@ -82,6 +82,11 @@ design's where a run has measured them.
 
 Open:
 
+- The build of every stage was lost when the machine was replaced after
+  `ce876a8`, and is being made again from committed files (rebuild-1).
+  The base bank came out as before and passes sign-off again
+  (bank-base-signoff-3); the base top reached global routing with the
+  figures of top-base-groute-3 (top-base-groute-4).
 - The repaired design's tops are not laid out to sign-off. The base top's
   first ECO round routed every net afresh and left setup -340.0 ps at SS
   on unbuffered wires of about 100 fF from bank 0's `lookup_target` pins
@@ -92,23 +97,29 @@ Open:
   on it. The final top's global routing on the final bank's new views
   stopped with 125 overflows (113 on M6) in a 2 um strip of the channel
   between bank 1 and the notch, where the base top placed its lookup
-  result gates (top-final-groute-3). A trial that kept that corner at half
-  density during global placement routed with 0 overflow but began the
-  flow's repair at -765.4 ps on an AXI path (top-final-groute-4); it is
-  not in the flow. The
-  base's later rounds and the final's third round were written for
+  result gates (top-final-groute-3). Keeping that corner at half density
+  during global placement, now in the final's flow, routed it with 0
+  overflow, but the flow's repair after global routing began at -765.4 ps
+  on an AXI path and stood near -711 ps after 30 iterations
+  (top-final-groute-4, top-final-groute-5), where a session of SS alone
+  on the tree's database read that path at -6.6 ps. The base's second ECO
+  round now routes every net afresh, since routing only its 734 changed
+  nets did not converge (top-base-eco-11). The base's later rounds and the final's third round were written for
   release 1.0's layouts, and they act only where what they look for is
   found.
 - A write to a bank register takes effect only at its word address (bits
   1:0 zero), while reads and the top's registers ignore address bits 1:0;
   "Eresma-BTB interface" says so. The RTL was not changed for it.
-- The ECO rounds' checks and repairs time the three corners in one session,
-  where clk_axi, a generated clock, takes a latency mixed from the corners
-  (289 ps at SS, against 414 ps with SS alone on the base). So they read
-  every clk to clk_axi path more than 100 ps worse than sign-off does
-  (-37.1 ps on the base's round after the third in release 1.0, where
-  sign-off read the block's worst setup at +7.6 ps) and repair those paths
-  needlessly. The flow still has it.
+- The flow's repairs and the ECO rounds time the three corners in one
+  session, where `clk_axi`, a generated clock, does not get each corner's
+  own delays on its source path through the `clk` trunk to its gate. On
+  the base top's tree database its gate's output arrives at 419.4 ps at FF
+  in that session against 240.6 ps with FF alone, and a capture clock at
+  SS comes 90 ps early (clk-axi-corners-1). So they read every `clk` to
+  `clk_axi` path about 90 ps worse in setup and about 180 ps worse in hold
+  than sign-off does, repair those paths needlessly and add hold buffers
+  there (release 1.0: -37.1 ps on the base's round after the third, where
+  sign-off read +7.6 ps). The flow still has it.
 - Release 1.0's final top had a static IR drop on VDD of 1.45% against
   1.5%, at one repeater (`wire6710`) on the notch's lower edge, where the
   M8 and M9 mesh stops.
