@@ -229,6 +229,9 @@ phase check of both revisions. It passed on the release commit `ccfdf23`
 in 15 minutes 56 seconds, and on `46df5e5`, which holds the repaired RTL,
 the bench of bench-faults-1 and the new constraints, in 25 minutes 16
 seconds on a loaded machine, and on `65f052b`, which adds the banks'
-recorded figures, in 19 minutes 23 seconds, each from a clean clone with
-an empty HOME (ci-ccfdf23, ci-46df5e5, ci-65f052b). Later commits change
-only the README and the run records. Build results go to `build/`.
+recorded figures, in 19 minutes 23 seconds, and on `6e04bb0`, which adds
+the bench check of bench-reset-lookups-1 and the top flow's keep-out and
+second ECO round of `ce876a8`, in 40 minutes on a machine loaded with two
+layout runs, each from a clean clone with an empty HOME (ci-ccfdf23,
+ci-46df5e5, ci-65f052b, ci-6e04bb0). Later commits change only the README
+and the run records. Build results go to `build/`.
