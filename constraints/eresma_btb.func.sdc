@@ -12,6 +12,20 @@ set axi_gate [get_full_name [get_cells -filter "ref_name =~ ICG*" *u_axi_clock_g
 create_generated_clock -name clk_axi -master_clock clk -source [get_pins $axi_gate/CLK] \
     -edges {1 2 5} [get_pins $axi_gate/GCLK]
 
+# Sign-off times one corner at a time and keeps clk_axi. The flow's repairs time the three
+# corners in one session, where a generated clock's source path from the clk port to its gate
+# takes the wrong corner's delays (at FF the gate's output came 179 ps late, at SS 90 ps early).
+# Without SIGNOFF_MODE, the registers behind the gate are therefore timed from clk through it, as
+# the timer does by itself once clk_axi is gone, and the multicycle paths below give them the
+# clk_axi period of two clk periods. Between clk and these registers one clk period is what
+# clk_axi's edges leave too. The gate passes every other clk edge: the bench fails when
+# clk_axi_phase does not alternate or an AXI output moves on another edge.
+set axi_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
+if {$axi_flow} {
+    set axi_registers [all_registers -clock clk_axi -cells]
+    delete_generated_clock [get_clocks clk_axi]
+}
+
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -61,14 +75,21 @@ set_output_delay {*}$core -max 500 $lookup_outputs
 set_output_delay {*}$core -min 0 $lookup_outputs
 
 # AXI4-Lite
-set axi [at_mean_arrival clk_axi]
+# In the flow they count from the clk edge before the clk_axi edge, one clk period less.
+if {$axi_flow} {
+    set axi [at_mean_arrival clk]
+    set axi_budget [expr {1100 - 1111}]
+} else {
+    set axi [at_mean_arrival clk_axi]
+    set axi_budget 1100
+}
 set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready
     axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
     axi_rdata[*] axi_rresp[*]}]
-set_input_delay {*}$axi -max 1100 $axi_inputs
+set_input_delay {*}$axi -max $axi_budget $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
-set_output_delay {*}$axi -max 1100 $axi_outputs
+set_output_delay {*}$axi -max $axi_budget $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # AXI4-Lite at the banks
@@ -88,10 +109,19 @@ foreach pin $bank_axi_pins {
         lappend bank_axi_outputs $pin
     }
 }
-set_multicycle_path -setup 2 -end -from [get_clocks clk_axi] -to $bank_axi_inputs
-set_multicycle_path -hold 1 -end -from [get_clocks clk_axi] -to $bank_axi_inputs
-set_multicycle_path -setup 2 -start -through $bank_axi_outputs -to [get_clocks clk_axi]
-set_multicycle_path -hold 1 -start -through $bank_axi_outputs -to [get_clocks clk_axi]
+if {$axi_flow} {
+    set_multicycle_path -setup 2 -from $axi_registers -to $axi_registers
+    set_multicycle_path -hold 1 -from $axi_registers -to $axi_registers
+    set_multicycle_path -setup 2 -from $axi_registers -to $bank_axi_inputs
+    set_multicycle_path -hold 1 -from $axi_registers -to $bank_axi_inputs
+    set_multicycle_path -setup 2 -through $bank_axi_outputs -to $axi_registers
+    set_multicycle_path -hold 1 -through $bank_axi_outputs -to $axi_registers
+} else {
+    set_multicycle_path -setup 2 -end -from [get_clocks clk_axi] -to $bank_axi_inputs
+    set_multicycle_path -hold 1 -end -from [get_clocks clk_axi] -to $bank_axi_inputs
+    set_multicycle_path -setup 2 -start -through $bank_axi_outputs -to [get_clocks clk_axi]
+    set_multicycle_path -hold 1 -start -through $bank_axi_outputs -to [get_clocks clk_axi]
+}
 
 # Phase, scan and resets
 # In sign-off scan_en's delays here time nothing, since it is held low.

@@ -12,11 +12,12 @@ foreach gate [get_cells -filter "ref_name =~ ICGx1_ASAP7_75t_*"] {
 }
 
 # Divided clock
-# The timer finds no clk path to the registers behind the clk_axi gate while clk_axi is defined,
-# so the tree builder cannot see that gate's subtree delay and leaves the AXI registers about
-# 1 ns late. The generated clock is removed for the build and comes back when the constraints
-# are read again after it.
-delete_generated_clock [get_clocks clk_axi]
+# The flow's constraints time the registers behind the clk_axi gate from clk, so that the tree
+# builder sees that gate's subtree delay; with clk_axi defined it found no clk path to them and
+# left the AXI registers about 1 ns late.
+if {[llength [get_clocks -quiet clk_axi]] > 0} {
+    utl::error FLW 949 "clk_axi is defined in the flow; the tree builder would not see its registers"
+}
 
 # Bank views
 # The bank's own tree and ours scale differently from SS to FF, so each bank is balanced for its

@@ -461,13 +461,6 @@ foreach port {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {
     utl::info FLW 954 [format "%s: %d delay stages, worst hold at its loads %.1f ps" $port $stages [worst_hold $loads]]
 }
 
-# In shift the AXI4-Lite inputs count from the mean arrival of clk, ahead of the AXI
-# registers, while func counts them from clk_axi. The flow reads only the func constraints, so
-# the same minimum delay is added against clk for the hold repair.
-set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready
-    axi_arvalid axi_araddr[*] axi_rready}]
-set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $axi_inputs
-
 # The kit's hold buffers (HB1xp67 to HB4xp67) fall under the platform's bar on fractional drives.
 # At SS and light load an HB4xp67 takes about 67 ps where a BUFx2 takes 24, so a fix needs fewer
 # cells, and hold repair may use them.
