@@ -20,7 +20,12 @@ create_generated_clock -name clk_axi -master_clock clk -source [get_pins $axi_ga
 # clk_axi period of two clk periods. Between clk and these registers one clk period is what
 # clk_axi's edges leave too. The gate passes every other clk edge: the bench fails when
 # clk_axi_phase does not alternate or an AXI output moves on another edge.
-set axi_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
+# Those multicycle paths name the registers, and the scan flop swap after the floorplan builds
+# every flop anew, which empties them. Until the swap (synthesis and the floorplan) the flow
+# therefore keeps clk_axi as sign-off does, and the top's floorplan hook reads these constraints
+# again after it.
+set axi_flow [expr {![info exists ::env(SIGNOFF_MODE)]
+    && [llength [get_cells -quiet -filter "ref_name =~ DFFHQN*" *]] == 0}]
 if {$axi_flow} {
     set axi_registers [all_registers -clock clk_axi -cells]
     delete_generated_clock [get_clocks clk_axi]

@@ -52,7 +52,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_channels.tcl
 
