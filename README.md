@@ -49,7 +49,7 @@ again (repair-1).
 | level, revision | verdict on the repaired design | run | open |
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-3, on `7_eco` rebuilt from committed files on `56d8a20`, with the figures of bank-base-signoff-2 | nothing |
-| bank, final | **SIGNOFF PASS** (30 passed, release bars) on the build of `46df5e5`, which was lost with the machine | bank-final-signoff-2; being rebuilt (rebuild-1) | its sign-off on the rebuilt `7_eco` |
+| bank, final | **SIGNOFF PASS** (30 passed, release bars) | bank-final-signoff-3, on `7_eco` rebuilt from committed files on `2075864`, with the figures of bank-final-signoff-2 | nothing |
 | top, base | not signed off | rebuilt through global route (top-base-groute-4: 0 overflow, setup -383.6 ps at SS, as top-base-groute-3); in detailed routing | routing, the four ECO rounds and the swap round, then sign-off |
 | top, final | not signed off | global route in the flow with the keep-out: 0 overflow, but the flow's repair after it stood near -711 ps (top-final-groute-5, lost with the machine) | the rebuilt final bank's views, then global route, routing, ECO rounds and sign-off |
 
