@@ -40,19 +40,28 @@ TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	$(TOP_ORFS_$(VARIANT))
 
-# The final top holds the corner of the channel between bank 1 and the notch at half density
-# during global placement (see flow/top/pdn_channels_final.tcl); the base's global routing had no
-# overflow there (top-base-groute-3) and keeps the shared hooks.
-TOP_ORFS_final = POST_PDN_TCL=$(CURDIR)/flow/top/pdn_channels_final.tcl \
+# Both tops hold the corner of the channel between bank 1 and the notch at half density during
+# global placement (see flow/top/pdn_channels_final.tcl; the hooks were written for the final
+# first and keep its name). The base routed globally there with 0 overflow without it, but its
+# lookup result gates packed that corner, and the global router took four of bank 0's
+# lookup_target nets down the channel between banks 0 and 1 and round bank 1, 83.5 fF on the
+# worst, which the flow's repair could not buffer: -173.4 ps at SS (top-base-groute-5). The
+# final's 192 nets from the banks' lookup_target pins all stayed in the channel (top-final-groute-6).
+TOP_ORFS_CORNER = POST_PDN_TCL=$(CURDIR)/flow/top/pdn_channels_final.tcl \
 	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/top/global_place_post_final.tcl \
 	TOP_CORNER_KEEPOUT="212.0 99.0 240.0 111.8"
+TOP_ORFS_base = $(TOP_ORFS_CORNER)
+TOP_ORFS_final = $(TOP_ORFS_CORNER)
 
 # Our hooks by the stage that reads them. ORFS tracks the RTL, the SDC and the hooks that it
 # names itself, but not these or its configuration, so a change cleans the stage that reads them.
 TOP_FLOORPLAN_HOOKS = flow/top/floorplan.tcl flow/top/outline.tcl flow/top/pin_order.tcl flow/top/straps.tcl \
-	flow/top/macro_place.tcl flow/top/pdn.tcl flow/top/pdn_channels.tcl flow/common/scan_swap.tcl
+	flow/top/macro_place.tcl flow/top/pdn.tcl flow/top/pdn_channels.tcl flow/top/floorplan_post.tcl \
+	flow/common/scan_swap.tcl
 TOP_PLACE_HOOKS = flow/top/global_place_post.tcl flow/top/axi_pull.tcl flow/top/scan_stitch.tcl
 TOP_CTS_HOOKS = flow/top/cts_prepare.tcl flow/top/cts_repair.tcl
+TOP_FLOORPLAN_HOOKS_base = flow/top/pdn_channels_final.tcl
+TOP_PLACE_HOOKS_base = flow/top/global_place_post_final.tcl
 TOP_FLOORPLAN_HOOKS_final = flow/top/pdn_channels_final.tcl
 TOP_PLACE_HOOKS_final = flow/top/global_place_post_final.tcl
 
