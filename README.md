@@ -50,8 +50,8 @@ again (repair-1).
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-3, on `7_eco` rebuilt from committed files on `56d8a20`, with the figures of bank-base-signoff-2 | nothing |
 | bank, final | **SIGNOFF PASS** (30 passed, release bars) | bank-final-signoff-3, on `7_eco` rebuilt from committed files on `2075864`, with the figures of bank-final-signoff-2 | nothing |
-| top, base | not signed off | rebuilt through global route (top-base-groute-4: 0 overflow, setup -383.6 ps at SS, as top-base-groute-3); in detailed routing | routing, the four ECO rounds and the swap round, then sign-off |
-| top, final | not signed off | global route in the flow with the keep-out: 0 overflow, but the flow's repair after it stood near -711 ps (top-final-groute-5, lost with the machine) | the rebuilt final bank's views, then global route, routing, ECO rounds and sign-off |
+| top, base | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, hold +10.0 ps, setup -173.4 ps at SS on four bank 0 `lookup_target` nets that the router took round bank 1 (top-base-groute-5); placed again with the final's corner keep-out | global route, routing, ECO rounds and sign-off |
+| top, final | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, setup +2.0 ps at SS, hold +10.1 ps at FF, 1,807 hold buffers (top-final-groute-6); in detailed routing | routing, ECO rounds and sign-off |
 
 The table below gives release 1.0's figures and the repaired
 design's where a run has measured them.
@@ -61,7 +61,7 @@ design's where a run has measured them.
 | core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; bank final +11.0 ps; top base +7.6 ps; top final +20.4 ps | bank base +33.3 ps; bank final +23.3 ps; tops not yet | bank-base-signoff-2, bank-final-signoff-2 |
 | hold, 8 ps | 0 ps | bank base +3.0 ps at FF; bank final +1.3 ps at FF; top base +9.8 ps and top final +5.6 ps at FF, func and shift | bank base +1.2 ps at FF; bank final +7.3 ps at FF; tops not yet | bank-base-signoff-2, bank-final-signoff-2 |
 | `scan_en` in `shift` | 0 ps setup and hold slack | not timed | bank base: hold +52.8 ps at FF, setup +3093.5 ps at SS; tops not yet | repair-1 |
-| hold buffers, top | about 1,600, derived in the plan | base 2,551; final 2,674 (2,173 in the base at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF) | base 2,116 at global route, 2,229 after the first ECO round | release-1.0, top-final-eco-13, top-base-groute-2, hold-count-1, top-base-groute-3 |
+| hold buffers, top | about 1,600, derived in the plan | base 2,551; final 2,674 (2,173 in the base at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF) | base 1,606 and final 1,807 at global route, with the flow's constraints without `clk_axi` | release-1.0, top-final-eco-13, top-base-groute-2, hold-count-1, top-base-groute-5, top-final-groute-6 |
 | flat timing across the hierarchy | as the top | base, flat: setup +7.3 ps at SS, hold +3.0 ps at FF (on the views +8.1 and +9.8 ps); final, flat: +11.9 and +1.3 ps (on the views +21.0 and +5.6 ps) | not yet | release-1.0 (`flat-timing-base`, `flat-timing-final`) |
 | insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | 1875, both revisions | release-1.0, bench-faults-1 |
 | lookup latency | at most 5 cycles | 5, both revisions | 5, both revisions | release-1.0, bench-faults-1 |
@@ -83,43 +83,34 @@ design's where a run has measured them.
 Open:
 
 - The build of every stage was lost when the machine was replaced after
-  `ce876a8`, and is being made again from committed files (rebuild-1).
-  The base bank came out as before and passes sign-off again
-  (bank-base-signoff-3); the base top reached global routing with the
-  figures of top-base-groute-3 (top-base-groute-4).
-- The repaired design's tops are not laid out to sign-off. The base top's
-  first ECO round routed every net afresh and left setup -340.0 ps at SS
-  on unbuffered wires of about 100 fF from bank 0's `lookup_target` pins
-  to the result gates beside bank 1 (2.1 ns of slew at their far end), 68
-  slew pins and 14 routing violations; the AXI reset from its
-  synchronizer, new with the repair, read -383.6 ps at global route and
-  -106.0 ps after that round. The later rounds of the committed flow run
-  on it. The final top's global routing on the final bank's new views
-  stopped with 125 overflows (113 on M6) in a 2 um strip of the channel
-  between bank 1 and the notch, where the base top placed its lookup
-  result gates (top-final-groute-3). Keeping that corner at half density
-  during global placement, now in the final's flow, routed it with 0
-  overflow, but the flow's repair after global routing began at -765.4 ps
-  on an AXI path and stood near -711 ps after 30 iterations
-  (top-final-groute-4, top-final-groute-5), where a session of SS alone
-  on the tree's database read that path at -6.6 ps. The base's second ECO
-  round now routes every net afresh, since routing only its 734 changed
-  nets did not converge (top-base-eco-11). The base's later rounds and the final's third round were written for
-  release 1.0's layouts, and they act only where what they look for is
-  found.
+  `ce876a8`, and was made again from committed files (rebuild-1). Both
+  banks came out as before and pass sign-off again with the same figures
+  (bank-base-signoff-3, bank-final-signoff-3).
+- The repaired design's tops are not laid out to sign-off. Both are being
+  built again from synthesis with the flow's constraints of clk-axi-flow-1
+  (see the next item): at global routing the final met setup and hold
+  (top-final-groute-6), and the base missed setup by 173.4 ps on four of
+  bank 0's `lookup_target` nets that the global router took round bank 1,
+  where its lookup result gates packed the corner of the channel between
+  bank 1 and the notch (top-base-groute-5); the base now holds that corner
+  at half density during global placement, as the final does. The ECO
+  rounds after routing were written for earlier layouts: they act only
+  where what they look for is found, and they have not yet run on these.
 - A write to a bank register takes effect only at its word address (bits
   1:0 zero), while reads and the top's registers ignore address bits 1:0;
   "Eresma-BTB interface" says so. The RTL was not changed for it.
 - The flow's repairs and the ECO rounds time the three corners in one
-  session, where `clk_axi`, a generated clock, does not get each corner's
-  own delays on its source path through the `clk` trunk to its gate. On
-  the base top's tree database its gate's output arrives at 419.4 ps at FF
-  in that session against 240.6 ps with FF alone, and a capture clock at
-  SS comes 90 ps early (clk-axi-corners-1). So they read every `clk` to
-  `clk_axi` path about 90 ps worse in setup and about 180 ps worse in hold
-  than sign-off does, repair those paths needlessly and add hold buffers
-  there (release 1.0: -37.1 ps on the base's round after the third, where
-  sign-off read +7.6 ps). The flow still has it.
+  session, where `clk_axi`, a generated clock, did not get each corner's
+  own delays on its source path through the `clk` trunk to its gate: at
+  FF its gate's output came 179 ps late, and at SS a capture clock 90 ps
+  early (clk-axi-corners-1). The flow's constraints therefore time the
+  registers behind that gate from `clk` through it once the scan flops are
+  in, with two-cycle multicycle paths among them and to and from the
+  banks' AXI pins, while sign-off keeps `clk_axi`; with them a three-corner
+  session reads the same worst setup and hold as sign-off's constraints
+  with one corner alone (clk-axi-flow-1), and the tops' hold buffers after
+  the tree fell to 1,578 (base) and 1,584 (final). Sign-off of a top built
+  so has not yet run.
 - Release 1.0's final top had a static IR drop on VDD of 1.45% against
   1.5%, at one repeater (`wire6710`) on the notch's lower edge, where the
   M8 and M9 mesh stops.
