@@ -50,8 +50,8 @@ again (repair-1).
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-3, on `7_eco` rebuilt from committed files on `56d8a20`, with the figures of bank-base-signoff-2 | nothing |
 | bank, final | **SIGNOFF PASS** (30 passed, release bars) | bank-final-signoff-3, on `7_eco` rebuilt from committed files on `2075864`, with the figures of bank-final-signoff-2 | nothing |
-| top, base | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, hold +10.0 ps, setup -173.4 ps at SS on four bank 0 `lookup_target` nets that the router took round bank 1 (top-base-groute-5); placed again with the final's corner keep-out | global route, routing, ECO rounds and sign-off |
-| top, final | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, setup +2.0 ps at SS, hold +10.1 ps at FF, 1,807 hold buffers (top-final-groute-6); in detailed routing | routing, ECO rounds and sign-off |
+| top, base | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, hold +10.0 ps, setup -173.4 ps at SS on four bank 0 `lookup_target` nets that the router took round bank 1 (top-base-groute-5); placed again with the final's corner keep-out, its global-route stage stopped where legalization found no site for one repair buffer (top-base-groute-6); in global routing again with legalization's wider retry (`f15c4bb`) | global route, routing, ECO rounds and sign-off |
+| top, final | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, setup +2.0 ps at SS, hold +10.1 ps at FF, 1,807 hold buffers (top-final-groute-6); routed with no violation, where sign-off's timing reads, before any ECO, setup -66.8 ps at SS, hold -34.4 ps at FF, lookup port skew up to 65.7 ps and 107 pins over the slew limit (top-final-route-4); in its ECO rounds | ECO rounds and sign-off |
 
 The table below gives release 1.0's figures and the repaired
 design's where a run has measured them.
@@ -88,14 +88,20 @@ Open:
   (bank-base-signoff-3, bank-final-signoff-3).
 - The repaired design's tops are not laid out to sign-off. Both are being
   built again from synthesis with the flow's constraints of clk-axi-flow-1
-  (see the next item): at global routing the final met setup and hold
-  (top-final-groute-6), and the base missed setup by 173.4 ps on four of
-  bank 0's `lookup_target` nets that the global router took round bank 1,
-  where its lookup result gates packed the corner of the channel between
-  bank 1 and the notch (top-base-groute-5); the base now holds that corner
-  at half density during global placement, as the final does. The ECO
+  (see the next item). The final met setup and hold at global routing
+  (top-final-groute-6) and routed with no violation; before its ECO
+  rounds, sign-off's timing reads setup -66.8 ps at SS, hold -34.4 ps at
+  FF, port skew over the limit at the lookup port registers, clock slew
+  over 60 ps at 13 pins, and 107 signal pins over the slew limit, up to
+  1.947 ns on the chains of wire buffers that the repair after global
+  routing laid along bank 0's detoured AXI read data (top-final-route-4).
+  The base missed setup at global routing by 173.4 ps on four of bank 0's
+  `lookup_target` nets that the global router took round bank 1
+  (top-base-groute-5); placed again with the final's corner keep-out, its
+  global-route stage stopped where legalization found no site for one
+  repair buffer within its default reach (top-base-groute-6). The ECO
   rounds after routing were written for earlier layouts: they act only
-  where what they look for is found, and they have not yet run on these.
+  where what they look for is found.
 - A write to a bank register takes effect only at its word address (bits
   1:0 zero), while reads and the top's registers ignore address bits 1:0;
   "Eresma-BTB interface" says so. The RTL was not changed for it.
@@ -224,5 +230,9 @@ recorded figures, in 19 minutes 23 seconds, and on `6e04bb0`, which adds
 the bench check of bench-reset-lookups-1 and the top flow's keep-out and
 second ECO round of `ce876a8`, in 40 minutes on a machine loaded with two
 layout runs, each from a clean clone with an empty HOME (ci-ccfdf23,
-ci-46df5e5, ci-65f052b, ci-6e04bb0). Later commits change only the README
-and the run records. Build results go to `build/`.
+ci-46df5e5, ci-65f052b, ci-6e04bb0), and on `c143e20`, which adds the
+flow's constraints without `clk_axi`, the floorplan hook's scan swap and
+the base's corner keep-out, in 26 minutes 28 seconds on a machine loaded
+with two layout runs (ci-c143e20). The commits after it change the top's
+global-route stage (`f15c4bb`), which CI does not run, the README and the
+run records. Build results go to `build/`.
