@@ -138,7 +138,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # the merged GDS takes their ECO's layout.
 # Four rounds, the same on both revisions. The first (7_eco) repairs the routed top's misses on
 # its extraction, with a 10 ps hold margin, and routes every signal net afresh, global and
-# detailed, with the flow's 20 iterations. The second (8_eco) repairs setup and slew on the
+# detailed, with the flow's 20 iterations. Its first edit obstructs the slivers between the banks
+# and the die's south and east edges (flow/top/route_slivers.tcl), which carried only detours, so
+# that its routing and the later rounds' keep the banks' nets in the channels. The second (8_eco) repairs setup and slew on the
 # first's extraction and routes the changed nets; it may leave routing violations. The third
 # (9_eco) makes edits only, for the misses that the second leaves, and routes those and the
 # violations clean. The fourth (10_eco) swaps cells between LVT, RVT and SLVT and routes nothing.
@@ -173,6 +175,13 @@ BANK_NETLIST = $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).v
 TOP_ECO_ORFS = $(subst BANK_GDS=$(BANK_GDS),BANK_GDS=$(BANK_SIGNOFF_GDS),$(subst $(TOP_VIEWS),$(BANK_VIEWS),$(TOP_ORFS)))
 top_setting = $$($(TOP_ECO_ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
 
+# The rounds' global routing holds back 5% of each layer, where the flow's holds back 10%
+# (flow/top/route_prepare.tcl). With the slivers obstructed and 10% held back, a global routing
+# of every net on the final's first-round database left 391 overflow, 374 of it on M6 in the
+# spine, where the slivers had carried 31 nets; with 5%, none, and no net in the slivers (the
+# probes of top-final-eco-14).
+TOP_ECO_LAYER_ADJUSTMENT = 0.05
+
 # One round: $(1) input stage, $(2) output stage, $(3) work folder, $(4) the input's violation
 # report, $(5) hold margin, $(6) 1 where a later round may take routing violations over, $(7) 1 for
 # a round that only routes, $(8) settings that override the defaults
@@ -188,8 +197,8 @@ define top_eco_round
 		ECO_RCX_RULES=$(call top_setting,RCX_RULES) ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 		ECO_SIGNAL_LAYERS=$(call top_setting,MIN_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
 		ECO_CLOCK_LAYERS=$(call top_setting,MIN_CLK_ROUTING_LAYER)-$(call top_setting,MAX_ROUTING_LAYER) \
-		ECO_LAYER_ADJUSTMENT=0.10 ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
-		ECO_EDIT_TCL="flow/top/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl" \
+		ECO_LAYER_ADJUSTMENT=$(TOP_ECO_LAYER_ADJUSTMENT) ECO_FILL_CELLS="$(call top_setting,FILL_CELLS)" \
+		ECO_EDIT_TCL="flow/top/route_slivers.tcl flow/top/eco.tcl flow/common/eco_clock_split.tcl flow/common/eco_fanout.tcl" \
 		ECO_INPUT_DRC=$(4) ECO_ROUTE_END_ITERATION=20 ECO_ALLOW_VIOLATIONS=$(6) ECO_ROUTE_ONLY=$(7) \
 		ECO_PORT_SKEW=55.5 ECO_PORT_REACH=25 ECO_PORT_DELAY_BUFFER=BUFx4f_ASAP7_75t_L \
 		ECO_PORT_IGNORE='scan_en scan_in* rst_n axi_aresetn' \
@@ -199,7 +208,7 @@ define top_eco_round
 	grep -A100 '^ECO: summary' $(TOP_BUILD)/$(3)/eco.log
 endef
 
-TOP_ECO_INPUTS = $(BANK_BUILD)/abstract/views.stamp flow/common/eco.tcl flow/common/eco_fanout.tcl \
+TOP_ECO_INPUTS = $(BANK_BUILD)/abstract/views.stamp flow/common/eco.tcl flow/common/eco_fanout.tcl flow/top/route_slivers.tcl \
 	flow/common/eco_clock_split.tcl flow/top/eco.tcl constraints/eresma_btb.func.sdc constraints/eresma_btb.shift.sdc
 
 .PHONY: top-eco
