@@ -50,8 +50,8 @@ again (repair-1).
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-3, on `7_eco` rebuilt from committed files on `56d8a20`, with the figures of bank-base-signoff-2 | nothing |
 | bank, final | **SIGNOFF PASS** (30 passed, release bars) | bank-final-signoff-3, on `7_eco` rebuilt from committed files on `2075864`, with the figures of bank-final-signoff-2 | nothing |
-| top, base | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, hold +10.0 ps, setup -173.4 ps at SS on four bank 0 `lookup_target` nets that the router took round bank 1 (top-base-groute-5); placed again with the final's corner keep-out, its global-route stage stopped where legalization found no site for one repair buffer (top-base-groute-6); in global routing again with legalization's wider retry (`f15c4bb`) | global route, routing, ECO rounds and sign-off |
-| top, final | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, setup +2.0 ps at SS, hold +10.1 ps at FF, 1,807 hold buffers (top-final-groute-6); routed with no violation, where sign-off's timing reads, before any ECO, setup -66.8 ps at SS, hold -34.4 ps at FF, lookup port skew up to 65.7 ps and 107 pins over the slew limit (top-final-route-4); in its ECO rounds | ECO rounds and sign-off |
+| top, base | not signed off | built again from synthesis with the flow's constraints without `clk_axi` and the corner keep-out: global route with 0 overflow, hold +9.7 ps at FF, setup -110.8 ps at SS on two bank 0 `lookup_target` nets laid round bank 1 along the sliver under the banks (top-base-groute-7); routed with 21 violations left (top-base-route-6); in its first ECO round, which obstructs the slivers and routes every net afresh | ECO rounds and sign-off |
+| top, final | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, setup +2.0 ps (top-final-groute-6); routed with no violation, -66.8 ps at sign-off before any ECO (top-final-route-4); first ECO round with the slivers obstructed: setup -137.2 ps at SS on an AXI reset path, hold +3.6 ps at FF, 52 slew pins, 3 routing violations (top-final-eco-15); in its second round | ECO rounds and sign-off |
 
 The table below gives release 1.0's figures and the repaired
 design's where a run has measured them.
@@ -61,7 +61,7 @@ design's where a run has measured them.
 | core clock, SS, 5% OCV, 33 ps | 1111 ps | bank base +38.4 ps; bank final +11.0 ps; top base +7.6 ps; top final +20.4 ps | bank base +33.3 ps; bank final +23.3 ps; tops not yet | bank-base-signoff-2, bank-final-signoff-2 |
 | hold, 8 ps | 0 ps | bank base +3.0 ps at FF; bank final +1.3 ps at FF; top base +9.8 ps and top final +5.6 ps at FF, func and shift | bank base +1.2 ps at FF; bank final +7.3 ps at FF; tops not yet | bank-base-signoff-2, bank-final-signoff-2 |
 | `scan_en` in `shift` | 0 ps setup and hold slack | not timed | bank base: hold +52.8 ps at FF, setup +3093.5 ps at SS; tops not yet | repair-1 |
-| hold buffers, top | about 1,600, derived in the plan | base 2,551; final 2,674 (2,173 in the base at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF) | base 1,606 and final 1,807 at global route, with the flow's constraints without `clk_axi` | release-1.0, top-final-eco-13, top-base-groute-2, hold-count-1, top-base-groute-5, top-final-groute-6 |
+| hold buffers, top | about 1,600, derived in the plan | base 2,551; final 2,674 (2,173 in the base at global route; the excess is AXI endpoints repaired with clk_axi's SS latency at FF) | base 1,526 and final 1,807 at global route, with the flow's constraints without `clk_axi`; final 1,825 after its first ECO round | release-1.0, top-final-eco-13, top-base-groute-2, hold-count-1, top-base-groute-7, top-final-groute-6, top-final-eco-15 |
 | flat timing across the hierarchy | as the top | base, flat: setup +7.3 ps at SS, hold +3.0 ps at FF (on the views +8.1 and +9.8 ps); final, flat: +11.9 and +1.3 ps (on the views +21.0 and +5.6 ps) | not yet | release-1.0 (`flat-timing-base`, `flat-timing-final`) |
 | insertion rate | at least 1500 per 1000 cycles | 1875, both revisions | 1875, both revisions | release-1.0, bench-faults-1 |
 | lookup latency | at most 5 cycles | 5, both revisions | 5, both revisions | release-1.0, bench-faults-1 |
@@ -86,22 +86,26 @@ Open:
   `ce876a8`, and was made again from committed files (rebuild-1). Both
   banks came out as before and pass sign-off again with the same figures
   (bank-base-signoff-3, bank-final-signoff-3).
-- The repaired design's tops are not laid out to sign-off. Both are being
+- The repaired design's tops are not laid out to sign-off. Both were
   built again from synthesis with the flow's constraints of clk-axi-flow-1
-  (see the next item). The final met setup and hold at global routing
-  (top-final-groute-6) and routed with no violation; before its ECO
-  rounds, sign-off's timing reads setup -66.8 ps at SS, hold -34.4 ps at
-  FF, port skew over the limit at the lookup port registers, clock slew
-  over 60 ps at 13 pins, and 107 signal pins over the slew limit, up to
-  1.947 ns on the chains of wire buffers that the repair after global
-  routing laid along bank 0's detoured AXI read data (top-final-route-4).
-  The base missed setup at global routing by 173.4 ps on four of bank 0's
-  `lookup_target` nets that the global router took round bank 1
-  (top-base-groute-5); placed again with the final's corner keep-out, its
-  global-route stage stopped where legalization found no site for one
-  repair buffer within its default reach (top-base-groute-6). The ECO
-  rounds after routing were written for earlier layouts: they act only
-  where what they look for is found.
+  (see the next item). Their routers laid some nets from the banks' pins
+  in the spine under the notch round a bank, through the 0.27 um sliver
+  between the banks and the die's south edge: two or four of bank 0's
+  `lookup_target` nets on the base at global routing (-110.8 ps,
+  top-base-groute-7), bank 0's AXI read data with chains of the repair's
+  wire buffers on the final (107 slew pins at sign-off before any ECO,
+  top-final-route-4), and bank 1's `lookup_target[2]` after the final's
+  first ECO round (-215.2 ps, top-final-eco-14). The repair cannot buffer
+  a net that a bank's pin drives. The first ECO round now obstructs the
+  slivers and holds back 5% of each layer at global routing (`5b72177`);
+  run so, the final's first round read setup -137.2 ps at SS on an AXI
+  reset path of the flow's repairs, hold +3.6 ps at FF, 52 slew pins and
+  3 routing violations (top-final-eco-15), and its later rounds and the
+  base's rounds are running. The flow's own global routing still leaves
+  the slivers open. The ECO rounds after routing were written for earlier
+  layouts: they act only where what they look for is found. No ECO
+  script or patch has been taken out of the rounds for the new layout, so
+  none is kept aside as retired.
 - A write to a bank register takes effect only at its word address (bits
   1:0 zero), while reads and the top's registers ignore address bits 1:0;
   "Eresma-BTB interface" says so. The RTL was not changed for it.
