@@ -149,6 +149,11 @@ SLVT share, pin sides, macro orientation, layers, chains),
 | <img src="runs/img/top_base_eco_clock.png" width="400" alt="Base top as signed off (release-1.0, the swap round after top-base-trial-5)"> | <img src="runs/img/top_final_eco_clock.png" width="400" alt="Final top as signed off (top-final-swap-1)"> |
 | <img src="runs/img/bank_base_routed.png" width="400" alt="Routed base bank (bank-base-route-2)"> | <img src="runs/img/bank_final_routed.png" width="400" alt="Routed final bank (bank-final-route-1)"> |
 
+The repaired final top as routed, before its ECO rounds (top-final-route-4;
+drawn by `flow/top/images.tcl`):
+
+<img src="runs/img/top_final_route4_clock.png" width="600" alt="Repaired final top, routed, before its ECO rounds (top-final-route-4)">
+
 The tops are drawn with cells, banks, ring macros and the clock tree, and
 the supplies hidden. Both revisions share the outline, pins and macro
 placement, and the final's sign-off holds it to the base's pins, pin order
