@@ -50,8 +50,8 @@ again (repair-1).
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-3, on `7_eco` rebuilt from committed files on `56d8a20`, with the figures of bank-base-signoff-2 | nothing |
 | bank, final | **SIGNOFF PASS** (30 passed, release bars) | bank-final-signoff-3, on `7_eco` rebuilt from committed files on `2075864`, with the figures of bank-final-signoff-2 | nothing |
-| top, base | not signed off | built again from synthesis with the flow's constraints without `clk_axi` and the corner keep-out: global route with 0 overflow, hold +9.7 ps at FF, setup -110.8 ps at SS on two bank 0 `lookup_target` nets laid round bank 1 along the sliver under the banks (top-base-groute-7); routed with 21 violations left (top-base-route-6); in its first ECO round, which obstructs the slivers and routes every net afresh | ECO rounds and sign-off |
-| top, final | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, setup +2.0 ps (top-final-groute-6); routed with no violation, -66.8 ps at sign-off before any ECO (top-final-route-4); first ECO round with the slivers obstructed: setup -137.2 ps at SS on an AXI reset path, hold +3.6 ps at FF, 52 slew pins, 3 routing violations (top-final-eco-15); in its second round | ECO rounds and sign-off |
+| top, base | not signed off | built again from synthesis with the flow's constraints without `clk_axi` and the corner keep-out: global route with 0 overflow, setup -110.8 ps at SS on two bank 0 `lookup_target` nets laid round bank 1 along the sliver under the banks (top-base-groute-7); routed with 21 violations left (top-base-route-6); first ECO round with the slivers obstructed: setup -49.5 ps at SS, hold -22.8 ps at FF, 36 slew pins, 16 routing violations (top-base-eco-13); in its second round | ECO rounds and sign-off |
+| top, final | not signed off | built again from synthesis with the flow's constraints without `clk_axi`: global route with 0 overflow, setup +2.0 ps (top-final-groute-6); routed with no violation, -66.8 ps at sign-off before any ECO (top-final-route-4); first ECO round with the slivers obstructed: setup -137.2 ps at SS, hold +3.6 ps at FF, 52 slew pins, 3 routing violations (top-final-eco-15); its second round repaired to +11.7 ps and is routing (top-final-eco-16) | ECO rounds and sign-off |
 
 The table below gives release 1.0's figures and the repaired
 design's where a run has measured them.
@@ -100,8 +100,9 @@ Open:
   slivers and holds back 5% of each layer at global routing (`5b72177`);
   run so, the final's first round read setup -137.2 ps at SS on an AXI
   reset path of the flow's repairs, hold +3.6 ps at FF, 52 slew pins and
-  3 routing violations (top-final-eco-15), and its later rounds and the
-  base's rounds are running. The flow's own global routing still leaves
+  3 routing violations (top-final-eco-15); the base's first round read
+  -49.5 ps at SS and -22.8 ps of hold at FF (top-base-eco-13). The later
+  rounds of both are running. The flow's own global routing still leaves
   the slivers open. The ECO rounds after routing were written for earlier
   layouts: they act only where what they look for is found. No ECO
   script or patch has been taken out of the rounds for the new layout, so
