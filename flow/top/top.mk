@@ -141,7 +141,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(BANK_GDS) flow/top/fina
 # detailed, with the flow's 20 iterations. Its first edit obstructs the slivers between the banks
 # and the die's south and east edges (flow/top/route_slivers.tcl), which carried only detours, so
 # that its routing and the later rounds' keep the banks' nets in the channels. The second (8_eco) repairs setup and slew on the
-# first's extraction and routes the changed nets; it may leave routing violations. The third
+# first's extraction and routes every signal net afresh too; it may leave routing violations. The third
 # (9_eco) makes edits only, for the misses that the second leaves, and routes those and the
 # violations clean. The fourth (10_eco) swaps cells between LVT, RVT and SLVT and routes nothing.
 # On the base, whose rounds leave their routing violations at the corner of the channel under the
@@ -233,9 +233,12 @@ TOP_ECO_ROUND2_ALLOW_VIOLATIONS_final = 1
 # On the base of fb83d2a the second round's incremental routing of its 734 changed nets went from
 # 10,933 violations to 358 in 16 iterations, at about 8 minutes each, and back to 1,987 at the 17th
 # (top-base-eco-11), where the first round's fresh routing of every net had ended at 14 in 80
-# minutes (top-base-eco-10). So the base's second round routes every signal net afresh too.
+# minutes (top-base-eco-10). So the base's second round routes every signal net afresh too. The
+# final's, routing its 688 changed nets, stood at 65 violations after 8 iterations of about 20
+# minutes each (top-final-eco-16), where its first round's fresh routing had ended at 3 in 122
+# minutes (top-final-eco-15), so it does the same.
 TOP_ECO_ROUND2_base = ECO_PORT_OUTPUTS=1 ECO_PORT_IGNORE='scan_en scan_in* scan_out* rst_n axi_aresetn' ECO_ROUTE_ALL=1
-TOP_ECO_ROUND2_final =
+TOP_ECO_ROUND2_final = ECO_ROUTE_ALL=1
 $(TOP_RESULTS)/8_eco.odb: $(TOP_RESULTS)/7_eco.odb $(TOP_ECO_INPUTS)
 	$(call top_eco_round,7_eco,8_eco,eco2,$(TOP_RESULTS)/7_eco_drc.rpt,0,$(TOP_ECO_ROUND2_ALLOW_VIOLATIONS_$(VARIANT)),$(TOP_ECO_ROUND2_ROUTE_ONLY_$(VARIANT)),$(TOP_ECO_ROUND2_$(VARIANT)))
 

@@ -217,7 +217,7 @@ Icarus Verilog.
 | `make VARIANT=base bank-scan-sim` | scan shift simulation through the bank's four chains after its ECO |
 | `make VARIANT=base bank-signoff` | `signoff run` whole on the bank |
 | `make VARIANT=base top-groute` | the top through global routing on the bank's views (`top-gds` for the rest) |
-| `make VARIANT=base top-eco` | the ECO rounds on the routed top against the banks' signed-off views, through the top's GDS. On the final: the first (`7_eco`) repairs slew, setup and hold (10 ps margin) and routes every signal net afresh, the second (`8_eco`) repairs what that moved and routes the changed nets, the third (`9_eco`) makes edits only (hold buffers for port input registers short of hold, larger drivers for the slew pins, the clocks of two lookup port registers and a hold buffer for the lookup address gate's enable), and the fourth (`10_eco`) swaps cells between LVT, RVT and SLVT and routes nothing. The base takes the same first two; its third routes every signal net afresh, a fourth (`10_eco`) makes slew drivers larger, puts repeaters halfway along long wires and hold buffers before register pins near a hold miss, and routes those and the third's violations afresh, and the swap round comes last (`11_eco`) |
+| `make VARIANT=base top-eco` | the ECO rounds on the routed top against the banks' signed-off views, through the top's GDS. On the final: the first (`7_eco`) repairs slew, setup and hold (10 ps margin) and routes every signal net afresh, the second (`8_eco`) repairs what that moved and routes every signal net afresh again, the third (`9_eco`) makes edits only (hold buffers for port input registers short of hold, larger drivers for the slew pins, the clocks of two lookup port registers and a hold buffer for the lookup address gate's enable), and the fourth (`10_eco`) swaps cells between LVT, RVT and SLVT and routes nothing. The base takes the same first two; its third routes every signal net afresh, a fourth (`10_eco`) makes slew drivers larger, puts repeaters halfway along long wires and hold buffers before register pins near a hold miss, and routes those and the third's violations afresh, and the swap round comes last (`11_eco`) |
 | `make VARIANT=base top-scan-sim` | scan shift through the top's four chains with the banks' netlists |
 | `make VARIANT=base axi-phase-check` | RTL check that every bank's clk_axi gate is enabled with the top's |
 | `make handoff` | the hand-off views of every level and revision, with a manifest |
