@@ -246,6 +246,7 @@ layout runs, each from a clean clone with an empty HOME (ci-ccfdf23,
 ci-46df5e5, ci-65f052b, ci-6e04bb0), and on `c143e20`, which adds the
 flow's constraints without `clk_axi`, the floorplan hook's scan swap and
 the base's corner keep-out, in 26 minutes 28 seconds on a machine loaded
-with two layout runs (ci-c143e20). The commits after it change the top's
-global-route stage (`f15c4bb`), which CI does not run, the README and the
-run records. Build results go to `build/`.
+with two layout runs (ci-c143e20), and on `9a8d13e`, which adds the
+top's global-route retry, the slivers' obstruction and the final's second
+ECO round routing every net, in 21 minutes 48 seconds on a machine loaded
+with two layout runs (ci-9a8d13e). Build results go to `build/`.
