@@ -22,7 +22,9 @@ Release 1.0 (`ccfdf23`, tag `release-1.0`) was signed off at every level
 and revision with the release bars (see Release). Four RTL faults were
 found in it, and `scan_en` was timed in no sign-off mode. All five are
 repaired on `main`, and the repaired design is being laid out and signed
-off again, so **it is not yet signed off at the tops**:
+off again, so **it is not yet signed off at the tops**. The last top
+layouts that finished sign-off are release 1.0's, at `ccfdf23`; the
+repaired banks are signed off (see the table). The mends:
 
 - `fill_ready` is cleared from the core reset synchronizer's output and is
   low from cycle F+3 of a reset of `rst_n` (F being the cycle at whose end
@@ -92,8 +94,13 @@ Open:
   files (rebuild-3): both banks came out as before and pass sign-off with
   the same figures (bank-base-signoff-4, bank-final-signoff-4), and the
   base top reproduces its global route and routing (top-base-groute-8,
-  top-base-route-7). The tops' ECO figures below name the runs that made
-  them before the loss.
+  top-base-route-7). From an empty build the banks took about 2 h 45 min
+  (base) and 6 h 10 min (final) at 8 threads side by side, and the tops'
+  ECO rounds, two of which route every signal net afresh in about two
+  hours each, cannot end before the machine's runs stop at 06:30 UTC on
+  2026-12-31: at 05:25 the base top was in its first ECO round and the
+  final top in detailed routing (top-final-groute-7). The tops' ECO figures below name the runs that
+  made them before the loss.
 - The repaired design's tops are not laid out to sign-off. Both were
   built again from synthesis with the flow's constraints of clk-axi-flow-1
   (see the next item). Their routers laid some nets from the banks' pins
