@@ -52,7 +52,7 @@ again (repair-1).
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-4, on `7_eco` rebuilt from committed files on `b983c0d`, with the figures of bank-base-signoff-2 and -3 | nothing |
 | bank, final | **SIGNOFF PASS** (30 passed, release bars) | bank-final-signoff-4, on `7_eco` rebuilt from committed files on `b983c0d`, with the figures of bank-final-signoff-2 and -3 | nothing |
-| top, base | not signed off | built again from synthesis on the rebuilt base bank's views: global route with 0 overflow, setup -110.8 ps at SS on two bank 0 `lookup_target` nets laid round bank 1 along the sliver under the banks (top-base-groute-8, the figures of top-base-groute-7); routed with 21 violations left (top-base-route-7, as top-base-route-6); its first ECO round is running again. Before the build was lost, that round, with the slivers obstructed, read setup -49.5 ps at SS, hold -22.8 ps at FF, 36 slew pins and 16 routing violations (top-base-eco-13) | ECO rounds and sign-off |
+| top, base | not signed off | built again from synthesis on the rebuilt base bank's views: global route with 0 overflow, setup -110.8 ps at SS on two bank 0 `lookup_target` nets laid round bank 1 along the sliver under the banks (top-base-groute-8, the figures of top-base-groute-7); routed with 21 violations left (top-base-route-7, as top-base-route-6); first ECO round with the slivers obstructed: setup -49.5 ps at SS, hold -22.8 ps at FF, 36 slew pins and 16 routing violations (top-base-eco-14, as top-base-eco-13); its second round started, not ended | ECO rounds and sign-off |
 | top, final | not signed off | built again from synthesis on the rebuilt final bank's views: global route with 0 overflow, setup +2.0 ps at SS, hold +10.1 ps at FF (top-final-groute-7, the figures of top-final-groute-6); detailed routing started, not ended. Before the build was lost it routed with no violation, -66.8 ps at sign-off before any ECO (top-final-route-4); its first ECO round with the slivers obstructed read setup -137.2 ps at SS, hold +3.6 ps at FF, 52 slew pins, 3 routing violations (top-final-eco-15), and its second round repaired to +11.7 ps and was routing (top-final-eco-16) | ECO rounds and sign-off |
 
 The table below gives release 1.0's figures and the repaired
@@ -98,8 +98,9 @@ Open:
   (base) and 6 h 10 min (final) at 8 threads side by side, and the tops'
   ECO rounds, two of which route every signal net afresh in about two
   hours each, cannot end before the machine's runs stop at 06:30 UTC on
-  2026-12-31: at 05:25 the base top was in its first ECO round and the
-  final top in detailed routing (top-final-groute-7). The tops' ECO figures below name the runs that
+  2026-12-31: at 05:40 the base top was in its second ECO round
+  (top-base-eco-14) and the final top in detailed routing
+  (top-final-groute-7). The tops' ECO figures below name the runs that
   made them before the loss.
 - The repaired design's tops are not laid out to sign-off. Both were
   built again from synthesis with the flow's constraints of clk-axi-flow-1
