@@ -262,6 +262,10 @@ bank-signoff: $(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds
 $(CURDIR)/$(BANK_RESULTS)/%: $(BANK_RESULTS)/% ; @test -f $@
 .SECONDARY:
 
+# A recipe that fails after writing its target leaves no target, so that the next make does not
+# take a failed stage for a made one.
+.DELETE_ON_ERROR:
+
 # Top level
 include flow/top/top.mk
 include mk/flat.mk

@@ -11,6 +11,11 @@ them, which are recorded in the project's run records. Both revisions have the
 same outline, pins and ports, so a neighbour does not have to change when the
 revision changes.
 
+The top-level figures here are those of release 1.0 (``ccfdf23``). The
+design has had RTL repairs since. Its banks pass sign-off again, but its
+tops do not yet pass sign-off, so a hand-off of the tops from the current
+design is not signed off.
+
 Outline and layers
 ------------------
 

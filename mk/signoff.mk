@@ -17,7 +17,7 @@ SIGNOFF_STEPS_DIR = build/signoff/steps
 define signoff_step
 	@mkdir -p $(SIGNOFF_STEPS_DIR); \
 	start=$$(date +%s); log=$(SIGNOFF_STEPS_DIR)/$(1).log; \
-	if $(2) > $$log 2>&1; then status=0; else status=1; fi; \
+	if ( $(2) ) > $$log 2>&1; then status=0; else status=1; fi; \
 	verdict=$$(grep -a -o '^SIGNOFF [A-Z]*' $$log | tail -1); \
 	case "$$verdict" in \
 		"") if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi ;; \
@@ -40,13 +40,18 @@ signoff-base signoff-final:
 
 # The bank first, since the top reads its views and its verdict. Each step builds one thing at a
 # time: the flow's own makefile is not safe to run in parallel (2_floorplan.sdc raced its odb).
+# A step on a level whose sign-off step could not build it fails at once, where it would build
+# the level again and fail at the same stage.
+built = test -f $(1) || { echo "$(1) is not built: see $(SIGNOFF_STEPS_DIR)/$(2)-$(VARIANT).log"; exit 1; }
+BANK_SIGNOFF_BUILT = $(call built,$(BANK_RESULTS)/$(BANK_SIGNOFF_STAGE).gds,bank-signoff)
+TOP_SIGNOFF_BUILT = $(call built,$(TOP_RESULTS)/$(TOP_SIGNOFF_STAGE).gds,top-signoff)
 signoff-revision:
 	@mkdir -p $(SIGNOFF_STEPS_DIR); rm -f $(SIGNOFF_STEPS_DIR)/verdicts-$(VARIANT).txt
 	$(call signoff_step,bank-signoff-$(VARIANT),$(MAKE) -j1 --no-print-directory bank-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS),$(VARIANT))
 	$(call signoff_step,top-signoff-$(VARIANT),$(MAKE) -j1 --no-print-directory top-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS),$(VARIANT))
-	$(call signoff_step,bank-scan-sim-$(VARIANT),$(MAKE) -j1 --no-print-directory bank-scan-sim,$(VARIANT))
-	$(call signoff_step,top-scan-sim-$(VARIANT),$(MAKE) -j1 --no-print-directory top-scan-sim,$(VARIANT))
-	$(call signoff_step,flat-timing-$(VARIANT),$(MAKE) -j1 --no-print-directory flat-timing,$(VARIANT))
+	$(call signoff_step,bank-scan-sim-$(VARIANT),$(BANK_SIGNOFF_BUILT); $(MAKE) -j1 --no-print-directory bank-scan-sim,$(VARIANT))
+	$(call signoff_step,top-scan-sim-$(VARIANT),$(BANK_SIGNOFF_BUILT); $(TOP_SIGNOFF_BUILT); $(MAKE) -j1 --no-print-directory top-scan-sim,$(VARIANT))
+	$(call signoff_step,flat-timing-$(VARIANT),$(BANK_SIGNOFF_BUILT); $(TOP_SIGNOFF_BUILT); $(MAKE) -j1 --no-print-directory flat-timing,$(VARIANT))
 	$(call signoff_step,axi-phase-check-$(VARIANT),$(MAKE) -j1 --no-print-directory axi-phase-check,$(VARIANT))
 
 signoff-own:

@@ -524,10 +524,19 @@ if {$step eq "route"} {
     set violations [drt::detailed_route_num_drvs]
     note "route detailed_route violations $violations"
 
+    # A round that must end clean and did not writes its result beside the stage's name, as
+    # NAME_failed, so that no later stage or sign-off takes it for the stage.
+    set allowed [expr {[info exists ::env(ECO_ALLOW_VIOLATIONS)] && $::env(ECO_ALLOW_VIOLATIONS)}]
+    set stem [file rootname $::env(ECO_OUTPUT)]
+    if {$violations > 0 && !$allowed} {
+        set stem ${stem}_failed
+        set output_spef $stem.spef
+    }
+
     filler_placement $::env(ECO_FILL_CELLS)
     global_connect
     check_placement
-    write_db $::env(ECO_OUTPUT)
+    write_db $stem.odb
     set physical_only {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
@@ -538,16 +547,17 @@ if {$step eq "route"} {
             }
         }
     }
-    write_verilog [file rootname $::env(ECO_OUTPUT)].v -remove_cells $physical_only
-    write_def [file rootname $::env(ECO_OUTPUT)].def
+    write_verilog $stem.v -remove_cells $physical_only
+    write_def $stem.def
     extract $output_spef
     # A round that a later round follows may leave violations: the next round reads this report
     # (ECO_INPUT_DRC) and routes those nets afresh.
     if {$violations > 0} {
-        if {[info exists ::env(ECO_ALLOW_VIOLATIONS)] && $::env(ECO_ALLOW_VIOLATIONS)} {
+        if {$allowed} {
             note "route $violations routing violations left for the next round, see $report"
             exit 0
         }
+        note "route $violations routing violations left, result written as $stem.odb"
         puts "ECO ERROR: $violations routing violations left, see $report"
         exit 1
     }

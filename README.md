@@ -22,7 +22,9 @@ Release 1.0 (`ccfdf23`, tag `release-1.0`) was signed off at every level
 and revision with the release bars (see Release). Four RTL faults were
 found in it, and `scan_en` was timed in no sign-off mode. All five are
 repaired on `main`, and the repaired design is being laid out and signed
-off again, so **it is not yet signed off at the tops**. The last top
+off again, so **it is not yet signed off at the tops**: `make -j2
+signoff` from a clean checkout of `d11103a` ends with top-signoff FAIL at
+both tops (signoff-d11103a, see Open). The last top
 layouts that finished sign-off are release 1.0's, at `ccfdf23`; the
 repaired banks are signed off (see the table). The mends:
 
@@ -52,8 +54,8 @@ again (repair-1).
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (29 passed, release bars) | bank-base-signoff-4, on `7_eco` rebuilt from committed files on `b983c0d`, with the figures of bank-base-signoff-2 and -3 | nothing |
 | bank, final | **SIGNOFF PASS** (30 passed, release bars) | bank-final-signoff-4, on `7_eco` rebuilt from committed files on `b983c0d`, with the figures of bank-final-signoff-2 and -3 | nothing |
-| top, base | not signed off | built again from synthesis on the rebuilt base bank's views: global route with 0 overflow, setup -110.8 ps at SS on two bank 0 `lookup_target` nets laid round bank 1 along the sliver under the banks (top-base-groute-8, the figures of top-base-groute-7); routed with 21 violations left (top-base-route-7, as top-base-route-6); first ECO round with the slivers obstructed: setup -49.5 ps at SS, hold -22.8 ps at FF, 36 slew pins and 16 routing violations (top-base-eco-14, as top-base-eco-13); its second round started, not ended | ECO rounds and sign-off |
-| top, final | not signed off | built again from synthesis on the rebuilt final bank's views: global route with 0 overflow, setup +2.0 ps at SS, hold +10.1 ps at FF (top-final-groute-7, the figures of top-final-groute-6); detailed routing started, not ended. Before the build was lost it routed with no violation, -66.8 ps at sign-off before any ECO (top-final-route-4); its first ECO round with the slivers obstructed read setup -137.2 ps at SS, hold +3.6 ps at FF, 52 slew pins, 3 routing violations (top-final-eco-15), and its second round repaired to +11.7 ps and was routing (top-final-eco-16) | ECO rounds and sign-off |
+| top, base | **fails**: top-signoff-base FAIL after 566 min in `make -j2 signoff` from a clean checkout of `d11103a`, on two machines (signoff-d11103a); which stage or check failed is not known here | built again from synthesis on the rebuilt base bank's views: global route with 0 overflow, setup -110.8 ps at SS on two bank 0 `lookup_target` nets laid round bank 1 along the sliver under the banks (top-base-groute-8, the figures of top-base-groute-7); routed with 21 violations left (top-base-route-7, as top-base-route-6); first ECO round with the slivers obstructed: setup -49.5 ps at SS, hold -22.8 ps at FF, 36 slew pins and 16 routing violations (top-base-eco-14, as top-base-eco-13); its second round started, not ended | ECO rounds and sign-off |
+| top, final | **fails**: top-signoff-final FAIL after 305 min and flat-timing-final FAIL in `make -j2 signoff` from a clean checkout of `d11103a`, on two machines (signoff-d11103a); which stage or check failed is not known here | built again from synthesis on the rebuilt final bank's views: global route with 0 overflow, setup +2.0 ps at SS, hold +10.1 ps at FF (top-final-groute-7, the figures of top-final-groute-6); detailed routing started, not ended. Before the build was lost it routed with no violation, -66.8 ps at sign-off before any ECO (top-final-route-4); its first ECO round with the slivers obstructed read setup -137.2 ps at SS, hold +3.6 ps at FF, 52 slew pins, 3 routing violations (top-final-eco-15), and its second round repaired to +11.7 ps and was routing (top-final-eco-16) | ECO rounds and sign-off |
 
 The table below gives release 1.0's figures and the repaired
 design's where a run has measured them.
@@ -80,10 +82,27 @@ design's where a run has measured them.
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | 19,705 (base), 25,792 (final) | Cell counts, sizes-1, bank-base-signoff-2 |
 | top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) synthesized; 21,132 (base) and 21,031 (final) placed | not yet | release-1.0 |
 | all cells, both levels | about 97,000 | 86,853 (base), 104,379 (final) | not yet | release-1.0 |
-| sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at every level and revision, with the release bars | both banks; tops not yet | release-1.0, bank-base-signoff-2, bank-final-signoff-2 |
+| sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** at every level and revision, with the release bars | both banks; both tops fail | release-1.0, bank-base-signoff-2, bank-final-signoff-2, signoff-d11103a |
 
 Open:
 
+- `make -j2 signoff` from a clean checkout of `d11103a`, run on two
+  other machines, exits with 2: top-signoff-base FAIL (566 min),
+  top-signoff-final FAIL (305 min) and flat-timing-final FAIL (6 min),
+  with four-state and floorplan-compare PASS (signoff-d11103a). Their logs
+  and the other steps' verdicts were not available here, so which stage
+  or check failed at each top is not known, and no run here has ended the
+  second ECO round of either repaired top. The last figures measured
+  here stand in signoff/pending (`top_signoff`). The `eresma_btb` rows of
+  `runs/signoff.csv` are release 1.0's figures, unchanged since
+  `ccfdf23`; no sign-off of the repaired tops has recorded figures. The
+  flow now keeps a failed stage from being read as made: a top or bank
+  ECO round that must end with no routing violation and does not writes
+  its result as `NAME_failed` and fails, make deletes the target of any
+  recipe that fails after writing it, and in `make signoff` a step on a
+  level whose sign-off step could not build it fails at once, naming that
+  step's log. The run of `d11103a` had none of this, so its later steps
+  may have been built on a failed round's database.
 - The build of every stage was lost when the machine was replaced after
   `ce876a8`, and was made again from committed files (rebuild-1). Both
   banks came out as before and pass sign-off again with the same figures
@@ -101,7 +120,8 @@ Open:
   2026-12-31: at 05:40 the base top was in its second ECO round
   (top-base-eco-14) and the final top in detailed routing
   (top-final-groute-7). The tops' ECO figures below name the runs that
-  made them before the loss.
+  made them before the loss. The build was lost a fourth time after
+  `d11103a` (rebuild-4), and both banks are being built again.
 - The repaired design's tops are not laid out to sign-off. Both were
   built again from synthesis with the flow's constraints of clk-axi-flow-1
   (see the next item). Their routers laid some nets from the banks' pins
