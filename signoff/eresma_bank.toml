@@ -117,3 +117,8 @@ names = ["axi_araddr[0]", "axi_araddr[1]",
          "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]",
          "lookup_addr[0]", "lookup_addr[1]", "lookup_addr[4]", "lookup_addr[5]"]
 reason = "bank registers are word aligned and writable only in bit 0; lookup address bits 1:0 are ignored, and bits 5:4 select the bank in the top"
+
+# A candidate issued beside a queue drop or discard shows only at the bench's queue checks
+[[fault]]
+patch = "tb/faults/queue_issue_beside_drop.patch"
+fails = "bench"

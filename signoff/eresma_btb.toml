@@ -65,3 +65,8 @@ reason = "a fill line is 64-byte aligned and an instruction 4-byte aligned, so t
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer on clk"
+
+# A candidate issued beside a queue drop or discard shows only at the bench's queue checks
+[[fault]]
+patch = "tb/faults/queue_issue_beside_drop.patch"
+fails = "bench"

@@ -1651,6 +1651,71 @@ package eresma_bench_pkg;
         end
         check_counters();
       end
+
+      // Age drops beside issues of the other half. Lookups hold half 0 of bank 0
+      // while five of its candidates expire, and a stream of half 1 candidates keeps
+      // that half issuing across the drops. At most one entry leaves the queue in a
+      // cycle, so every credit comes back, and a second batch for the held half
+      // must fill the queue to exactly QUEUE_DEPTH before it expires in turn.
+      begin
+        logic [47:0] region;
+        logic [47:0] hold_region;
+        int held_sets [$];
+        int other_sets [$];
+        int remaining;
+        logic [31:0] age_before;
+        logic [31:0] insertions_before;
+        logic [31:0] age_drops;
+        logic [31:0] insertions;
+        logic [31:0] status;
+        region = new_region();
+        hold_region = new_region();
+        for (int set = 9'h080; held_sets.size() < 2 + (queue_depth + 2) / 3 || other_sets.size() < 12; set++) begin
+          if (half_of(set) == 0)
+            held_sets.push_back(set);
+          else
+            other_sets.push_back(set);
+        end
+        rd(bank_register(0, BANK_AGE_DROPS), age_before);
+        rd(bank_register(0, BANK_INSERTIONS), insertions_before);
+
+        for (int k = 0; k < 720; k++)
+          send_lookup(hold_address(hold_region, 0, 0, 60 + k % 2));
+        cycles(4);
+        send_block(region, 0, held_sets[0], 4'b0111);
+        send_block(region, 0, held_sets[1], 4'b0011);
+        wait_fill_empty();
+
+        // These five expire 241 to 256 cycles after they reach the queue. The stream
+        // starts about 50 cycles before that and keeps half 1 busy for about 110.
+        cycles(190);
+        for (int i = 0; i < 12; i++)
+          send_block(region, 0, other_sets[i], 4'b0111);
+        wait_fill_empty();
+        cycles(140);
+
+        remaining = queue_depth;
+        for (int i = 2; remaining > 0; i++) begin
+          send_block(region, 0, held_sets[i], remaining >= 3 ? 4'b0111 : 4'((1 << remaining) - 1));
+          remaining -= 3;
+        end
+        wait_fill_empty();
+        cycles(30);
+        rd(bank_register(0, BANK_STATUS), status);
+        if (status[12:8] != 5'(queue_depth))
+          fail($sformatf("age drops beside issues: bank 0 holds %0d candidates of its held half, expected %0d",
+                         status[12:8], queue_depth));
+
+        settle();
+        rd(bank_register(0, BANK_AGE_DROPS), age_drops);
+        rd(bank_register(0, BANK_INSERTIONS), insertions);
+        if (age_drops - age_before != 32'(5 + queue_depth) || insertions - insertions_before != 32'd36)
+          fail($sformatf("age drops beside issues: bank 0 dropped %0d and wrote %0d, expected %0d and 36",
+                         age_drops - age_before, insertions - insertions_before, 5 + queue_depth));
+        for (int i = 0; i < 12; i++)
+          probe_block(region, 0, other_sets[i]);
+        check_counters();
+      end
     endtask
 
     // WRITE_RETRIES of every bank, for sequences in which no write may be retried
@@ -3114,6 +3179,7 @@ package eresma_bench_pkg;
       end
 
       credits_across_core_reset();
+      discards_after_sweep();
       clear_cut_by_axi_reset();
     endtask
 
@@ -3339,6 +3405,35 @@ package eresma_bench_pkg;
       settle();
       for (int i = 0; i < lines; i++) begin
         probe_block(region, 3, 9'h040 + i);
+        probe_block(region, 2, 9'h040 + i);
+      end
+      check_counters();
+    endtask
+
+    // A disabled bank across a core reset. BANK_CONTROL keeps bank_enable at 0,
+    // so the bank's queue fills during the tag sweep beside that of enabled bank 2,
+    // then discards every entry once the sweep ends, with both halves idle and
+    // candidates of both waiting. None of them may be written.
+    task discards_after_sweep();
+      logic [47:0] region;
+      int lines;
+      lines = queue_depth / 3 + 2;
+      region = new_region();
+
+      set_bank_control(0, 32'h0);
+      core_reset(4);
+      cycles(4);
+      for (int i = 0; i < lines; i++)
+        send_line(line_of(region, 9'h040 + i),
+                  add_block(block_line(region, 0, 9'h040 + i, 4'b0111), region, 2, 9'h040 + i, 4'b0111));
+      expect_register(bank_register(0, BANK_CONTROL), 32'h1, 32'h0, "BANK_CONTROL after a core reset");
+      expect_full_queues(0, 2, "disabled bank 0 during the tag sweep");
+
+      wait_sweep();
+      settle();
+      set_bank_control(0, 32'h1);
+      for (int i = 0; i < lines; i++) begin
+        probe_block(region, 0, 9'h040 + i);
         probe_block(region, 2, 9'h040 + i);
       end
       check_counters();

@@ -78,7 +78,7 @@ design's where a run has measured them.
 | DRC, LVS | clean | every level and revision: pass | both banks pass; tops not yet | release-1.0, bank-base-signoff-2, bank-final-signoff-2 |
 | scan shift through every chain | each chain out after its length | every level and revision: pass | not yet run | release-1.0 (`bank-scan-sim`, `top-scan-sim`) |
 | coverage | 90% of lines and branches | 100% at the final top; at least 96.8% at every level and revision | 100% at the final top and bank; at least 96.8% elsewhere | release-1.0, bench-faults-1 |
-| mutants | 26 of 30, 14 of 20 in control | met at every level and revision (top base 29 of 30 and 19 of 20) | met: top final 29 and 20, top base 29 and 19, bank final 28 and 20, bank base 29 and 20 | release-1.0, bench-faults-1 |
+| mutants | 26 of 30, 14 of 20 in control | met at every level and revision (top base 29 of 30 and 19 of 20) | met: top final 29 and 20, top base 29 and 19 (also with the queue checks of bench-queue-1), bank final 28 and 20, bank base 29 and 20 | release-1.0, bench-faults-1, bench-queue-1 |
 | bank size | about 20,000 cells | 20,789 (base), 25,779 (final) at QUEUE_DEPTH 8 | 19,705 (base), 25,792 (final) | Cell counts, sizes-1, bank-base-signoff-2 |
 | top's own size | about 17,000 cells | 15,481 (base), 15,227 (final) synthesized; 21,132 (base) and 21,031 (final) placed | not yet | release-1.0 |
 | all cells, both levels | about 97,000 | 86,853 (base), 104,379 (final) | not yet | release-1.0 |
@@ -163,6 +163,13 @@ Open:
   M8 and M9 mesh stops.
 - The tops' hold buffers (release 1.0: base 2,551, final 2,674) stand
   above the plan's derivation of about 1,600.
+- A bank queue that issued a candidate in a cycle in which it dropped or
+  discarded an entry passed the bench. The bench now catches it in its
+  resets and review runs, and the fault is kept as a `[[fault]]` of both
+  levels' sign-off (bench-queue-1). No counter counts a disabled bank's
+  discards, and the interface does not say at which point `bank_enable`
+  is checked, so the bench changes `bank_enable` only with the bank's
+  queue empty.
 - Mutants that survive the bench: at the base top a counter clear that an
   AXI reset cuts and a two-cycle later entry into reset, at the final top
   the same counter clear (signoff/pending, survivors-1), at the final bank
