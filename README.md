@@ -123,8 +123,12 @@ Open:
   made them before the loss. The build was lost a fourth time after
   `d11103a` (rebuild-4). The base bank came out as before and passes
   sign-off with the same figures (bank-base-signoff-5), and the base
-  top's global route is as before (top-base-groute-9); the final bank is
-  in its ECO.
+  top's global route and routing are as before (top-base-groute-9,
+  top-base-route-8). At 12:55 UTC on 2027-01-01 the base top's first ECO
+  round and the final bank's ECO (in its data round) were running; the
+  final bank is not yet signed off with the configuration that holds the
+  queue fault, and neither top can end its ECO rounds before the machine's
+  runs stop.
 - The repaired design's tops are not laid out to sign-off. Both were
   built again from synthesis with the flow's constraints of clk-axi-flow-1
   (see the next item). Their routers laid some nets from the banks' pins
