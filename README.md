@@ -124,7 +124,7 @@ Open:
   `d11103a` (rebuild-4). The base bank came out as before and passes
   sign-off with the same figures (bank-base-signoff-5), and the base
   top's global route and routing are as before (top-base-groute-9,
-  top-base-route-8). At 12:55 UTC on 2027-01-01 the base top's first ECO
+  top-base-route-8). At 12:50 UTC on 2027-01-01 the base top's first ECO
   round and the final bank's ECO (in its data round) were running; the
   final bank is not yet signed off with the configuration that holds the
   queue fault, and neither top can end its ECO rounds before the machine's
