@@ -54,8 +54,8 @@ again (repair-1).
 |---|---|---|---|
 | bank, base | **SIGNOFF PASS** (30 passed, release bars) | bank-base-signoff-5, on `d991f35`, on `7_eco` rebuilt from committed files, with the figures of bank-base-signoff-2 to -4 | nothing |
 | bank, final | **SIGNOFF PASS** (31 passed, release bars, the queue fault caught) | bank-final-signoff-5, on `5d9efa7`, on `7_eco` rebuilt from committed files, with the figures of bank-final-signoff-2 to -4 | nothing |
-| top, base | **fails**: top-signoff-base FAIL after 566 min in `make -j2 signoff` from a clean checkout of `d11103a`, on two machines (signoff-d11103a); which stage or check failed is not known here | built again from synthesis on the rebuilt base bank's views: global route with 0 overflow, setup -110.8 ps at SS on two bank 0 `lookup_target` nets laid round bank 1 along the sliver under the banks (top-base-groute-9, the figures of top-base-groute-7 and -8); routed with 21 violations left (top-base-route-8); first ECO round with the slivers obstructed: setup -49.5 ps at SS, hold -22.8 ps at FF, 36 slew pins and 16 routing violations (top-base-eco-15, as top-base-eco-13 and -14); second round repaired to +16.9 ps and, with every signal net routed afresh, read setup -62.3 ps at SS on bank 1's `fill_credit`, hold +0.6 ps at FF, 33 slew pins, clock pin slew 65.3 ps against 60 ps and 30 routing violations (top-base-eco-16); its third round was running at 18:25 UTC on 2027-01-01 | ECO rounds and sign-off |
-| top, final | **fails**: top-signoff-final FAIL after 305 min and flat-timing-final FAIL in `make -j2 signoff` from a clean checkout of `d11103a`, on two machines (signoff-d11103a); which stage or check failed is not known here | built again from synthesis on the views of bank-final-signoff-5: global route with 0 overflow, setup +2.0 ps at SS, hold +10.1 ps at FF (top-final-groute-8, the figures of top-final-groute-6 and -7); routed with no violation (top-final-route-5); its first ECO round was running at 18:25 UTC on 2027-01-01. Before the build was lost it routed with no violation, -66.8 ps at sign-off before any ECO (top-final-route-4); its first ECO round with the slivers obstructed read setup -137.2 ps at SS, hold +3.6 ps at FF, 52 slew pins, 3 routing violations (top-final-eco-15), and its second round repaired to +11.7 ps and was routing (top-final-eco-16) | ECO rounds and sign-off |
+| top, base | **fails**: top-signoff-base FAIL after 566 min in `make -j2 signoff` from a clean checkout of `d11103a`, on two machines (signoff-d11103a); which stage or check failed is not known here | built again from synthesis on the rebuilt base bank's views: global route with 0 overflow, setup -110.8 ps at SS on two bank 0 `lookup_target` nets laid round bank 1 along the sliver under the banks (top-base-groute-9, the figures of top-base-groute-7 and -8); routed with 21 violations left (top-base-route-8); first ECO round with the slivers obstructed: setup -49.5 ps at SS, hold -22.8 ps at FF, 36 slew pins and 16 routing violations (top-base-eco-15, as top-base-eco-13 and -14); second round repaired to +16.9 ps and, with every signal net routed afresh, read setup -62.3 ps at SS on bank 1's `fill_credit`, hold +0.6 ps at FF, 33 slew pins, clock pin slew 65.3 ps against 60 ps and 30 routing violations (top-base-eco-16); its third round was running at 19:45 UTC on 2027-01-01 | ECO rounds and sign-off |
+| top, final | **fails**: top-signoff-final FAIL after 305 min and flat-timing-final FAIL in `make -j2 signoff` from a clean checkout of `d11103a`, on two machines (signoff-d11103a); which stage or check failed is not known here | built again from synthesis on the views of bank-final-signoff-5: global route with 0 overflow, setup +2.0 ps at SS, hold +10.1 ps at FF (top-final-groute-8, the figures of top-final-groute-6 and -7); routed with no violation (top-final-route-5); first ECO round as before: setup -137.2 ps at SS on the AXI reset path to `u_axi_slave.bank_bready[2]`, hold +3.6 ps at FF, 52 slew pins, 3 routing violations (top-final-eco-17); its second round was running at 19:45 UTC on 2027-01-01. Before the build was lost it routed with no violation, -66.8 ps at sign-off before any ECO (top-final-route-4); its first ECO round with the slivers obstructed read setup -137.2 ps at SS, hold +3.6 ps at FF, 52 slew pins, 3 routing violations (top-final-eco-15), and its second round repaired to +11.7 ps and was routing (top-final-eco-16) | ECO rounds and sign-off |
 
 The table below gives release 1.0's figures and the repaired
 design's where a run has measured them.
@@ -132,11 +132,11 @@ Open:
   global routing with the same figures (top-final-groute-8) and routed
   with no violation (top-final-route-5). The base top's second ECO round
   ended with setup -62.3 ps at SS, 30 routing violations and a clock pin
-  at 65.3 ps (top-base-eco-16). At 18:25 UTC on 2027-01-01 the base top
-  was in its third ECO round and the final top in its first. Each of
-  these rounds, and the final's second, routes every signal net afresh
-  in about two hours, so neither top can reach sign-off before the
-  machine's runs stop.
+  at 65.3 ps (top-base-eco-16), and the final top's first came out as
+  before (top-final-eco-17). At 19:45 UTC on 2027-01-01 the base top was
+  in its third ECO round and the final top in its second. Each of these
+  rounds routes every signal net afresh in about two hours, so neither
+  top can reach sign-off before the machine's runs stop.
 - The repaired design's tops are not laid out to sign-off. Both were
   built again from synthesis with the flow's constraints of clk-axi-flow-1
   (see the next item). Their routers laid some nets from the banks' pins
